@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by readings that
+took no part in writing it: one on ordinary operation, one on limits, errors and mode
+changes, and one on the budgets. A second review of the plan followed. Each row below was
+shown with a worked case. The fix is in the plan, the specification or the interface
+specification, and the last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - With one buffer read a cycle feeding every engine and rows grouped in row order,
+       a base-graph-1 block at Zc = 384 needs 233 reads at E = 2 against 320/2 + 40 = 200.
+     - high
+     - Core parity and columns 0 and 1 held in registers; the generator derives the count
+       under the real schedule, and E is chosen only among values within 320/E + 40.
+     - generator's derived count (encoder section of the specification); bench figure
+       cb_cycles against the goal
+   * - DR-02
+     - After the core pass p0 to p3 had no store, yet 20 extension entries use columns 22
+       to 25 and the buffer's write port belongs to the segmenter.
+     - medium
+     - A 4 x 384-bit core-parity register with a path into the engines.
+     - encoder unit bench at several lifting sizes of both graphs; bench runs of every RV
+   * - DR-03
+     - RV2 and RV3 wrap and need columns and core parity again after the wrap; parity
+       produced once leaves the rate matcher waiting or sending wrong bits.
+     - high
+     - Parity rows in circular order from k0's row, a second systematic pass after the
+       wrap, core parity from its register, and a buffer half released only after the
+       rate matcher's last bit.
+     - bench run of RV0 to RV3 with the wrap and with repetition
+   * - DR-04
+     - The rate matcher drained the engines' read register at 128 bits a cycle, stalling
+       the core pass; at E = 1 on base graph 1 the chain deadlocked at row 4.
+     - high
+     - The rate matcher has its own holding register and read slots; cb_cycles is
+       measured at RV0 and rate 1/2.
+     - workload run; encoder unit bench at E = 1 and E = 3
+   * - DR-05
+     - The output bus was planned at 146 bits but its ports total 162; the write broadcast
+       needs 156 + 11 + 3 bits.
+     - low
+     - Widths corrected in the bus plan.
+     - routed-layer script, which must find every bit
+   * - DR-06
+     - A registered ingest_tready with a synchronous reset lets the L2 complete a beat at
+       the edge after rst_n falls, and the beat is lost; cmd_ready alike.
+     - high
+     - Every handshake output gated by its domain's reset synchronizer output.
+     - core-reset bench run with an assertion that no handshake completes at or after the
+       reset edge, and an access in the first cycle after release
+   * - DR-07
+     - Toggle bridge halves reset apart: a core reset repeats the last access, a core reset
+       during a write ends with PREADY and no error, an APB reset makes a phantom read.
+     - high
+     - Four-phase request and acknowledge with idle reset values, each side waiting for the
+       other's level to be low after its reset, and a synchronized core-ready level that
+       ends every access with PSLVERR while the core is in reset.
+     - bench runs of each reset alone in mid-access; APB unit bench
+   * - DR-08
+     - Eviction of a block being encoded lets a new block overwrite its pages, and the
+       transmission carries the wrong payload.
+     - high
+     - Busy processes, eviction of idle blocks only, pages reserved at the descriptor,
+       deferred release, expiry and re-ingest.
+     - Murphi models; bench run with the store full while a transmit is in flight and a
+       release during encode
+   * - DR-09
+     - A block needing 417 pages made the plan evict everything and deadlock.
+     - high
+     - Page count at the descriptor; a block over 256 pages is dropped to its tlast with
+       one oversize event; the largest TBS is stated.
+     - bench run with an oversize block followed by a normal one
+   * - DR-10
+     - After a core reset alone the L2 resumes mid-packet and payload is decoded as a
+       descriptor; the output packet in flight is left open; the MAC is not told.
+     - high
+     - Start-of-packet flag with resynchronization, first-beat flag in out_tuser, a
+       core-reset event first after the clear, and an empty-process event.
+     - core-reset bench runs in mid-ingest and in mid-output
+   * - DR-11
+     - Top-aligned R0 banks put every clock pin 165 um above the band, giving about 168 ps
+       of clock slew against 60 ps.
+     - high
+     - Banks mirrored (MX and R180) so clock, address and control pins face the band.
+     - clock check of the routed sign-off run; orientation check of the floorplan script
+   * - DR-12
+     - A 13.69 um strip beside the outermost bank was open to cells but too narrow for
+       taps.
+     - medium
+     - Outermost banks flush with the core edges; every open region under 14 um beside a
+       macro blocked; pins on the band's part of the edge.
+     - early tap check in CI; placement check of the sign-off run
+   * - R2-1
+     - Limited-buffer rate matching was missing: with N_ref = 12,611 (TBS_LBRM 638,984,
+       C = 76, Zc = 384), RV2 must start at 6,144 and wrap at 12,611, not start at 12,672.
+     - high
+     - N_ref in the descriptor; N_cb = min(N, N_ref) for k0 and for a wrap at any bit, in
+       the RTL and in the reference model (TS 38.212, sections 5.4.2.1 and 7.2.5).
+     - reference-model test of the worked case; bench run with nref and a wrap inside a
+       column
+   * - R2-2
+     - A release arriving while a new block of the same process is being ingested deleted
+       the new block.
+     - high
+     - New-data indicator in the descriptor, process table, transmit and release; a
+       release or transmit whose ndi does not match is dropped with a stale-ndi event.
+     - bench command run with a release during ingest of a new block
+   * - R2-3
+     - One deadline set at ingest could not order transmissions and bound the block's
+       lifetime at once.
+     - high
+     - Air deadline per transmit command orders the queue; the descriptor's field is the
+       block's expiry.
+     - bench command run on deadline order and expiry
+   * - R2-4
+     - Grouping parity rows by column overlap conflicts with sending them in circular
+       order, and one core pass cannot fill four accumulators with two engines.
+     - high
+     - Groups of rows consecutive in sending order; ceil(4/E) core passes; the count
+       rederived under that schedule before E is chosen.
+     - generator's derived count; encoder unit bench cycle count; workload cb_cycles
+   * - R2-5
+     - An APB reset alone after an odd number of toggle-bridge accesses made the core see
+       a new request and repeat an access.
+     - high
+     - Four-phase handshake with idle reset values (as DR-07).
+     - APB-reset bench run after an odd and after an even number of accesses
+
+Checked and found sound in the same readings: page-store geometry, lane-group writes with
+one skid a mouth, the read latency of 5 and the write latency of 3 or 4, the store's read
+rate against the segmenter's need, the smallest block (24 bits, base graph 2, Zc = 7),
+the core outline and the fit of the bank field, pin counts per edge, stage timing at the
+slow corner, port budgets, routing capacity in the channels and the band, static drop
+near 2% at the planned feed pitch, scan chain lengths, and the bound on held APB data
+into the core.

@@ -1,0 +1,408 @@
+Belay-HARQ interface specification
+==================================
+
+Belay-HARQ keeps downlink transport blocks as payload and re-encodes them for every
+transmission. A block arrives once on the ingest stream, with its transport-block CRC,
+and is stored in a paged store. A transmit command names a HARQ process, a redundancy
+version and the rate-matching parameters. The block then passes through code-block
+segmentation, LDPC encoding and bit selection (TS 38.212, sections 5.1, 5.2.2, 5.3.2 and
+5.4.2.1), and the selected bits leave on the output stream for the bit interleaver, which
+lies outside the block. This document gives what is seen at the ports and registers, to the
+detail needed to verify the block.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Function
+   * - clk
+     - in
+     - core clock, 1.125 GHz
+   * - rst_n
+     - in
+     - core reset, active low, asynchronous assertion
+   * - pclk
+     - in
+     - APB clock, 100 MHz, asynchronous to clk
+   * - presetn
+     - in
+     - APB reset, active low, asynchronous assertion
+
+Each reset is released into its domain through a two-flop synchronizer. A reset of one
+domain alone is described under Resets.
+
+Bit order
+---------
+
+A bit sequence maps to a bus word least significant bit first. Bit k of a sequence
+carried on a W-bit stream sits in beat floor(k / W), at bit k mod W of tdata. Byte i of
+a beat is tdata[8i+7:8i], and tkeep[i] marks it.
+
+Ingest stream
+-------------
+
+The ingest stream is an AXI4-Stream slave of 128 data bits. A packet carries one transport
+block: a descriptor beat, with ingest_tuser set, followed by the payload beats, with
+ingest_tuser clear. The payload is the block's bits a_0 ... a_(A-1) followed by its CRC
+p_0 ... p_(L-1), where A is the TBS and L is 24 (CRC24A) or 16 (CRC16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+   * - ingest_tdata
+     - 128
+     - in
+   * - ingest_tkeep
+     - 16
+     - in
+   * - ingest_tuser
+     - 1
+     - in
+   * - ingest_tlast
+     - 1
+     - in
+   * - ingest_tvalid
+     - 1
+     - in
+   * - ingest_tready
+     - 1
+     - out
+
+Descriptor beat fields (other bits are ignored):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - process
+     - HARQ process, 0 to 255
+   * - 8
+     - ndi
+     - new-data indicator of this block
+   * - 28:9
+     - tbs
+     - A, the payload size in bits, a multiple of 8, at least 24
+   * - 29
+     - crc16
+     - 1: the block carries CRC16, 0: CRC24A
+   * - 30
+     - bg2
+     - 1: base graph 2, 0: base graph 1
+   * - 40:31
+     - expiry
+     - slot at which the block expires
+   * - 56:41
+     - nref
+     - N_ref of limited-buffer rate matching, 0 for no limit
+
+The packet holds exactly ceil((A + L) / 128) payload beats. On the last payload beat,
+ingest_tlast is set and ingest_tkeep marks the ceil(((A + L) mod 128) / 8) low bytes that
+carry bits (all sixteen when the size is a multiple of 128). On every other beat tkeep is
+ignored and taken as all ones. Bits in bytes that tkeep clears are ignored.
+
+The TBS and base graph must be a pair that TS 38.214 gives (with the base graph chosen as
+TS 38.212, section 7.2.2, says), so that every code block of the block has the same size.
+For any other pair the output bits are unspecified.
+
+The block occupies P = ceil((A + L) / 3072) pages of the store. The largest accepted block
+fills 256 pages, so A + L is at most 786,432 bits, and with CRC24A the largest TBS is
+786,408 bits. A block that needs more than 256 pages is dropped up to its tlast with one
+oversize event, and no stored block is evicted for it.
+
+The CRC is checked over a and p together, a_0 first into the division; the block is
+correct when the remainder is zero (TS 38.212, section 5.1).
+
+A packet is malformed when ingest_tlast comes on another beat than the one the
+descriptor's size gives, or on the descriptor beat. A malformed packet is dropped up to
+its tlast with one malformed event; any pages it used are returned.
+
+Start of packet. After a core reset the port drops beats until it sees a beat with
+ingest_tuser set, and takes that beat as a descriptor. A beat with ingest_tuser set in the
+middle of a packet is taken as a new descriptor, and the packet that it cut is treated as
+malformed.
+
+Admission. Pages for the whole block are reserved when its descriptor is decoded. While
+the descriptor waits for admission, ingest_tready is low. The block is admitted when both
+hold:
+
+1. its process is not busy (see HARQ processes), and
+2. the free pages cover P, after eviction of idle blocks as described under Eviction.
+
+If the free and idle pages together cannot cover P, ingest waits until an encode ends or
+pages are freed. A descriptor for a process that holds an idle block releases that block at
+admission, because new data replaces it.
+
+CRC failure. A block whose CRC fails is dropped, its pages are returned, its process entry
+is left empty, and one CRC-fail event is sent.
+
+Commands
+--------
+
+Commands are 64-bit words on a valid/ready port (cmd_data, cmd_valid, cmd_ready). Bits
+63:60 hold the opcode.
+
+.. list-table:: Transmit, opcode 1
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 59:52
+     - process
+     - HARQ process
+   * - 51
+     - ndi
+     - new-data indicator of the block to send
+   * - 50:49
+     - rv
+     - redundancy version, 0 to 3
+   * - 48:45
+     - qm
+     - modulation order Q_m: 2, 4, 6, 8 or 10
+   * - 44:43
+     - layers
+     - number of layers N_L minus one
+   * - 42:33
+     - deadline
+     - air deadline slot of this transmission
+   * - 32:12
+     - g
+     - G, the coded bits available for the block
+
+.. list-table:: Release, opcode 2
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 59:52
+     - process
+     - HARQ process
+   * - 51
+     - ndi
+     - new-data indicator of the block to release
+
+A slot tick, opcode 3, advances the slot counter by one (modulo 1024) and starts the
+expiry check. Any other opcode is dropped with one bad-command event. Reserved bits are
+ignored.
+
+A transmit is checked against the process entry when it is accepted:
+
+* no stored or arriving block: dropped with an empty-process event;
+* ndi differs from the stored or arriving block's: dropped with a stale-ndi event;
+* otherwise it joins the pending queue.
+
+The queue holds 32 transmits. cmd_ready is low while a transmit or release cannot be taken
+(queue full, or the process-table pipeline busy). A release with a matching ndi frees an
+idle block at once, and the block of a busy process when the process becomes idle; a
+release for an empty process or with another ndi is dropped with the matching event. No
+event is sent for a release that takes effect.
+
+Scheduling
+----------
+
+The scheduler grants the encode chain to the pending transmit whose air deadline is
+nearest. The order key is (deadline - slot) as a 10-bit two's-complement number, so a
+deadline up to 512 slots in the past sorts ahead of every future one. Equal keys go in
+arrival order. A transmit of a block that is still being ingested waits until the block is
+stored. One transmit-done event is sent when the last bit of the transmission has been
+accepted on the output stream.
+
+HARQ processes
+--------------
+
+A process is busy while its block is being ingested, while a transmit of it is pending, and
+while it is being encoded. Otherwise a process with a block is idle. A release, an expiry or
+a new block for a busy process takes effect when the process becomes idle. A new block for
+a busy process holds ingest (ingest_tready low on its descriptor) until then.
+
+Expiry. After each slot tick every stored block with (slot - expiry) mod 1024 below 512 is
+expired: an idle one is freed at once with an expired event, a busy one when it becomes
+idle. The check takes at most 300 cycles after the tick.
+
+Eviction. When an admitted block needs more pages than are free, and free and idle pages
+together cover it, idle blocks are evicted in order of nearest expiry (the smallest
+(expiry - slot) mod 1024, ties to the lower process number), one evicted event each, until
+the free pages cover the block. Busy blocks are never evicted.
+
+Events
+------
+
+Events leave on a 32-bit AXI4-Stream master (event_tdata, event_tvalid, event_tready).
+Bits 31:28 hold the code, 27:20 the process, and 19:0 a detail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Event
+     - Detail
+   * - 1
+     - evicted
+     - slot counter
+   * - 2
+     - expired
+     - slot counter
+   * - 3
+     - CRC fail
+     - 0
+   * - 4
+     - oversize
+     - 0
+   * - 5
+     - ECC uncorrectable
+     - row address {page, row} in bits 10:0, bank in bits 19:16
+   * - 6
+     - empty process
+     - opcode in bits 3:0
+   * - 7
+     - stale ndi
+     - opcode in bits 3:0
+   * - 8
+     - core reset
+     - 0 (process 0)
+   * - 9
+     - transmit done
+     - rv in bits 1:0
+   * - 10
+     - malformed packet
+     - 0
+   * - 11
+     - bad command
+     - opcode in bits 3:0
+
+Events are queued in a 16-entry FIFO. While it is full the units that raise events wait,
+so no event is lost; back-pressure on the event stream can therefore stall ingest and
+commands.
+
+Output stream
+-------------
+
+The output is an AXI4-Stream master of 128 data bits toward the interleaver. Each code
+block of a transmission is one packet carrying its E_r selected bits e_0 ... e_(E_r - 1)
+(TS 38.212, section 5.4.2.1, before bit interleaving), in the bit order above. The packet
+has ceil(E_r / 128) beats. On the last beat, out_tlast is set, bits above E_r are zero and
+out_tkeep marks the bytes that hold at least one selected bit; on other beats it is all
+ones.
+
+.. list-table:: out_tuser, on every beat of a packet
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - 0
+     - first beat of a transmission (set on the first beat of its first code block only)
+   * - 1
+     - the packet is the transmission's last code block
+   * - 9:2
+     - process
+   * - 11:10
+     - rv
+   * - 15:12
+     - zero
+
+Coding rules. The block follows TS 38.212: segmentation per section 5.2.2 with CRC24B on
+each code block when C > 1, LDPC per section 5.3.2 with the lifting size and set from
+Table 5.3.2-1, and bit selection per section 5.4.2.1 with E_r from G, N_L, Q_m and C (all
+code blocks scheduled). Limited-buffer rate matching (section 5.4.2.1 with I_LBRM = 1, as
+section 7.2.5 sets for the DL-SCH) uses N_cb = min(N, N_ref) when nref is not zero and
+N_cb = N otherwise. Both k0 and the wrap use N_cb, and the wrap may fall at any bit.
+
+APB registers
+-------------
+
+The APB3 slave (apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0], apb_pwdata[31:0],
+apb_prdata[31:0], apb_pready, apb_pslverr) runs on pclk. Every access crosses to the core,
+so it takes several pclk cycles. An access to an unmapped address ends with PSLVERR and
+reads zero. While the core is in reset or clearing its tables, every access ends at once
+with PSLVERR and has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000
+     - CAPABILITY
+     - RO
+     - bits 3:0 number of encoder engines E, bits 15:8 version (1), bits 31:16 0x4248
+   * - 0x004
+     - STATUS
+     - RO
+     - bit 0 core ready, bits 9:1 free pages (0 to 256), bits 19:10 slot counter
+   * - 0x008
+     - ECC_CORRECTED
+     - RO, write clears
+     - 32-bit count of corrected lanes, saturating
+   * - 0x00C
+     - ECC_UNCORRECTABLE
+     - RO, write clears
+     - count of rows with an uncorrectable lane, saturating
+   * - 0x010
+     - CRC_FAIL
+     - RO, write clears
+     - count of blocks dropped on CRC, saturating
+   * - 0x014
+     - EVICTED
+     - RO, write clears
+     - count of evicted blocks, saturating
+   * - 0x018
+     - TRANSMITTED
+     - RO, write clears
+     - count of transmit-done events, saturating
+   * - 0x020
+     - ECC_INJECT
+     - RW
+     - bit 0 arm, bits 4:1 bank (0 to 11), bits 10:5 first bit, bits 16:11 second bit,
+       bit 17 double. The next codeword written to that bank has the first bit flipped,
+       and the second bit too when double is set. Bit positions 0 to 31 are data bits and
+       32 to 38 check bits. Arm clears itself when the write is done.
+   * - 0x024
+     - SCRATCH
+     - RW
+     - 32 bits, no effect
+
+A write and a counter increment in the same cycle: the write wins and the increment is
+lost.
+
+Page store errors. Each 32-bit lane is protected by a (39,32) SEC-DED code. A single error
+is corrected on read and counted. A row with an uncorrectable lane sends one ECC
+uncorrectable event for the first such lane, with the transmitting process, and the
+transmission goes on with the data as read.
+
+Resets
+------
+
+Core reset alone (rst_n). The core's handshake outputs (ingest_tready, cmd_ready,
+event_tvalid, out_tvalid) fall in the cycle in which rst_n is asserted, so no transfer
+completes at or after that edge. After rst_n is released, the core clears the process
+table and the page links, which takes 256 cycles. The handshake outputs stay low until
+then. The first event after the clear is a core-reset event. Every stored block, pending
+transmit and counter is lost, and the slot counter restarts at 0. The ingest port then
+drops beats until a descriptor beat, because the sender is not reset and can resume in
+mid-packet. An output packet cut by the reset is not resumed; the next packet starts a
+transmission (out_tuser bit 0). APB accesses during the reset and the clear end with
+PSLVERR. The ECC_INJECT and SCRATCH registers are cleared.
+
+APB reset alone (presetn). apb_pready and apb_pslverr stay low while presetn is low. An
+access in progress is abandoned: the APB side does not complete it. If the core has
+already taken its request, the core performs it once; otherwise it is never performed. The
+core's registers keep their values. After presetn is released, an access in the first
+cycle is served normally.
+
+The APB side and the core exchange a request level and an acknowledge level (four-phase).
+Both reset to idle (low). After its own reset each side waits for the other's level to be
+low before it starts or accepts an access, so a reset of either side alone neither repeats
+nor invents an access.

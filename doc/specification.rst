@@ -1,0 +1,428 @@
+Belay-HARQ specification
+========================
+
+Belay-HARQ is the downlink HARQ retransmission engine of a 5G NR baseband SoC. It keeps
+transport blocks as payload, not coded bits, and re-encodes them for every transmission.
+The SoC has four instances, one per carrier group. The block is one flat level,
+``belay_harq``, in ASAP7 at 1.125 GHz, with about 50,000 standard cells and 20 SRAM
+macros. What is seen at the ports and registers is given in the interface
+specification; this document gives the implementation plan: data flow, units, memories,
+clocking, floorplan, the bus plan and the budgets behind them.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Data flow
+---------
+
+A transport block arrives once on the 128-bit ingest stream, with a descriptor beat in
+front and its CRC attached. While the CRC is checked, the payload is SEC-DED encoded per
+32-bit lane and written, one 128-bit beat a cycle, into a paged store of twelve
+2048 x 39 SRAM banks. A page is eight 384-bit rows (3,072 bits) across the twelve banks,
+and the store holds 256 pages. A 256 x 64 SRAM holds the HARQ process table and a
+256 x 32 SRAM the page links and the free list.
+
+The MAC sends 64-bit commands: transmit a redundancy version, release on ACK, and the
+slot tick. A transmit joins a 32-entry queue ordered by air deadline. The scheduler grants
+the encode chain to the nearest deadline. The segmenter reads the block back as 384-bit
+rows, cuts it into code blocks with CRC24B (TS 38.212, section 5.2.2) and writes each code
+block into one half of a code-block buffer of six 64 x 64 register files. The LDPC encoder
+computes the parity of both base graphs at every lifting size with E circulant engines
+(section 5.3.2). The rate matcher selects the redundancy version's bits (section
+5.4.2.1), with limited-buffer rate matching, and sends them to the interleaver on the
+128-bit output stream. When pages run out, idle blocks nearest expiry are evicted and
+reported on the 32-bit event stream.
+
+Level, clocks, resets and modes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Top module
+     - ``belay_harq``, flat, no hardened partition
+   * - Core clock
+     - port ``clk``, SDC clock ``core_clk``, 0.8888 ns (1.125 GHz) in mode ``func``
+   * - APB clock
+     - port ``pclk``, SDC clock ``apb_clk``, 10 ns, asynchronous to ``core_clk``
+   * - Shift clocks
+     - ``clk`` and ``pclk`` at 10 ns in mode ``shift``, each chain on one clock
+   * - Resets
+     - ``rst_n`` (core) and ``presetn`` (APB), active low, asserted asynchronously,
+       released through a two-flop synchronizer in each domain
+   * - Modes
+     - ``func`` (scan_en = 0, scan_mode = 0) and ``shift`` (scan_en = 1, scan_mode = 1)
+   * - Uncertainty
+     - 27 ps setup, 8 ps hold, every clock and mode
+   * - Corners
+     - SS 0.63 V 100 C (setup and hold), FF (hold), TT (clock slew), 5% OCV
+
+Logic flops use a synchronous reset taken from their domain's reset synchronizer, since
+ASAP7 has no scan flop with an asynchronous reset. Only the synchronizer flops are
+non-scan. Every handshake output (ingest_tready, cmd_ready, event_tvalid, out_tvalid,
+apb_pready) is gated by its domain's synchronizer output, so a port closes in the cycle in
+which the reset is asserted (design review DR-06).
+
+The configuration registers live in the core domain. The APB side reaches them through a
+four-phase request and acknowledge handshake whose levels reset to idle, with the address
+and write data held stable while the request is high. A core-ready level crosses the
+other way, and while it is low every APB access ends at once with PSLVERR. The crossings
+are listed under Clock-domain crossings.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Wrapper
+   * - Page-store banks
+     - fakeram7_2048x39
+     - 12
+     - 20.33 x 166.60
+     - sram_2048x39
+   * - Process table
+     - fakeram_256x64
+     - 1
+     - 16.72 x 42.00
+     - sram_256x64
+   * - Link table
+     - fakeram7_256x32
+     - 1
+     - 8.36 x 42.00
+     - sram_256x32
+   * - Code-block buffer
+     - fakeregfile_64x64
+     - 6
+     - 8.36 x 28.00
+     - rf_64x64
+
+The macro area is 12 x 3,386.98 + 702.24 + 351.12 + 6 x 234.08 = 43,101.6 um2. Every macro
+sits behind a wrapper, and simulation uses the project's own behavioural model of each
+macro, because the shipped register-file model has other ports than its views and the
+shipped SRAM models OR a write into the old word. The macros' Liberty views are typical
+only, so every timing figure that rests on them is an estimate, and the SDC derates them
+by 10%.
+
+Bank b of the page store holds lane b of each row (row bits 32b+31..32b) and its seven
+check bits, at row address {page[7:0], row[2:0]}.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ingest_port
+     - port register, start-of-packet resynchronization, descriptor decode, page count,
+       beat and lane-group count, zero fill of the last row
+   * - tb_crc
+     - CRC24A or CRC16 over 128 bits a cycle with tkeep, result at tlast
+   * - pstore
+     - SEC-DED encode at the ingest head, write broadcast, bank stations, read gather,
+       SEC-DED decode, bank arbitration, error injection
+   * - page_alloc
+     - free list and page chains in the link table, reservation, release, chain lookup
+   * - proc_table
+     - process-table sweep and read-modify-write pipeline
+   * - cmd_port
+     - command port register and decode
+   * - sched
+     - deadline-ordered queue of 32 transmits, slot counter, expiry, eviction
+   * - event_port
+     - merge of event sources into a 16-entry FIFO and the output register
+   * - segmenter
+     - code-block segmentation, CRC24B, filler bits, Zc-block realignment into the
+       code-block buffer, per-code-block parameters
+   * - ldpc_enc
+     - base-graph tables of both graphs and all 51 lifting sizes as constant arrays, E
+       circulant engines, core-parity and cached-column registers
+   * - rate_match
+     - bit selection with k0 per RV and N_cb, filler skip, holding register, 384 to
+       128-bit gearbox, output register
+   * - apb_regs
+     - APB3 slave, four-phase bridge to the core, registers, counters, capability register
+
+The unit sections at the end of this document give each pipeline stage by stage.
+
+Ingest and store
+~~~~~~~~~~~~~~~~
+
+Ingest writes one 128-bit beat a cycle as one lane group. Beat j of a row carries lanes
+4j to 4j+3 and is written to banks 4j to 4j+3 only, so the write bus carries 4 x 39 check-
+encoded bits. A block starts on a page boundary, and its last row is completed with zero
+lane groups, which are valid SEC-DED codewords. The segmenter reads whole 384-bit rows
+across all twelve banks. At the bank stations a read wins and a displaced write beat waits
+one cycle in the station's skid register. The segmenter never reads in two consecutive
+cycles, so a skid is always empty again before the next read. Consecutive write beats go
+to different lane groups, so a skid and the next beat never meet at one bank. A block
+becomes readable only after its last write has retired.
+
+Processes and pages
+~~~~~~~~~~~~~~~~~~~
+
+Pages for a whole block are reserved when its descriptor is decoded, and taken from the
+free-list head as the block is written. A process is busy while its block is being
+ingested, while a transmit of it is pending, and while it is being encoded. Eviction takes
+idle blocks nearest expiry, only as many as the new block needs, and only when free and
+idle pages together cover it; otherwise ingest waits until an encode ends. A release, an
+expiry or a new block for a busy process takes effect when the process becomes idle. The
+new-data indicator in the descriptor, the transmit and the release keeps a release or a
+transmit meant for an old block from acting on a new one (the second review's case 2).
+
+The air deadline of each transmission comes with its transmit command and orders the
+queue. The descriptor's deadline field is the block's expiry and serves only expiry and
+eviction (the second review's case 3).
+
+Encode chain
+~~~~~~~~~~~~
+
+The encoder reads one code-block buffer row a cycle, so operand supply rather than the
+engines bounds its rate. Each engine holds one parity row's 384-bit accumulator and
+applies that row's circulant shift of the block just read. The core pass reads the
+systematic columns once for every E core rows, the four core-parity blocks are then
+solved and held in registers, and systematic columns 0 and 1 (used by 30 and 28 rows of
+base graph 1) are held in registers from the first pass. Parity rows are produced in
+circular order from the row that holds k0, E at a time, in groups of rows that are
+consecutive in sending order (the second review's case 4). The rate matcher takes
+systematic blocks through read slots of its own, interleaved with the engines' reads,
+including the second pass that RV2 and RV3 need after the wrap. A buffer half is released
+only when the rate matcher has sent its code block's last bit.
+
+The cycle count per full base-graph-1 code block at Zc = 384 is derived from the tables
+by the base-graph generator, under the encoder's exact schedule, and is given in the
+encoder's section. E is 2 in the plan; after the first synthesis it is set in 1 to 3 to
+bring the cell count nearest 50,000, among the values whose derived count is within
+320/E + 40. The choice and its figures are recorded in the run records.
+
+Floorplan
+---------
+
+The outline follows from the cells and the macros. The core is sized from the
+synthesized cell area and the macro area at 48% utilization, counted as cells, taps and
+macros over the core area, with an aspect ratio of 3:2. At 7,000 um2 of cells the core is
+(7,000 + 43,102) / 0.48 = 104,379 um2, about 396 x 264 um, and the die adds 2 um a side
+(400 x 268 um). The floorplan script recomputes these figures from the synthesized area
+at every run.
+
+The banks (166.60 um tall) stand against the north edge, top-aligned, and leave a logic
+band of 264 - 166.6 = 97.4 um along the south edge. Their pins all lie on one long edge on
+M4, with clock, address and control at one end; the banks are mirrored top to bottom (MX
+where the pins face west, R180 where they face east), so that end lies next to the band and
+the read-data pins lie at the top (DR-11). The keep-out square of 36 x 36 um is centred
+at 45% of the die width and half its height, and is blocked for placement and for
+routing on every layer.
+
+.. list-table:: Bank field at 7,000 um2 of cells (core coordinates, um)
+   :header-rows: 1
+
+   * - Banks
+     - x from
+     - x to
+     - Orientation
+     - Station
+   * - 0, 1
+     - 0.00
+     - 52.66
+     - R180, MX around a 12 um channel
+     - mouth 0
+   * - 2, 3
+     - 52.66
+     - 105.32
+     - R180, MX around a 12 um channel
+     - mouth 1
+   * - 4
+     - 105.32
+     - 125.65
+     - R180, facing the keep-out
+     - mouth 2
+   * - keep-out
+     - 160.00
+     - 196.00
+     - y 114 to 150
+     -
+   * - 5
+     - 217.69
+     - 238.02
+     - MX, facing the keep-out
+     - mouth 2
+   * - 6, 7
+     - 238.02
+     - 290.35
+     - R180, MX around a 12 um channel
+     - mouth 3
+   * - 8, 9
+     - 290.35
+     - 342.68
+     - R180, MX around a 12 um channel
+     - mouth 4
+   * - 10, 11
+     - 342.68
+     - 396.00
+     - R180, MX around a 12 um channel
+     - mouth 5
+
+Five banks stand west of the keep-out and seven east of it, the outermost flush with the
+core's west and east edges. The two banks next to the keep-out face it across gaps of
+34.4 and 21.7 um, both above the 8 um minimum. Channels and every other open region
+narrower than 14 um beside a macro are closed to cells, because rows there get no taps
+(DR-12), so every bank station stands at its channel's mouth in the band. Mouth 2 serves
+banks 4 and 5 from under the keep-out.
+
+.. list-table:: Band regions
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - west
+     - ingest port, tb_crc, ingest head, cmd_port, event_port, proc_table and page_alloc
+       with their two SRAMs on the south edge, sched
+   * - centre, under the keep-out
+     - segmenter, APB bridge and registers near the south pins
+   * - east
+     - code-block buffer (six register files in a row on the south edge), ldpc_enc with
+       each engine in its own region, rate_match at the east edge
+   * - channel mouths
+     - write skid and mouth register, read capture, SEC-DED decode and read register for
+       the two banks of each channel
+   * - bank field
+     - banks, channel routing, and the bank buses over the banks on M5 to M7
+
+Pins lie on the band's part of each edge: ingest, commands and events on the west,
+the output stream on the east, APB and scan on the south, and clk and rst_n at the south
+centre, on M4 and M6. Signals route on M1 to M7, and M8 and M9 carry power only.
+
+Bus plan
+--------
+
+Every bus of 64 bits or more is planned in the bus plan document, with its width,
+endpoints, stations, layer pair and latency. Two latencies bind the scheduler's deadline
+arithmetic and may not grow: the page-store read, from the segmenter's address register
+to the data registered back at it, is 5 cycles against a limit of 6, farthest bank
+included; the ingest write, from the west port register to any bank, is 3 cycles (4 when a
+read displaces the beat) against a limit of 4. The testbench measures every planned
+latency, and a layout script measures the routed share of each bus on its planned layers
+(at least 80%).
+
+Stage budgets at SS
+~~~~~~~~~~~~~~~~~~~
+
+The period is 888.8 ps, and 27 ps of it is uncertainty. Each bus stage is one register to
+register path, so its wire is the design's largest single delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Longest wire (um)
+     - Content of the cycle
+   * - port register to ingest head
+     - 60
+     - tkeep mask, SEC-DED encode of four lanes
+   * - ingest head to mouth
+     - 360 (mouth 5)
+     - M6 in the band, repeated
+   * - mouth to bank
+     - 20
+     - skid select, macro setup (50 ps, with the 10% derate)
+   * - bank to mouth capture
+     - 170 (read pins at the top of the bank)
+     - macro clock to output 218 ps, 240 ps derated, M5 in the channel
+   * - capture to decode register
+     - 10
+     - SEC-DED syndrome and correction of two lanes
+   * - decode register to segmenter
+     - 250 (mouth 0 or 5 to the centre)
+     - M6 in the band, repeated
+
+Clock, power and test
+---------------------
+
+One core clock tree is rooted at the south-centre pin. The bank and register-file clock
+pins are hung on the register tree rather than a separate macro tree, and every clock
+pin, macros included, is held to 60 ps of slew at the typical corner. Integrated clock
+gates sit on the encoder engines, the segmenter, the rate matcher and the station groups,
+and scan_mode forces each gate's test enable. The APB logic has its own small tree.
+
+The grid has M1 and M2 rails, straps on M3, M5, M6 and M7 sized by the drop budget, wide
+straps on M8 and M9, and M5 straps over every macro to its M4 supply pins. Supply is fed
+at the SoC's bump sites, one VDD and one VSS site in every 50 um square on M9. The static
+drop is held to 3% of each rail at the SS corner, with 4 mW on each page-store bank and
+1.5 mW on each other macro.
+
+Logic is mapped to RVT and LVT, SLVT only where timing needs it, and a project script holds
+SLVT to 25% of the cells. Sixteen scan chains of SDFH flops are stitched by location after
+global placement, with the APB domain on chains of its own, and no chain ends on a
+synchronizer's first stage.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - APB request level
+     - apb_clk
+     - core_clk
+     - two-flop synchronizer
+   * - held address, write flag and write data
+     - apb_clk
+     - core_clk
+     - qualified by the synchronized request
+   * - core acknowledge level
+     - core_clk
+     - apb_clk
+     - two-flop synchronizer
+   * - held read data and error flag
+     - core_clk
+     - apb_clk
+     - qualified by the synchronized acknowledge
+   * - core-ready level
+     - core_clk
+     - apb_clk
+     - two-flop synchronizer
+   * - rst_n, presetn
+     - pins
+     - their domains
+     - reset synchronizers
+
+Each is bounded in the SDC by a maximum delay of one core period with the clock latency
+ignored.
+
+Verification
+------------
+
+The process protocol and the control pipeline are model-checked in Murphi (``make
+model``). A Python reference model covers the TB CRC, segmentation, CRC24B, LDPC encoding
+and bit selection, and is cross-checked against the py3gpp package. The self-checking
+top-level testbench reads model-generated vectors and runs in Verilator and in the
+simulator. Its sustained workload encodes back-to-back base-graph-1 code blocks at
+Zc = 384, RV0 and rate 1/2 (E_r = 16,896, so the output port is not the bound), and prints
+the mean cycles per code block and the number of engines.
+
+Unit details
+------------
+
+.. include:: units/ingest.rst
+.. include:: units/pstore.rst
+.. include:: units/control.rst
+.. include:: units/segmenter.rst
+.. include:: units/ldpc_enc.rst
+.. include:: units/cb_buffer.rst
+.. include:: units/rate_match.rst
+.. include:: units/apb_regs.rst
+.. include:: units/wrappers.rst
+.. include:: units/model.rst
