@@ -82,7 +82,8 @@ segmenter registers the data.
 The write broadcast carries four lanes of 39 bits, the 11-bit row address and three control
 bits (the lane group and a valid bit). Each mouth takes the beat only for its own two
 banks. The read gather carries 39 bits from each of the twelve banks to their mouths, and
-384 data bits with two flag bits a mouth from the mouths to the segmenter.
+384 data bits with four flag bits a mouth (corrected and uncorrectable for each of its two
+banks) from the mouths to the segmenter.
 
 Implementation
 --------------

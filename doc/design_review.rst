@@ -136,6 +136,93 @@ specification, and the last column names the test or run that covers it.
      - Four-phase handshake with idle reset values (as DR-07).
      - APB-reset bench run after an odd and after an even number of accesses
 
+A third reading reviewed the specification after the second review's fixes. Its faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - A transmit queued for a block that then fails its CRC waits for good; its process
+       stays busy and the next descriptor for it stops ingest.
+     - high
+     - Transmits queued for a dropped block are dropped with an empty-process event each.
+     - bench command run: transmit during ingest of a block that fails its CRC
+   * - R3-2
+     - A transmit for a block whose descriptor waits for admission is lost, or makes the
+       process busy and deadlocks the admission.
+     - high
+     - Commands naming that process wait at the command port until the descriptor is
+       admitted.
+     - bench command run: transmit while the descriptor waits for pages
+   * - R3-3
+     - A core reset just after the core raised the acknowledge lets the APB access end
+       OKAY with cleared read data.
+     - medium
+     - The bridge's held read data and error flag have no reset.
+     - core-reset bench run in mid-access; APB unit bench
+   * - R3-4
+     - A true N_ref above 65,535 (C = 11 at TBS_LBRM 638,984) is truncated to a wrong N_cb.
+     - medium
+     - The MAC sends min(N_ref, 65,535), which gives the same N_cb because N is at most
+       25,344.
+     - interface rule; reference-model test of the clamp
+   * - R3-5
+     - The outcome was open where a process's own idle block meets eviction, where a
+       deferred release meets expiry, and where the nearest deadline's block is still
+       being ingested.
+     - medium
+     - Own idle block released before the shortfall is computed; one free with the
+       expired event only without a waiting release; the nearest stored deadline served.
+     - control unit bench; bench eviction run
+   * - R3-6
+     - The stated largest TBS (786,408) is not a TS 38.214 size and splits into unequal
+       code blocks.
+     - low
+     - The largest sizes within 256 pages (770,808 and 770,568) and the next ones
+       (786,568 and 786,576, oversize) stated.
+     - bench oversize run
+   * - R3-7
+     - The 300-cycle expiry bound ignores event back-pressure.
+     - low
+     - Bound stated as 300 cycles plus the cycles in which the event FIFO is full.
+     - control unit bench
+   * - R3-8
+     - The unsigned eviction key ranks an expired block as the farthest from expiry.
+     - low
+     - Signed key, expired blocks first; the expiry must lie within 511 slots.
+     - control unit bench
+   * - R3-9
+     - Any redundancy version can wrap several times, not only RV2 and RV3 once.
+     - low
+     - Stated, and tested with three passes.
+     - bench run of the RVs with repetition
+   * - R3-10
+     - The east bank positions left channels of 11.67 and 12.66 um.
+     - low
+     - Positions corrected; the floorplan script computes them.
+     - floorplan check in CI
+   * - R3-11
+     - Mouth 2 lies about 46 um from its banks, and its read wire is about 213 um.
+     - low
+     - Stage budgets corrected; repeaters in the gaps beside the keep-out.
+     - slack check of the routed sign-off run
+   * - R3-12
+     - The read gather needs four flags a mouth, not two.
+     - low
+     - Bus plan text corrected.
+     - bus-latency bench; routed-layer script
+   * - R3-13
+     - South-edge pins were planned on the horizontal layers M4 and M6.
+     - low
+     - South pins on M5 and M7.
+     - floorplan check in CI
+
 Checked and found sound in the same readings: page-store geometry, lane-group writes with
 one skid a mouth, the read latency of 5 and the write latency of 3 or 4, the store's read
 rate against the segmenter's need, the smallest block (24 bits, base graph 2, Zc = 7),

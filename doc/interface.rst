@@ -103,7 +103,8 @@ Descriptor beat fields (other bits are ignored):
      - slot at which the block expires
    * - 56:41
      - nref
-     - N_ref of limited-buffer rate matching, 0 for no limit
+     - N_ref of limited-buffer rate matching, 0 for no limit; a larger N_ref is sent as
+       65,535, which gives the same N_cb
 
 The packet holds exactly ceil((A + L) / 128) payload beats. On the last payload beat,
 ingest_tlast is set and ingest_tkeep marks the ceil(((A + L) mod 128) / 8) low bytes that
@@ -114,10 +115,12 @@ The TBS and base graph must be a pair that TS 38.214 gives (with the base graph 
 TS 38.212, section 7.2.2, says), so that every code block of the block has the same size.
 For any other pair the output bits are unspecified.
 
-The block occupies P = ceil((A + L) / 3072) pages of the store. The largest accepted block
-fills 256 pages, so A + L is at most 786,432 bits, and with CRC24A the largest TBS is
-786,408 bits. A block that needs more than 256 pages is dropped up to its tlast with one
-oversize event, and no stored block is evicted for it.
+The block occupies P = ceil((A + L) / 3072) pages of the store. A block fits when it
+needs at most 256 pages, so A + L is at most 786,432 bits (A at most 786,408 with CRC24A).
+The largest sizes that TS 38.214 gives within that limit are 770,808 bits (base graph 2)
+and 770,568 bits (base graph 1); its next sizes, 786,568 and 786,576 bits, need 257 pages.
+A block that needs more than 256 pages is dropped up to its tlast with one oversize event,
+and no stored block is evicted for it.
 
 The CRC is checked over a and p together, a_0 first into the division; the block is
 correct when the remainder is zero (TS 38.212, section 5.1).
@@ -138,12 +141,14 @@ hold:
 1. its process is not busy (see HARQ processes), and
 2. the free pages cover P, after eviction of idle blocks as described under Eviction.
 
-If the free and idle pages together cannot cover P, ingest waits until an encode ends or
-pages are freed. A descriptor for a process that holds an idle block releases that block at
-admission, because new data replaces it.
+A descriptor for a process that holds an idle block releases that block at admission,
+because new data replaces it, and the released pages count as free before any eviction is
+considered. If the free and idle pages together cannot cover P, ingest waits until an
+encode ends or pages are freed.
 
 CRC failure. A block whose CRC fails is dropped, its pages are returned, its process entry
-is left empty, and one CRC-fail event is sent.
+is left empty, and one CRC-fail event is sent. Transmits already queued for that block are
+dropped, each with one empty-process event. A malformed block is handled the same way.
 
 Commands
 --------
@@ -203,7 +208,9 @@ A transmit is checked against the process entry when it is accepted:
 * otherwise it joins the pending queue.
 
 The queue holds 32 transmits. cmd_ready is low while a transmit or release cannot be taken
-(queue full, or the process-table pipeline busy). A release with a matching ndi frees an
+(queue full, or the process-table pipeline busy). A transmit or release that names the
+process of a descriptor waiting for admission waits at the command port, with cmd_ready
+low, until that descriptor is admitted, and is then checked against the new block. A release with a matching ndi frees an
 idle block at once, and the block of a busy process when the process becomes idle; a
 release for an empty process or with another ndi is dropped with the matching event. No
 event is sent for a release that takes effect.
@@ -215,7 +222,8 @@ The scheduler grants the encode chain to the pending transmit whose air deadline
 nearest. The order key is (deadline - slot) as a 10-bit two's-complement number, so a
 deadline up to 512 slots in the past sorts ahead of every future one. Equal keys go in
 arrival order. A transmit of a block that is still being ingested waits until the block is
-stored. One transmit-done event is sent when the last bit of the transmission has been
+stored, and meanwhile the scheduler serves the nearest deadline among the transmits whose
+blocks are stored. One transmit-done event is sent when the last bit of the transmission has been
 accepted on the output stream.
 
 HARQ processes
@@ -224,15 +232,21 @@ HARQ processes
 A process is busy while its block is being ingested, while a transmit of it is pending, and
 while it is being encoded. Otherwise a process with a block is idle. A release, an expiry or
 a new block for a busy process takes effect when the process becomes idle. A new block for
-a busy process holds ingest (ingest_tready low on its descriptor) until then.
+a busy process holds ingest (ingest_tready low on its descriptor) until then, so the MAC
+should send new data for a process only once its pending transmits have been granted.
+When a block with a deferred release also expires, it is freed once, and the expired event
+is sent only if no release was waiting.
 
-Expiry. After each slot tick every stored block with (slot - expiry) mod 1024 below 512 is
+Expiry. The expiry slot must lie less than 512 slots after the slot in which the block
+arrives. After each slot tick every stored block with (slot - expiry) mod 1024 below 512 is
 expired: an idle one is freed at once with an expired event, a busy one when it becomes
-idle. The check takes at most 300 cycles after the tick.
+idle. The check ends at most 300 cycles after the tick, plus the cycles in which the event
+FIFO is full.
 
 Eviction. When an admitted block needs more pages than are free, and free and idle pages
-together cover it, idle blocks are evicted in order of nearest expiry (the smallest
-(expiry - slot) mod 1024, ties to the lower process number), one evicted event each, until
+together cover it, idle blocks are evicted in order of nearest expiry (the smallest (expiry - slot) taken as
+a 10-bit two's-complement number, so an expired block goes first, ties to the lower
+process number), one evicted event each, until
 the free pages cover the block. Busy blocks are never evicted.
 
 Events
@@ -316,7 +330,8 @@ each code block when C > 1, LDPC per section 5.3.2 with the lifting size and set
 Table 5.3.2-1, and bit selection per section 5.4.2.1 with E_r from G, N_L, Q_m and C (all
 code blocks scheduled). Limited-buffer rate matching (section 5.4.2.1 with I_LBRM = 1, as
 section 7.2.5 sets for the DL-SCH) uses N_cb = min(N, N_ref) when nref is not zero and
-N_cb = N otherwise. Both k0 and the wrap use N_cb, and the wrap may fall at any bit.
+N_cb = N otherwise. Both k0 and the wrap use N_cb, and the wrap may fall at any bit. Every redundancy version
+can wrap, and wraps as often as E_r needs (repetition).
 
 APB registers
 -------------
@@ -394,7 +409,9 @@ transmit and counter is lost, and the slot counter restarts at 0. The ingest por
 drops beats until a descriptor beat, because the sender is not reset and can resume in
 mid-packet. An output packet cut by the reset is not resumed; the next packet starts a
 transmission (out_tuser bit 0). APB accesses during the reset and the clear end with
-PSLVERR. The ECC_INJECT and SCRATCH registers are cleared.
+PSLVERR. The ECC_INJECT and SCRATCH registers are cleared. The bridge's held read data and
+error flag keep their values through a core reset, so an access whose acknowledge was
+raised just before the reset still ends with the data and error that the core produced.
 
 APB reset alone (presetn). apb_pready and apb_pslverr stay low while presetn is low. An
 access in progress is abandoned: the APB side does not complete it. If the core has

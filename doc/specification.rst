@@ -195,7 +195,7 @@ base graph 1) are held in registers from the first pass. Parity rows are produce
 circular order from the row that holds k0, E at a time, in groups of rows that are
 consecutive in sending order (the second review's case 4). The rate matcher takes
 systematic blocks through read slots of its own, interleaved with the engines' reads,
-including the second pass that RV2 and RV3 need after the wrap. A buffer half is released
+including the further passes that any redundancy version needs after each wrap. A buffer half is released
 only when the rate matcher has sent its code block's last bit.
 
 The cycle count per full base-graph-1 code block at Zc = 384 is derived from the tables
@@ -257,16 +257,16 @@ routing on every layer.
      - mouth 2
    * - 6, 7
      - 238.02
-     - 290.35
+     - 290.68
      - R180, MX around a 12 um channel
      - mouth 3
    * - 8, 9
-     - 290.35
-     - 342.68
+     - 290.68
+     - 343.34
      - R180, MX around a 12 um channel
      - mouth 4
    * - 10, 11
-     - 342.68
+     - 343.34
      - 396.00
      - R180, MX around a 12 um channel
      - mouth 5
@@ -299,7 +299,8 @@ banks 4 and 5 from under the keep-out.
 
 Pins lie on the band's part of each edge: ingest, commands and events on the west,
 the output stream on the east, APB and scan on the south, and clk and rst_n at the south
-centre, on M4 and M6. Signals route on M1 to M7, and M8 and M9 carry power only.
+centre. Pins on the west and east edges use the horizontal layers M4 and M6, and pins on
+the south edge the vertical layers M5 and M7. Signals route on M1 to M7, and M8 and M9 carry power only.
 
 Bus plan
 --------
@@ -332,11 +333,12 @@ register path, so its wire is the design's largest single delay.
      - 360 (mouth 5)
      - M6 in the band, repeated
    * - mouth to bank
-     - 20
+     - 20 (46 for mouth 2, across the gaps beside the keep-out)
      - skid select, macro setup (50 ps, with the 10% derate)
    * - bank to mouth capture
-     - 170 (read pins at the top of the bank)
-     - macro clock to output 218 ps, 240 ps derated, M5 in the channel
+     - 170 (read pins at the top of the bank), 213 for mouth 2
+     - macro clock to output 218 ps, 240 ps derated, M5 in the channel; mouth 2's wires
+       are repeated in the gaps beside the keep-out
    * - capture to decode register
      - 10
      - SEC-DED syndrome and correction of two lanes
