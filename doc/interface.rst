@@ -339,8 +339,12 @@ APB registers
 The APB3 slave (apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0], apb_pwdata[31:0],
 apb_prdata[31:0], apb_pready, apb_pslverr) runs on pclk. Every access crosses to the core,
 so it takes several pclk cycles. An access to an unmapped address ends with PSLVERR and
-reads zero. While the core is in reset or clearing its tables, every access ends at once
-with PSLVERR and has no effect.
+reads zero. While the core is in reset or clearing its tables, every access ends with
+PSLVERR and has no effect. The core's ready level reaches the APB side through a
+synchronizer, so for two or three pclk edges after a core reset is asserted, and after
+the clear ends, an access still takes wait states before it ends with PSLVERR; otherwise
+such an access ends in its first cycle. A write to a read-only register is ignored
+without an error.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,5 @@
+--timescale 1ns/100fs
+rtl/reset_sync.sv
+rtl/sync_2ff.sv
+rtl/apb_regs.sv
+tb/units/apb_tb.sv
