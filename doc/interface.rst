@@ -307,7 +307,8 @@ block of a transmission is one packet carrying its E_r selected bits e_0 ... e_(
 (TS 38.212, section 5.4.2.1, before bit interleaving), in the bit order above. The packet
 has ceil(E_r / 128) beats. On the last beat, out_tlast is set, bits above E_r are zero and
 out_tkeep marks the bytes that hold at least one selected bit; on other beats it is all
-ones.
+ones. A code block whose E_r is 0 (a G below C N_L Q_m) is sent as one beat of zeros
+with out_tkeep clear.
 
 .. list-table:: out_tuser, on every beat of a packet
    :header-rows: 1

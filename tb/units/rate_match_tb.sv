@@ -1,0 +1,346 @@
+`timescale 1ns/1ps
+
+module rate_match_tb;
+
+  import belay_pkg::*;
+
+  localparam int MAX_CBS = 1024;
+  localparam int MAX_COLUMNS = 66 * MAX_CBS;
+  localparam int MAX_BEATS = 65536;
+
+  // run options
+  string vectors;
+  int reset_at;
+  bit throughput;
+  int valid_percent;
+  int ready_percent;
+  int unsigned seed;
+
+  // vectors
+  logic [104:0] desc_mem [MAX_CBS];
+  logic [383:0] code_mem [MAX_COLUMNS];
+  logic [127:0] beat_mem [MAX_BEATS];
+  logic [15:0] needed_mem [MAX_CBS];
+  logic [31:0] count_mem [3];
+  int cb_count;
+  int code_offset [MAX_CBS];
+  int beat_offset [MAX_CBS];
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic test_en = 1'b0;
+
+  logic cw_valid = 1'b0;
+  logic [383:0] cw_data = '0;
+  logic [6:0] cw_col = '0;
+  logic cw_first = 1'b0;
+  cb_desc_t cw_desc = '0;
+  logic cw_ready;
+  logic cb_done;
+  logic [1:0] half_free;
+  logic [127:0] out_tdata;
+  logic [15:0] out_tkeep;
+  logic [15:0] out_tuser;
+  logic out_tlast;
+  logic out_tvalid;
+  logic out_tready = 1'b0;
+  logic txd_valid;
+  logic [7:0] txd_process;
+  logic [1:0] txd_rv;
+
+  rate_match dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_en(test_en),
+    .cw_valid(cw_valid),
+    .cw_data(cw_data),
+    .cw_col(cw_col),
+    .cw_first(cw_first),
+    .cw_desc(cw_desc),
+    .cw_ready(cw_ready),
+    .cb_done(cb_done),
+    .half_free(half_free),
+    .out_tdata(out_tdata),
+    .out_tkeep(out_tkeep),
+    .out_tuser(out_tuser),
+    .out_tlast(out_tlast),
+    .out_tvalid(out_tvalid),
+    .out_tready(out_tready),
+    .txd_valid(txd_valid),
+    .txd_process(txd_process),
+    .txd_rv(txd_rv)
+  );
+
+  always #0.5 clk = !clk;
+
+  int cycle = 0;
+  int errors = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20) $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return ($urandom % 100) < percent;
+  endfunction
+
+  function automatic cb_desc_t desc_of(int index);
+    return cb_desc_t'(desc_mem[index]);
+  endfunction
+
+  function automatic int beats_of(int index);
+    cb_desc_t desc;
+    desc = desc_of(index);
+    return (desc.er == 0) ? 1 : (int'(desc.er) + 127) / 128;
+  endfunction
+
+  // encoder stand-in: columns in circular order from the one that holds k0
+  int send_cb = 0;
+  int send_column;
+  int send_count;
+
+  function automatic int first_column(int index);
+    cb_desc_t desc;
+    desc = desc_of(index);
+    return 2 + int'(desc.k0) / int'(desc.zc);
+  endfunction
+
+  function automatic int next_column(int index, int column);
+    cb_desc_t desc;
+    desc = desc_of(index);
+    if ((column - 1) * int'(desc.zc) >= int'(desc.ncb)) return 2;
+    return column + 1;
+  endfunction
+
+  task automatic present();
+    cb_desc_t desc;
+    desc = desc_of(send_cb);
+    cw_valid <= 1'b1;
+    cw_data <= code_mem[code_offset[send_cb] + send_column - 2];
+    cw_col <= 7'(send_column);
+    cw_first <= (send_count == 0);
+    cw_desc <= desc;
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cw_valid <= 1'b0;
+    end else begin
+      if (cb_done && !(cw_valid && cw_ready)) fail("cb_done without a column handshake");
+      if (cw_valid && cw_ready) begin
+        send_count++;
+        if (cb_done) begin
+          if (send_count != int'(needed_mem[send_cb])) begin
+            fail($sformatf("code block %0d done after %0d columns, expected %0d", send_cb, send_count, needed_mem[send_cb]));
+          end
+          send_cb++;
+          send_count = 0;
+          if (send_cb < cb_count) send_column = first_column(send_cb);
+        end else begin
+          if (send_count >= int'(needed_mem[send_cb])) begin
+            fail($sformatf("code block %0d not done after %0d columns", send_cb, send_count));
+          end
+          send_column = next_column(send_cb, send_column);
+        end
+        cw_valid <= 1'b0;
+      end
+      if ((!cw_valid || cw_ready) && send_cb < cb_count && (throughput || chance(valid_percent))) begin
+        present();
+      end
+    end
+  end
+
+  // control outputs are known from the first edge after reset
+  logic out_of_reset = 1'b0;
+
+  always @(posedge clk) begin
+    out_of_reset <= rst_n;
+    if (out_of_reset && rst_n && $isunknown({cw_ready, cb_done, half_free, out_tvalid, txd_valid})) begin
+      fail("unknown control output");
+    end
+  end
+
+  // output checks
+  int out_cb = 0;
+  int out_beat = 0;
+  int packets = 0;
+  logic [1:0] expect_half = '0;
+  logic expect_txd = 1'b0;
+  logic [7:0] expect_process;
+  logic [1:0] expect_rv;
+  logic out_waiting = 1'b0;
+  logic [160:0] out_held;
+  int bubbles = 0;
+  logic in_reset = 1'b0;
+  int cut_packets = 0;
+
+  always @(posedge clk) in_reset <= !rst_n;
+  int last_beat_cycle [$];
+
+  task automatic check_beat();
+    cb_desc_t desc;
+    int beats;
+    bit last;
+    logic [15:0] keep;
+    logic [15:0] user;
+    int bytes;
+    desc = desc_of(out_cb);
+    beats = beats_of(out_cb);
+    last = (out_beat == beats - 1);
+    bytes = (desc.er == 0) ? 0 : (int'(desc.er) % 128 == 0) ? 16 : (int'(desc.er) % 128 + 7) / 8;
+    keep = last ? 16'((32'd1 << bytes) - 1) : 16'hFFFF;
+    user = {4'd0, desc.rv, desc.process, desc.last_cb, desc.first_cb && out_beat == 0};
+    if ($isunknown({out_tdata, out_tkeep, out_tuser, out_tlast})) fail("output beat with unknown bits");
+    if (out_tdata !== beat_mem[beat_offset[out_cb] + out_beat]) begin
+      fail($sformatf("code block %0d beat %0d of %0d: %h, expected %h", out_cb, out_beat, beats, out_tdata,
+        beat_mem[beat_offset[out_cb] + out_beat]));
+    end
+    if (out_tkeep !== keep) fail($sformatf("code block %0d beat %0d tkeep %h, expected %h", out_cb, out_beat, out_tkeep, keep));
+    if (out_tlast !== last) fail($sformatf("code block %0d beat %0d tlast %b", out_cb, out_beat, out_tlast));
+    if (out_tuser !== user) fail($sformatf("code block %0d beat %0d tuser %h, expected %h", out_cb, out_beat, out_tuser, user));
+    if (!last) begin
+      out_beat++;
+      return;
+    end
+    expect_half[desc.half] = 1'b1;
+    if (desc.last_cb) begin
+      expect_txd = 1'b1;
+      expect_process = desc.process;
+      expect_rv = desc.rv;
+    end
+    last_beat_cycle.push_back(cycle);
+    out_beat = 0;
+    out_cb++;
+    packets++;
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (half_free !== expect_half) fail($sformatf("half_free %b, expected %b", half_free, expect_half));
+      if (txd_valid !== expect_txd) fail($sformatf("txd_valid %b, expected %b", txd_valid, expect_txd));
+      if (txd_valid && (txd_process !== expect_process || txd_rv !== expect_rv)) fail("transmission done for another process");
+      expect_half = '0;
+      expect_txd = 1'b0;
+      if (out_waiting && (out_tvalid !== 1'b1 || {out_tdata, out_tkeep, out_tuser, out_tlast} !== out_held)) begin
+        fail("output beat withdrawn or changed before out_tready");
+      end
+      if (out_tvalid && out_tready) begin
+        if (out_cb >= cb_count) fail("output beat past the end");
+        else check_beat();
+      end
+      if (out_beat != 0 && !out_tvalid && out_tready) bubbles++;
+      out_waiting <= out_tvalid && !out_tready;
+      out_held <= {out_tdata, out_tkeep, out_tuser, out_tlast};
+      out_tready <= throughput || chance(ready_percent);
+    end else begin
+      if (in_reset && out_tvalid !== 1'b0) fail("out_tvalid in reset");
+      out_waiting <= 1'b0;
+      expect_half = '0;
+      expect_txd = 1'b0;
+    end
+  end
+
+  // a core reset cuts the transmission in flight, which is not resumed
+  task automatic restart();
+    int next;
+    $display("reset at cycle %0d in code block %0d beat %0d", cycle, out_cb, out_beat);
+    if (out_beat != 0) cut_packets++;
+    next = send_cb + 1;
+    while (next < cb_count && !desc_of(next).first_cb) next++;
+    send_cb = next;
+    send_count = 0;
+    if (send_cb < cb_count) send_column = first_column(send_cb);
+    out_cb = send_cb;
+    out_beat = 0;
+    $display("output goes on at code block %0d", send_cb);
+  endtask
+
+  initial begin
+    int code_total;
+    int beat_total;
+    if (!$value$plusargs("vectors=%s", vectors)) vectors = "vectors";
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
+    if (!$value$plusargs("valid=%d", valid_percent)) valid_percent = 70;
+    if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 60;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    throughput = $test$plusargs("throughput");
+    void'($urandom(seed));
+
+    $readmemh({vectors, "/rm_desc.hex"}, desc_mem);
+    $readmemh({vectors, "/rm_code.hex"}, code_mem);
+    $readmemh({vectors, "/rm_out.hex"}, beat_mem);
+    $readmemh({vectors, "/rm_needed.hex"}, needed_mem);
+    $readmemh({vectors, "/rm_counts.hex"}, count_mem);
+    cb_count = count_mem[0];
+    if (cb_count == 0) begin
+      $display("no vectors in %s", vectors);
+      $display("UNIT FAIL");
+      $finish;
+    end
+    code_total = 0;
+    beat_total = 0;
+    for (int i = 0; i < cb_count; i++) begin
+      code_offset[i] = code_total;
+      beat_offset[i] = beat_total;
+      code_total += desc_of(i).bg2 ? 50 : 66;
+      beat_total += beats_of(i);
+    end
+    if (code_total != int'(count_mem[1]) || beat_total != int'(count_mem[2])) begin
+      $display("vector counts disagree: %0d columns, %0d beats", code_total, beat_total);
+      $display("UNIT FAIL");
+      $finish;
+    end
+    $display("rate_match: %0d code blocks, %0d beats", cb_count, beat_total);
+    send_column = first_column(0);
+    send_count = 0;
+
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    if (reset_at > 0) begin
+      fork
+        begin
+          wait (cycle == reset_at);
+          @(negedge clk);
+          rst_n = 1'b0;
+          restart();
+          repeat (3) @(posedge clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join_none
+    end
+
+    fork
+      begin
+        wait (out_cb == cb_count && send_cb == cb_count);
+        repeat (50) @(posedge clk);
+      end
+      begin
+        while (cycle < 2000000) @(posedge clk);
+        fail($sformatf("timeout: sent code block %0d, output code block %0d beat %0d", send_cb, out_cb, out_beat));
+      end
+    join_any
+
+    if (out_cb != cb_count) fail($sformatf("ended at code block %0d of %0d", out_cb, cb_count));
+    if (out_tvalid) fail("output after the last code block");
+
+    if (throughput) begin
+      real mean;
+      mean = real'(last_beat_cycle[last_beat_cycle.size() - 1] - last_beat_cycle[0]) / real'(last_beat_cycle.size() - 1);
+      $display("FIGURE rm_cb_cycles %0.1f", mean);
+      $display("FIGURE rm_bubbles %0d", bubbles);
+      if (bubbles != 0) fail($sformatf("%0d cycles without a beat inside packets", bubbles));
+    end
+
+    $display("cycles %0d, packets %0d, packets cut by reset %0d, errors %0d", cycle, packets, cut_packets, errors);
+    if (errors == 0) $display("UNIT PASS");
+    else $display("UNIT FAIL");
+    $finish;
+  end
+
+endmodule

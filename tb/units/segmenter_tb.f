@@ -1,0 +1,11 @@
+--timescale 1ns/1ps
+$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+rtl/belay_pkg.sv
+rtl/clock_gate.sv
+rtl/seg_divider.sv
+rtl/seg_params.sv
+rtl/seg_reader.sv
+rtl/seg_crc24b.sv
+rtl/seg_funnel.sv
+rtl/segmenter.sv
+tb/units/segmenter_tb.sv
