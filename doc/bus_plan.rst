@@ -30,7 +30,7 @@ segmenter registers the data.
      - M6 in the band, M7 in the channels
      - 3 cycles, 4 when a read displaces the beat
    * - read address
-     - 11 + 3 per mouth
+     - 11 + 1 per mouth
      - segmenter to the mouths to the banks
      - mouth
      - M6/M7
@@ -80,7 +80,9 @@ segmenter registers the data.
      - SRAM access
 
 The write broadcast carries four lanes of 39 bits, the 11-bit row address and three control
-bits (the lane group and a valid bit). Each mouth takes the beat only for its own two
+bits (the lane group and a valid bit). The read address carries the 11-bit row address and
+a valid bit to each mouth; the mouth needs no lane group, because a read takes all twelve
+banks. Each mouth takes the beat only for its own two
 banks. The read gather carries 39 bits from each of the twelve banks to their mouths, and
 384 data bits with four flag bits a mouth (corrected and uncorrectable for each of its two
 banks) from the mouths to the segmenter.
