@@ -1,0 +1,178 @@
+#!/usr/bin/env python3
+"""Test vectors for the LDPC encoder unit testbench, from the reference model.
+
+Each case is one code block: its descriptor, the systematic rows that the
+segmenter writes into the code-block buffer, and the columns that the
+encoder must send until the rate matcher has taken E_r bits. The cycle
+count of the measured case comes from the encoder's cycle model in
+model/gen_basegraph.py.
+"""
+
+import argparse
+import pathlib
+import random
+import sys
+
+import numpy as np
+
+HERE = pathlib.Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parent.parent / "model"))
+
+import basegraph  # noqa: E402
+import gen_basegraph  # noqa: E402
+import harq_model as model  # noqa: E402
+
+# pacing of the rate matcher stand-in: one column every PACE cycles, 0 for random
+RANDOM = 0
+
+
+def desc_word(bg, zc, kprime, ncb, k0, er, rv, process):
+    """cb_desc_t with half 0; the bench sets the half."""
+    kb = basegraph.SYSTEMATIC_COLUMNS[bg]
+    fields = [  # most significant first
+        (1, 1), (1, 1), (0, 1), (er, 21), (k0, 15), (ncb, 15), (kb * zc, 14), (kprime, 14),
+        (zc, 9), (basegraph.set_index(zc), 3), (bg - 1, 1), (rv, 2), (process, 8),
+    ]
+    word = 0
+    for value, width in fields:
+        assert 0 <= value < 1 << width
+        word = word << width | value
+    return word
+
+
+def pack(bits):
+    value = 0
+    for index, bit in enumerate(bits):
+        if bit > 0:
+            value |= 1 << index
+    return value
+
+
+class Case:
+    def __init__(self, rng, bg, zc, fillers=0, rv=0, ncb=None, er=None, pace=1, repeat=1, measured=False):
+        kb = basegraph.SYSTEMATIC_COLUMNS[bg]
+        n = basegraph.COLUMNS[bg] * zc - 2 * zc
+        self.bg = bg
+        self.zc = zc
+        self.k = kb * zc
+        self.kprime = self.k - fillers
+        self.ncb = ncb or n
+        self.k0 = model.k0(rv, bg, self.ncb, zc)
+        self.rv = rv
+        lap = self.ncb - sum(1 for d in range(self.ncb) if self.kprime - 2 * zc <= d < self.k - 2 * zc)
+        self.er = er or lap
+        self.pace = pace
+        self.repeat = repeat
+        self.measured = measured
+
+        block = np.array([rng.getrandbits(1) for _ in range(self.kprime)] + [model.NULL] * fillers, dtype=np.int8)
+        coded = model.ldpc_encode(block, bg, zc, basegraph.set_index(zc))
+        self.rows = [pack(block[j * zc:(j + 1) * zc]) for j in range(kb)]
+        self.columns = {c: pack(coded[(c - 2) * zc:(c - 1) * zc]) for c in range(2, basegraph.COLUMNS[bg])}
+        for c in range(2, kb):
+            assert self.columns[c] == self.rows[c]
+
+        self.block = gen_basegraph.CodeBlock(bg, zc, self.kprime, self.ncb, self.k0, self.er)
+        self.sent = [(c, first) for c, first, _ in gen_basegraph.expected_columns(self.block, self.columns)]
+        self.desc = desc_word(bg, zc, self.kprime, self.ncb, self.k0, self.er, rv, rng.randrange(256))
+
+
+def cases(rng):
+    c = Case
+    return [
+        # every column of a full block, then the sustained workload
+        c(rng, 1, 384),
+        c(rng, 1, 384, er=16896, pace=3, repeat=4, measured=True),
+        # small and odd lifting sizes with fillers, every column
+        c(rng, 2, 2, fillers=5),
+        c(rng, 1, 2, fillers=3),
+        c(rng, 1, 7, fillers=20, rv=1),
+        c(rng, 2, 7, fillers=13, rv=2),
+        c(rng, 1, 15, fillers=31, rv=3),
+        c(rng, 2, 15, rv=1, pace=2),
+        # one size of each set index, both graphs
+        c(rng, 2, 64, fillers=40, pace=3),
+        c(rng, 1, 64, rv=2, pace=RANDOM),
+        c(rng, 1, 320, fillers=100, rv=1, pace=3),
+        c(rng, 2, 288, fillers=7, rv=3, pace=RANDOM),
+        c(rng, 1, 352, rv=2),
+        c(rng, 2, 208, fillers=150, pace=RANDOM),
+        c(rng, 1, 208, rv=3, pace=3),
+        c(rng, 2, 5, rv=0),
+        c(rng, 1, 9, fillers=2, rv=1),
+        c(rng, 2, 11, rv=2, pace=RANDOM),
+        c(rng, 1, 13, rv=3),
+        c(rng, 2, 384, fillers=64, pace=3),
+        # limited buffer, wrap at any bit, repetition past N_cb
+        c(rng, 1, 36, fillers=10, rv=2, ncb=1500, er=4000, pace=RANDOM),
+        c(rng, 2, 26, rv=3, ncb=777, er=2000),
+        c(rng, 1, 4, rv=0, ncb=50, er=300, pace=RANDOM),
+        c(rng, 2, 120, fillers=33, rv=1, ncb=3000, er=7000, pace=3),
+        # stop inside a lap
+        c(rng, 1, 144, rv=1, er=5000, pace=RANDOM),
+        c(rng, 2, 384, rv=2, er=9000, pace=3),
+    ] + [random_case(rng) for _ in range(16)]
+
+
+def random_case(rng):
+    bg = rng.choice((1, 2))
+    zc = rng.choice(basegraph.LIFTING_SIZES)
+    k = basegraph.SYSTEMATIC_COLUMNS[bg] * zc
+    n = basegraph.COLUMNS[bg] * zc - 2 * zc
+    fillers = rng.randrange(min(4 * zc, k - 2 * zc - 1) + 1)
+    ncb = n if rng.random() < 0.5 else rng.randrange(2 * zc, n + 1)
+    er = rng.randrange(1, 3 * ncb)
+    return Case(rng, bg, zc, fillers=fillers, rv=rng.randrange(4), ncb=ncb, er=er, pace=rng.choice((0, 1, 2, 3)))
+
+
+def write(path, words, digits):
+    lines = ["// generated by tb/units/ldpc_enc_vectors.py from the reference model, do not edit"]
+    lines += [f"{w:0{digits}x}" for w in words]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    args.out.mkdir(parents=True, exist_ok=True)
+
+    rng = random.Random(args.seed)
+    _, schedules = gen_basegraph.build()
+    items = cases(rng)
+
+    rows = []
+    columns = []
+    words = []
+    for case in items:
+        counts = []
+        for engines in gen_basegraph.ENGINE_CHOICES:
+            per_graph = {bg: schedules[(engines, bg)] for bg in (1, 2)}
+            counts.append(gen_basegraph.block_cycles(per_graph, engines, case.block, case.pace)
+                          if case.measured else 0)
+        # descriptor 104:0, first row 120:105, first column 136:121, columns 152:137,
+        # pace 156:153, derived cycles for E = 1 to 3 from bit 157 in 16-bit fields,
+        # blocks back to back 208:205
+        word = case.desc
+        word |= len(rows) << 105
+        word |= len(columns) << 121
+        word |= len(case.sent) << 137
+        word |= case.pace << 153
+        for index, count in enumerate(counts):
+            word |= count << (157 + 16 * index)
+        word |= case.repeat << 205
+        words.append(word)
+        rows += case.rows
+        # first flag 391, column 390:384, data 383:0
+        columns += [(first << 391) | (c << 384) | case.columns[c] for c, first in case.sent]
+
+    write(args.out / "ldpc_cases.hex", words, 53)
+    write(args.out / "ldpc_rows.hex", rows, 96)
+    write(args.out / "ldpc_cols.hex", columns, 98)
+    write(args.out / "ldpc_counts.hex", [len(words), len(rows), len(columns)], 8)
+    print(f"{len(words)} cases, {len(rows)} rows, {len(columns)} columns in {args.out}")
+
+
+if __name__ == "__main__":
+    main()
