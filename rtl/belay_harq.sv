@@ -1,7 +1,7 @@
 module belay_harq
   import belay_pkg::*;
 #(
-  parameter int ENGINES = 2
+  parameter int ENGINES = 1
 ) (
   input logic clk,
   input logic rst_n,
