@@ -362,15 +362,27 @@ module rate_match
       if (skid_valid) begin
         out_tdata <= skid_data;
         out_tkeep <= skid_keep;
-        out_tuser <= skid_user;
-        out_tlast <= skid_last;
         output_half <= skid_half;
       end else begin
         out_tdata <= beat_data;
         out_tkeep <= beat_keep;
+        output_half <= packet[0].half;
+      end
+    end
+  end
+
+  // control outputs are known from reset on
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_tuser <= '0;
+      out_tlast <= 1'b0;
+    end else if (output_open) begin
+      if (skid_valid) begin
+        out_tuser <= skid_user;
+        out_tlast <= skid_last;
+      end else begin
         out_tuser <= beat_user;
         out_tlast <= beat_last;
-        output_half <= packet[0].half;
       end
     end
   end
