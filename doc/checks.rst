@@ -1,0 +1,188 @@
+Project checks
+==============
+
+Belay-HARQ is signed off by the installed sign-off command with the configuration in
+``signoff/belay_harq.toml``. The command covers the testbench runs, coverage, mutants,
+equivalence of the final netlist, crossings, timing, the layout and the decks. The checks
+below cover the rest: targets of the specification that the command does not measure, and
+the equivalence proof that CI runs on the placed netlist. Each is run by make, fails when
+it cannot run (a missing input, a tool error or a missing result line), and has a
+self-test target that gives it a bad input and passes only when the check rejects it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 16 14 20
+
+   * - Check
+     - What it checks
+     - Bar
+     - Make target
+     - Seen to fail by
+   * - SLVT share
+     - Cells whose name ends in ``_ASAP7_75t_SL`` among the standard cells of a flat
+       netlist or DEF. Fill, tap and decap cells and the macros are not counted.
+     - at most 25%
+     - ``check-slvt``
+     - ``check-slvt-selftest``: every RVT and LVT cell of the design renamed to SLVT
+   * - X after reset
+     - A four-state simulation from an unknown state. Both resets are asserted at time
+       zero with clk at 0.8888 ns and pclk at 10 ns, released after eight pclk cycles,
+       and followed by the 256-cycle clear, one APB read of STATUS and 64 more cycles.
+       The control outputs are sampled at every falling edge of their own clock from the
+       fourth pclk cycle of the reset to the end.
+     - no control output unknown in any sample
+     - ``xcheck`` (RTL), ``xcheck-netlist``
+     - ``xcheck-selftest``: the reset synchronizers without their asynchronous clear
+   * - Scan flush
+     - With scan_mode and scan_en high and rst_n and presetn released, a pattern is
+       shifted through every chain, the core chains on clk and the APB chains on pclk,
+       one clock at a time at 10 ns. Each chain's pattern (0011, then 92 pseudo-random
+       bits) must arrive at scan_out exactly as many cycles later as the chain has flops,
+       inverted when that number is odd.
+     - all 96 bits of every chain of the 16
+     - ``scan-flush``
+     - ``scan-flush-selftest``: the chain file with chain 0 one flop short
+   * - Bus layers
+     - The routed wire length of each planned bus, by layer.
+     - at least 80% on the planned layers, and no bus without routed nets
+     - ``bus-layers``
+     - ``bus-layers-selftest``: the routed DEF without the nets of the codeword bus
+   * - Equivalence
+     - The placed netlist against the RTL, with scan_en and scan_mode held low, scan_out
+       taken off both sides, clk and pclk as clocks and the check for pulses on clocks
+       and resets off. The run is limited to 1,200 s.
+     - a proof (a difference or no answer fails)
+     - ``eqcheck``
+     - ``eqcheck-selftest``: the netlist with rst_n and presetn swapped, which must be found unequal
+
+``make checks`` runs every check but the bus layers, which need a routed database, and
+``make checks-selftest`` runs the matching self-tests. The commands and options of the
+simulator and the equivalence checker are in ``tools/checks/``.
+
+Inputs
+------
+
+By default every check reads the outputs of the placement stage. Each input can be given
+on the make command line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Used by
+   * - ``SLVT_DESIGN``
+     - ``$(BUILD)/place/place.def``
+     - SLVT share
+   * - ``XCHECK_NETLIST``
+     - ``$(BUILD)/place/place.v``
+     - X after reset, netlist
+   * - ``SCAN_NETLIST``, ``SCAN_CHAINS``
+     - ``$(BUILD)/place/place.v``, ``$(BUILD)/place/scan_chains.tsv``
+     - scan flush
+   * - ``EQCHECK_NETLIST``
+     - ``$(BUILD)/place/place.v``
+     - equivalence
+   * - ``ROUTED_DEF``
+     - ``$(BUILD)/final/belay_harq.def``
+     - bus layers
+
+The RTL runs read the files of ``design.json`` (or ``RTL_FILES``) and the macro models in
+``rtl/models/``. The netlist runs read the PDK's RVT cell models in place from
+``$FLOW_HOME/platforms/asap7/verilog/stdcell``, with their timing off. The PDK has no
+Verilog for the LVT and SLVT cells, so ``scripts/cell_models.py`` writes a wrapper for
+each around its RVT model into the build folder.
+
+X after reset
+-------------
+
+``tb/xcheck_tb.sv`` drives every input to a known value and holds the event and output
+streams ready. It runs unchanged on the RTL and on a netlist, since it uses the ports
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Sampled on
+   * - ingest_tready, cmd_ready, event_tvalid, out_tvalid, out_tlast, out_tuser[15:0]
+     - falling edge of clk
+   * - apb_pready, apb_pslverr
+     - falling edge of pclk
+
+The event stream has no user bits, so out_tuser is the only user field checked. The read
+of STATUS must end without PSLVERR and show the core ready (bit 0), so that the samples
+reach past the clear. The run prints, for each output, the number of unknown samples and
+the first and last time of one, and ends with ``XCHECK PASS`` or ``XCHECK FAIL``.
+
+Scan flush
+----------
+
+``scripts/scan_flush.py`` reads the chain order that placement writes beside the placed
+DEF (``scan_chains.tsv``, with the columns chain, position and instance) and the chain
+count and APB chain of ``flow/settings.tcl``. It fails unless chains 0 to 15 are all
+present with consecutive positions. It writes each chain's length, inversion and clock
+into ``scan_chains.svh``, which ``tb/scan_flush_tb.sv`` includes. Every stage of a chain
+is an SDFH flop, which has only QN, and the next stage's SI is taken from that QN, so a
+chain of odd length inverts. The bit that enters a chain of N flops before clock edge k
+appears at scan_out after edge k + N - 1. The testbench first runs clk alone for the core
+chains and then pclk alone for the APB chain, so a flop on the wrong clock breaks its
+chain.
+
+Bus layers
+----------
+
+``scripts/bus_layers.py`` reads a routed DEF and the technology LEF of the platform. The
+table at its top gives each bus of the bus plan with its planned layers and the pins
+that the bus ends on: the stage registers' outputs, the macro pins and the ports. A bus
+is every net at those pins together with every net joined to them through a buffer or
+inverter that the layout added, and each net is counted with all its branches. Where a
+bus ends on pins, the pin layers of the plan (M4 and M6) count as planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Pins
+     - Planned layers
+   * - ingest
+     - ingest ports but ingest_tready
+     - M4, M5, M6
+   * - write broadcast
+     - ingest head register outputs, bank write data pins
+     - M6, M7
+   * - read address
+     - segmenter address register outputs, bank address, enable and write pins
+     - M6, M7
+   * - read gather
+     - bank read data pins, mouth decode register outputs
+     - M5, M6
+   * - code-block write
+     - segmenter output register outputs, register file write pins
+     - M4, M5
+   * - code-block read
+     - register file read data pins
+     - M4, M5
+   * - codeword
+     - encoder output register outputs
+     - M4, M5
+   * - output
+     - rate-matcher output register outputs, output ports but out_tready
+     - M4, M5, M6
+   * - command
+     - cmd_data and cmd_valid ports
+     - M4, M5, M6
+   * - process table
+     - process-table SRAM pins
+     - M4, M5
+
+Equivalence
+-----------
+
+The reference is the RTL written as word-level cells by synthesis, without scan_out. The
+netlist is copied by ``scripts/drop_outputs.py`` with scan_out turned into internal wires.
+The job is written from ``tools/checks/eqcheck.yaml.in`` and run from the real path of the
+build folder, with its inputs in ``eqcheck/`` below it and the synthesis stages in
+``synth/stages`` as hints. Only a proof passes. An unknown in the RTL must be matched by
+the netlist unless ``EQCHECK_GOLDEN_X=dont_care`` is given, which the pass line then
+names.

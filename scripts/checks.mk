@@ -1,0 +1,144 @@
+include tools/checks/checks.mk
+
+CHECKS_DIR = $(BUILD)/checks
+CHECK_MACROS = fakeram7_2048x39 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
+CHECK_MODELS = $(sort $(wildcard rtl/models/*.sv))
+CHECK_LIBERTY = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))) \
+    $(foreach macro,$(CHECK_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+SLVT_DESIGN ?= $(PLACE_DIR)/place.def
+XCHECK_NETLIST ?= $(PLACE_DIR)/place.v
+SCAN_NETLIST ?= $(PLACE_DIR)/place.v
+SCAN_CHAINS ?= $(PLACE_DIR)/scan_chains.tsv
+EQCHECK_NETLIST ?= $(PLACE_DIR)/place.v
+EQCHECK_REMOVED_PORTS = scan_out
+ROUTED_DEF ?= $(BUILD)/final/belay_harq.def
+
+.PHONY: checks checks-selftest check-slvt check-slvt-selftest xcheck xcheck-netlist xcheck-selftest \
+    scan-flush scan-flush-selftest bus-layers bus-layers-selftest eqcheck eqcheck-selftest
+
+checks: check-slvt xcheck xcheck-netlist scan-flush eqcheck
+checks-selftest: check-slvt-selftest xcheck-selftest scan-flush-selftest eqcheck-selftest
+
+$(PLACE_DIR)/place.v $(PLACE_DIR)/place.def $(PLACE_DIR)/scan_chains.tsv: $(PLACE_DIR)/place.odb
+
+# threshold mix
+check-slvt: $(SLVT_DESIGN)
+	$(PYTHON) scripts/check_slvt.py $(SLVT_DESIGN)
+
+check-slvt-selftest: $(SLVT_DESIGN)
+	@mkdir -p $(CHECKS_DIR)/selftest
+	sed -E 's/_ASAP7_75t_(R|L)([^A-Za-z0-9_]|$$)/_ASAP7_75t_SL\2/g' $(SLVT_DESIGN) > $(CHECKS_DIR)/selftest/all_slvt$(suffix $(SLVT_DESIGN))
+	@if $(PYTHON) scripts/check_slvt.py $(CHECKS_DIR)/selftest/all_slvt$(suffix $(SLVT_DESIGN)) > $(CHECKS_DIR)/selftest/slvt.log 2>&1; then \
+	    cat $(CHECKS_DIR)/selftest/slvt.log; echo "check-slvt-selftest: a design of SLVT cells only was accepted"; exit 1; \
+	else grep 'SLVT share .* FAIL' $(CHECKS_DIR)/selftest/slvt.log && echo "check-slvt-selftest: rejected as it should be"; fi
+
+# four-state reset check, on the RTL and on a netlist
+$(CHECKS_DIR)/xcheck/sources.f: $(RTL_FILES) $(CHECK_MODELS) tb/xcheck_tb.sv FORCE
+	@test -n "$(RTL_FILES)" || { echo "xcheck: no RTL files (from $(DESIGN) or RTL_FILES)"; exit 1; }
+	@mkdir -p $(@D)
+	@printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) $(RTL_FILES) $(CHECK_MODELS) tb/xcheck_tb.sv > $@
+
+xcheck: $(CHECKS_DIR)/xcheck/sources.f
+	CHECK_TOP=xcheck_tb CHECK_SOURCES=$< CHECK_DIR=$(CHECKS_DIR)/xcheck \
+	$(CHECK_SIM_RTL) > $(CHECKS_DIR)/xcheck/xcheck.log 2>&1 || { grep '^xcheck' $(CHECKS_DIR)/xcheck/xcheck.log; tail -3 $(CHECKS_DIR)/xcheck/xcheck.log; exit 1; }
+	@grep '^xcheck' $(CHECKS_DIR)/xcheck/xcheck.log
+	@grep '^XCHECK PASS' $(CHECKS_DIR)/xcheck/xcheck.log
+
+$(CHECKS_DIR)/cells_lvt_slvt.v: scripts/cell_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/cell_models.py $@
+
+xcheck-netlist: $(XCHECK_NETLIST) $(CHECKS_DIR)/cells_lvt_slvt.v tb/xcheck_tb.sv
+	@mkdir -p $(CHECKS_DIR)/xcheck_netlist
+	@printf '%s\n' $(CHECKS_DIR)/cells_lvt_slvt.v $(XCHECK_NETLIST) $(CHECK_MODELS) tb/xcheck_tb.sv > $(CHECKS_DIR)/xcheck_netlist/sources.f
+	CHECK_TOP=xcheck_tb CHECK_SOURCES=$(CHECKS_DIR)/xcheck_netlist/sources.f CHECK_DIR=$(CHECKS_DIR)/xcheck_netlist \
+	$(CHECK_SIM_NETLIST) > $(CHECKS_DIR)/xcheck_netlist/xcheck.log 2>&1 || { grep '^xcheck' $(CHECKS_DIR)/xcheck_netlist/xcheck.log; tail -3 $(CHECKS_DIR)/xcheck_netlist/xcheck.log; exit 1; }
+	@grep '^xcheck' $(CHECKS_DIR)/xcheck_netlist/xcheck.log
+	@grep '^XCHECK PASS' $(CHECKS_DIR)/xcheck_netlist/xcheck.log
+
+# the bad design: reset synchronizers without their asynchronous clear, so the logic is never reset
+RESET_SYNC_SOURCE = $(filter %/reset_sync.sv reset_sync.sv,$(RTL_FILES))
+
+xcheck-selftest: $(RTL_FILES) $(CHECK_MODELS) tb/xcheck_tb.sv
+	@test -n "$(RESET_SYNC_SOURCE)" || { echo "xcheck-selftest: no reset_sync.sv among the RTL files"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/selftest
+	sed -e 's/ or negedge arst_n//' -e "s/if (!arst_n)/if (1'b0)/" $(RESET_SYNC_SOURCE) > $(CHECKS_DIR)/selftest/reset_sync.sv
+	@! cmp -s $(RESET_SYNC_SOURCE) $(CHECKS_DIR)/selftest/reset_sync.sv || { echo "xcheck-selftest: the reset synchronizer was not changed"; exit 1; }
+	@printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) $(filter-out %reset_sync.sv,$(RTL_FILES)) \
+	    $(CHECKS_DIR)/selftest/reset_sync.sv $(CHECK_MODELS) tb/xcheck_tb.sv > $(CHECKS_DIR)/selftest/xcheck_sources.f
+	@if CHECK_TOP=xcheck_tb CHECK_SOURCES=$(CHECKS_DIR)/selftest/xcheck_sources.f CHECK_DIR=$(CHECKS_DIR)/selftest \
+	    $(CHECK_SIM_RTL) > $(CHECKS_DIR)/selftest/xcheck.log 2>&1; then \
+	    grep '^xcheck' $(CHECKS_DIR)/selftest/xcheck.log; echo "xcheck-selftest: a design that is never reset was accepted"; exit 1; \
+	else grep 'unknown in' $(CHECKS_DIR)/selftest/xcheck.log; grep '^XCHECK FAIL' $(CHECKS_DIR)/selftest/xcheck.log && \
+	    echo "xcheck-selftest: rejected as it should be"; fi
+
+# scan shift through every chain
+scan-flush: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/cells_lvt_slvt.v tb/scan_flush_tb.sv
+	@mkdir -p $(CHECKS_DIR)/scan_flush
+	$(PYTHON) scripts/scan_flush.py $(SCAN_CHAINS) --settings flow/settings.tcl --header $(CHECKS_DIR)/scan_flush/scan_chains.svh
+	@printf '%s\n' $(CHECKS_DIR)/cells_lvt_slvt.v $(SCAN_NETLIST) $(CHECK_MODELS) tb/scan_flush_tb.sv > $(CHECKS_DIR)/scan_flush/sources.f
+	CHECK_TOP=scan_flush_tb CHECK_SOURCES=$(CHECKS_DIR)/scan_flush/sources.f CHECK_DIR=$(CHECKS_DIR)/scan_flush \
+	$(CHECK_SIM_NETLIST) > $(CHECKS_DIR)/scan_flush/scan_flush.log 2>&1 || { grep -i '^scan flush' $(CHECKS_DIR)/scan_flush/scan_flush.log; tail -3 $(CHECKS_DIR)/scan_flush/scan_flush.log; exit 1; }
+	@grep -i '^scan flush' $(CHECKS_DIR)/scan_flush/scan_flush.log
+	@grep -q '^SCAN FLUSH PASS' $(CHECKS_DIR)/scan_flush/scan_flush.log
+
+# the bad chain file: chain 0 one flop short of the netlist
+scan-flush-selftest: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/cells_lvt_slvt.v tb/scan_flush_tb.sv
+	@mkdir -p $(CHECKS_DIR)/selftest/scan_flush
+	awk -F'\t' 'NR == 1 || $$1 != 0 { print; next } { held = $$0; if (length(previous)) print previous; previous = held }' \
+	    $(SCAN_CHAINS) > $(CHECKS_DIR)/selftest/scan_flush/scan_chains.tsv
+	$(PYTHON) scripts/scan_flush.py $(CHECKS_DIR)/selftest/scan_flush/scan_chains.tsv --settings flow/settings.tcl \
+	    --header $(CHECKS_DIR)/selftest/scan_flush/scan_chains.svh > /dev/null
+	@printf '%s\n' $(CHECKS_DIR)/cells_lvt_slvt.v $(SCAN_NETLIST) $(CHECK_MODELS) tb/scan_flush_tb.sv > $(CHECKS_DIR)/selftest/scan_flush/sources.f
+	@if CHECK_TOP=scan_flush_tb CHECK_SOURCES=$(CHECKS_DIR)/selftest/scan_flush/sources.f CHECK_DIR=$(CHECKS_DIR)/selftest/scan_flush \
+	    $(CHECK_SIM_NETLIST) > $(CHECKS_DIR)/selftest/scan_flush/scan_flush.log 2>&1; then \
+	    echo "scan-flush-selftest: a chain file one flop short was accepted"; exit 1; \
+	else grep -E '^scan flush: chain 0 .* wrong' $(CHECKS_DIR)/selftest/scan_flush/scan_flush.log && \
+	    grep '^SCAN FLUSH FAIL' $(CHECKS_DIR)/selftest/scan_flush/scan_flush.log && echo "scan-flush-selftest: rejected as it should be"; fi
+
+# routed share of each planned bus on its layers
+bus-layers: $(ROUTED_DEF)
+	$(PYTHON) scripts/bus_layers.py $(ROUTED_DEF)
+
+bus-layers-selftest: $(ROUTED_DEF)
+	@mkdir -p $(CHECKS_DIR)/selftest
+	$(PYTHON) scripts/bus_layers.py $(ROUTED_DEF) --drop codeword --out $(CHECKS_DIR)/selftest/no_codeword.def
+	@if $(PYTHON) scripts/bus_layers.py $(CHECKS_DIR)/selftest/no_codeword.def > $(CHECKS_DIR)/selftest/bus_layers.log 2>&1; then \
+	    echo "bus-layers-selftest: a layout without the codeword bus was accepted"; exit 1; \
+	else grep 'codeword: 0 nets' $(CHECKS_DIR)/selftest/bus_layers.log && echo "bus-layers-selftest: rejected as it should be"; fi
+
+# equivalence of a netlist with the RTL, passing on the exit status given; scan_en and scan_mode are held low
+# and the scan outputs left out, and the run is made from the build folder's real path with its inputs one folder below
+define eqcheck_job
+	@test -n "$(RTL_FILES)" || { echo "eqcheck: no RTL files (from $(DESIGN) or RTL_FILES)"; exit 1; }
+	@rm -rf $(BUILD)/$(1)
+	@mkdir -p $(BUILD)/$(1)
+	@echo "$(1): reference from the RTL, netlist $(2)"
+	@$(call eqcheck_reference,$(BUILD)/$(1)/ref.v,$(BUILD)/$(1)/findings.txt,$(RTL_FILES)) \
+	    > $(BUILD)/$(1)/reference.log 2>&1 || { tail -20 $(BUILD)/$(1)/reference.log; exit 1; }
+	@$(PYTHON) scripts/drop_outputs.py $(2) $(BUILD)/$(1)/net.v $(addprefix --port ,$(EQCHECK_REMOVED_PORTS))
+	@sed -e 's|@WORK@|$(1)|g' -e 's|@TOP@|belay_harq|g' -e 's|@HINTS@|synth/stages|g' \
+	    -e "s|@LIBERTY@|$(subst $(check_space),$(check_comma)$(check_space),$(patsubst %,'%',$(strip $(CHECK_LIBERTY))))|" \
+	    -e 's|@GOLDEN_X@|$(EQCHECK_GOLDEN_X)|' -e 's|@THREADS@|$(CHECK_THREADS)|' -e 's|@BUDGET_S@|$(EQCHECK_BUDGET_S)|' \
+	    $(EQCHECK_TEMPLATE) > $(BUILD)/$(1)/job.yaml
+	@cd "$$(realpath $(BUILD))" || exit 1; start=$$(date +%s); \
+	    $(EQCHECK_RUN) $(1)/job.yaml > $(1)/run.log 2>&1; status=$$?; \
+	    grep -h '$(EQCHECK_VERDICT)' $(1)/run.log; echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	    test $$status -eq $(3)
+endef
+check_empty :=
+check_space := $(check_empty) $(check_empty)
+check_comma := ,
+
+eqcheck: $(EQCHECK_NETLIST) $(SYNTH_DIR)/synth.v
+	$(call eqcheck_job,eqcheck,$(EQCHECK_NETLIST),0)
+
+# the bad netlist: the two reset pins swapped, which must be found unequal rather than left without an answer
+eqcheck-selftest: $(EQCHECK_NETLIST) $(SYNTH_DIR)/synth.v
+	@mkdir -p $(CHECKS_DIR)/selftest
+	sed -E -e 's/\brst_n\b/reset_swap/g' -e 's/\bpresetn\b/rst_n/g' -e 's/\breset_swap\b/presetn/g' \
+	    $(EQCHECK_NETLIST) > $(CHECKS_DIR)/selftest/resets_swapped.v
+	@! cmp -s $(EQCHECK_NETLIST) $(CHECKS_DIR)/selftest/resets_swapped.v || { echo "eqcheck-selftest: the netlist was not changed"; exit 1; }
+	$(call eqcheck_job,eqcheck_selftest,$(CHECKS_DIR)/selftest/resets_swapped.v,1)
+	@echo "eqcheck-selftest: rejected as it should be"
