@@ -1,0 +1,5 @@
+--timescale 1ns/1ps
+--top $CHECK_TOP
+--seed 1
+$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+-f $CHECK_SOURCES
