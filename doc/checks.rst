@@ -52,8 +52,8 @@ self-test target that gives it a bad input and passes only when the check reject
        taken off both sides, clk and pclk as clocks and the check for pulses on clocks
        and resets off. The run is limited to 1,200 s.
      - a proof (a difference or no answer fails)
-     - ``eqcheck``
-     - ``eqcheck-selftest``: the netlist with rst_n and presetn swapped, which must be found unequal
+     - ``equivalence``
+     - ``equivalence-selftest``: the netlist with rst_n and presetn swapped, which must be found unequal
 
 ``make checks`` runs every check but the bus layers, which need a routed database, and
 ``make checks-selftest`` runs the matching self-tests. The commands and options of the
@@ -80,7 +80,7 @@ on the make command line.
    * - ``SCAN_NETLIST``, ``SCAN_CHAINS``
      - ``$(BUILD)/place/place.v``, ``$(BUILD)/place/scan_chains.tsv``
      - scan flush
-   * - ``EQCHECK_NETLIST``
+   * - ``EQUIV_NETLIST``
      - ``$(BUILD)/place/place.v``
      - equivalence
    * - ``ROUTED_DEF``
@@ -181,8 +181,8 @@ Equivalence
 
 The reference is the RTL written as word-level cells by synthesis, without scan_out. The
 netlist is copied by ``scripts/drop_outputs.py`` with scan_out turned into internal wires.
-The job is written from ``tools/checks/eqcheck.yaml.in`` and run from the real path of the
-build folder, with its inputs in ``eqcheck/`` below it and the synthesis stages in
+The job is written from ``tools/checks/equivalence.yaml.in`` and run from the real path of the
+build folder, with its inputs in ``equivalence/`` below it and the synthesis stages in
 ``synth/stages`` as hints. Only a proof passes. An unknown in the RTL must be matched by
-the netlist unless ``EQCHECK_GOLDEN_X=dont_care`` is given, which the pass line then
+the netlist unless ``EQUIV_GOLDEN_X=dont_care`` is given, which the pass line then
 names.

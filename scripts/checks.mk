@@ -10,15 +10,15 @@ SLVT_DESIGN ?= $(PLACE_DIR)/place.def
 XCHECK_NETLIST ?= $(PLACE_DIR)/place.v
 SCAN_NETLIST ?= $(PLACE_DIR)/place.v
 SCAN_CHAINS ?= $(PLACE_DIR)/scan_chains.tsv
-EQCHECK_NETLIST ?= $(PLACE_DIR)/place.v
-EQCHECK_REMOVED_PORTS = scan_out
+EQUIV_NETLIST ?= $(PLACE_DIR)/place.v
+EQUIV_REMOVED_PORTS = scan_out
 ROUTED_DEF ?= $(BUILD)/final/belay_harq.def
 
 .PHONY: checks checks-selftest check-slvt check-slvt-selftest xcheck xcheck-netlist xcheck-selftest \
-    scan-flush scan-flush-selftest bus-layers bus-layers-selftest eqcheck eqcheck-selftest
+    scan-flush scan-flush-selftest bus-layers bus-layers-selftest equivalence equivalence-selftest
 
-checks: check-slvt xcheck xcheck-netlist scan-flush eqcheck
-checks-selftest: check-slvt-selftest xcheck-selftest scan-flush-selftest eqcheck-selftest
+checks: check-slvt xcheck xcheck-netlist scan-flush equivalence
+checks-selftest: check-slvt-selftest xcheck-selftest scan-flush-selftest equivalence-selftest
 
 $(PLACE_DIR)/place.v $(PLACE_DIR)/place.def $(PLACE_DIR)/scan_chains.tsv: $(PLACE_DIR)/place.odb
 
@@ -110,35 +110,35 @@ bus-layers-selftest: $(ROUTED_DEF)
 
 # equivalence of a netlist with the RTL, passing on the exit status given; scan_en and scan_mode are held low
 # and the scan outputs left out, and the run is made from the build folder's real path with its inputs one folder below
-define eqcheck_job
-	@test -n "$(RTL_FILES)" || { echo "eqcheck: no RTL files (from $(DESIGN) or RTL_FILES)"; exit 1; }
+define equivalence_job
+	@test -n "$(RTL_FILES)" || { echo "equivalence: no RTL files (from $(DESIGN) or RTL_FILES)"; exit 1; }
 	@rm -rf $(BUILD)/$(1)
 	@mkdir -p $(BUILD)/$(1)
 	@echo "$(1): reference from the RTL, netlist $(2)"
-	@$(call eqcheck_reference,$(BUILD)/$(1)/ref.v,$(BUILD)/$(1)/findings.txt,$(RTL_FILES)) \
+	@$(call equiv_reference,$(BUILD)/$(1)/ref.v,$(BUILD)/$(1)/findings.txt,$(RTL_FILES)) \
 	    > $(BUILD)/$(1)/reference.log 2>&1 || { tail -20 $(BUILD)/$(1)/reference.log; exit 1; }
-	@$(PYTHON) scripts/drop_outputs.py $(2) $(BUILD)/$(1)/net.v $(addprefix --port ,$(EQCHECK_REMOVED_PORTS))
+	@$(PYTHON) scripts/drop_outputs.py $(2) $(BUILD)/$(1)/net.v $(addprefix --port ,$(EQUIV_REMOVED_PORTS))
 	@sed -e 's|@WORK@|$(1)|g' -e 's|@TOP@|belay_harq|g' -e 's|@HINTS@|synth/stages|g' \
 	    -e "s|@LIBERTY@|$(subst $(check_space),$(check_comma)$(check_space),$(patsubst %,'%',$(strip $(CHECK_LIBERTY))))|" \
-	    -e 's|@GOLDEN_X@|$(EQCHECK_GOLDEN_X)|' -e 's|@THREADS@|$(CHECK_THREADS)|' -e 's|@BUDGET_S@|$(EQCHECK_BUDGET_S)|' \
-	    $(EQCHECK_TEMPLATE) > $(BUILD)/$(1)/job.yaml
+	    -e 's|@GOLDEN_X@|$(EQUIV_GOLDEN_X)|' -e 's|@THREADS@|$(CHECK_THREADS)|' -e 's|@BUDGET_S@|$(EQUIV_BUDGET_S)|' \
+	    $(EQUIV_TEMPLATE) > $(BUILD)/$(1)/job.yaml
 	@cd "$$(realpath $(BUILD))" || exit 1; start=$$(date +%s); \
-	    $(EQCHECK_RUN) $(1)/job.yaml > $(1)/run.log 2>&1; status=$$?; \
-	    grep -h '$(EQCHECK_VERDICT)' $(1)/run.log; echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	    $(EQUIV_RUN) $(1)/job.yaml > $(1)/run.log 2>&1; status=$$?; \
+	    grep -h '$(EQUIV_VERDICT)' $(1)/run.log; echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
 	    test $$status -eq $(3)
 endef
 check_empty :=
 check_space := $(check_empty) $(check_empty)
 check_comma := ,
 
-eqcheck: $(EQCHECK_NETLIST) $(SYNTH_DIR)/synth.v
-	$(call eqcheck_job,eqcheck,$(EQCHECK_NETLIST),0)
+equivalence: $(EQUIV_NETLIST) $(SYNTH_DIR)/synth.v
+	$(call equivalence_job,equivalence,$(EQUIV_NETLIST),0)
 
 # the bad netlist: the two reset pins swapped, which must be found unequal rather than left without an answer
-eqcheck-selftest: $(EQCHECK_NETLIST) $(SYNTH_DIR)/synth.v
+equivalence-selftest: $(EQUIV_NETLIST) $(SYNTH_DIR)/synth.v
 	@mkdir -p $(CHECKS_DIR)/selftest
 	sed -E -e 's/\brst_n\b/reset_swap/g' -e 's/\bpresetn\b/rst_n/g' -e 's/\breset_swap\b/presetn/g' \
-	    $(EQCHECK_NETLIST) > $(CHECKS_DIR)/selftest/resets_swapped.v
-	@! cmp -s $(EQCHECK_NETLIST) $(CHECKS_DIR)/selftest/resets_swapped.v || { echo "eqcheck-selftest: the netlist was not changed"; exit 1; }
-	$(call eqcheck_job,eqcheck_selftest,$(CHECKS_DIR)/selftest/resets_swapped.v,1)
-	@echo "eqcheck-selftest: rejected as it should be"
+	    $(EQUIV_NETLIST) > $(CHECKS_DIR)/selftest/resets_swapped.v
+	@! cmp -s $(EQUIV_NETLIST) $(CHECKS_DIR)/selftest/resets_swapped.v || { echo "equivalence-selftest: the netlist was not changed"; exit 1; }
+	$(call equivalence_job,equivalence_selftest,$(CHECKS_DIR)/selftest/resets_swapped.v,1)
+	@echo "equivalence-selftest: rejected as it should be"
