@@ -208,9 +208,11 @@ A transmit is checked against the process entry when it is accepted:
 * otherwise it joins the pending queue.
 
 The queue holds 32 transmits. cmd_ready is low while a transmit or release cannot be taken
-(queue full, or the process-table pipeline busy). A transmit or release that names the
-process of a descriptor waiting for admission waits at the command port, with cmd_ready
-low, until that descriptor is admitted, and is then checked against the new block. A release with a matching ndi frees an
+(queue full, or the process-table pipeline busy), and from the cycle after a descriptor
+starts to wait for admission until it is admitted, because cmd_ready is a register and
+cannot depend on the command that is offered. A transmit or release that was taken before
+the wait began and names the process of the waiting descriptor waits in the port until
+that descriptor is admitted, and is then checked against the new block. A release with a matching ndi frees an
 idle block at once, and the block of a busy process when the process becomes idle; a
 release for an empty process or with another ndi is dropped with the matching event. No
 event is sent for a release that takes effect.
@@ -223,7 +225,14 @@ nearest. The order key is (deadline - slot) as a 10-bit two's-complement number,
 deadline up to 512 slots in the past sorts ahead of every future one. Equal keys go in
 arrival order. A transmit of a block that is still being ingested waits until the block is
 stored, and meanwhile the scheduler serves the nearest deadline among the transmits whose
-blocks are stored. One transmit-done event is sent when the last bit of the transmission has been
+blocks are stored. A transmit is granted as soon as the job register ahead of the segmenter
+is free, so the order applies among the transmits pending at that moment. The scheduler's
+minimum is pipelined, so a transmit takes part in the order from the third cycle after it
+is queued, and a grant in the two cycles before that can go to a farther deadline. The segmenter
+takes the next job once it has read every row of the current one, which needs a free
+buffer half for each code block. So while the output stream is stalled, the segmenter
+stops when both halves are full, and one more granted transmit waits in the job register.
+One transmit-done event is sent when the last bit of the transmission has been
 accepted on the output stream.
 
 HARQ processes
@@ -240,8 +249,11 @@ is sent only if no release was waiting.
 Expiry. The expiry slot must lie less than 512 slots after the slot in which the block
 arrives. After each slot tick every stored block with (slot - expiry) mod 1024 below 512 is
 expired: an idle one is freed at once with an expired event, a busy one when it becomes
-idle. The check ends at most 300 cycles after the tick, plus the cycles in which the event
-FIFO is full.
+idle. The check ends at most 300 cycles after the tick is taken, plus the cycles in which
+the event FIFO is full. Ticks are taken one at a time: a tick that arrives while the
+previous check runs waits at the command port, and so do the commands behind it. With one
+tick a slot this never happens in operation, but ticks sent back to back advance the slot
+counter about 260 cycles apart.
 
 Eviction. When an admitted block needs more pages than are free, and free and idle pages
 together cover it, idle blocks are evicted in order of nearest expiry (the smallest (expiry - slot) taken as
