@@ -159,7 +159,7 @@ A third reading reviewed the specification after the second review's fixes. Its 
      - high
      - Commands naming that process wait at the command port until the descriptor is
        admitted.
-     - bench command run: transmit while the descriptor waits for pages
+     - Murphi models; bench command run: transmit while the descriptor waits for pages
    * - R3-3
      - A core reset just after the core raised the acknowledge lets the APB access end
        OKAY with cleared read data.

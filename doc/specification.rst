@@ -408,7 +408,36 @@ Verification
 ------------
 
 The process protocol and the control pipeline are model-checked in Murphi (``make
-model``). A Python reference model covers the TB CRC, segmentation, CRC24B, LDPC encoding
+model``, which runs rumur). The protocol model takes each admission, command, grant,
+encode end, expiry and eviction as one step, with three processes, three pages, blocks of
+one or two pages, two queued and two granted transmits. The pipeline model follows
+proc_table, page_alloc and sched clock edge by clock edge, with two processes, three pages,
+blocks of one or two pages and two queue entries. These are the smallest sizes at which
+an admission meets an eviction victim, a release meets a chain being popped, and two
+deadlines meet in the queue. Both models stop on any message that the receiving unit does
+not expect, and both check that every page is free or owned by exactly one block, that a
+transmit reads the block it named, that a deferred release or expiry takes effect only
+when the process is idle, and that every wait has work in flight that ends it, with no
+state in which the model can only stutter. The pipeline model also checks that each grant
+goes to the nearest deadline, ties to the earlier arrival, among the transmits that were
+ready at the previous clock edge.
+
+To end well within five minutes, the pipeline model leaves out the following.
+
+* The table pipeline has two stages (read and decide, then write) instead of six. A
+  general operation issues only into an empty pipeline, so the stages between read and
+  write hold nothing that another operation reads.
+* Inputs are latched only while the table pipeline is empty. An input that arrives during
+  an operation is taken at the next issue, as one arriving just after it would be.
+* The scheduler minimum is one registered stage instead of three, and deadlines do not
+  move with the slot.
+* Every block and command has the same ndi, and every block the same expiry slot. Stale
+  ndi is checked in the protocol model.
+* The eviction scan is not walked. The victim is chosen as the eviction issues.
+* One transmission is in flight instead of eight, segmenter lookups answer in one cycle,
+  and the event FIFO never fills.
+
+A Python reference model covers the TB CRC, segmentation, CRC24B, LDPC encoding
 and bit selection, and is cross-checked against the py3gpp package. The self-checking
 top-level testbench reads model-generated vectors and runs in Verilator and in the
 simulator. Its sustained workload encodes back-to-back base-graph-1 code blocks at
