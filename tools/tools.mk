@@ -1,0 +1,10 @@
+SYNTH_THREADS ?= 6
+SYNTH_EFFORT ?= high
+PNR_THREADS ?= 6
+
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
+PLACE_HOOK = tools/hooks/bus_layers.tcl
+SIM = poppy sim
+EQCHECK = eqcheck
