@@ -30,7 +30,7 @@ BUSES = [
      ["u_rm.out_tdata[*/Q*", "u_rm.out_tkeep[*/Q*", "u_rm.out_tuser[*/Q*", "u_rm.out_tlast*/Q*", "PIN/out_tdata*",
       "PIN/out_tkeep*", "PIN/out_tuser*", "PIN/out_tlast", "PIN/out_tvalid"]),
     ("command", "M4 M5 M6", ["PIN/cmd_data*", "PIN/cmd_valid"]),
-    ("process table", "M4 M5", ["u_ctrl.u_table.u_table.u_macro/*_in*", "u_ctrl.u_table.u_table.u_macro/rd_out*"]),
+    ("process table", "M4 M5", ["u_ctrl.u_table.u_ram.u_macro/*_in*", "u_ctrl.u_table.u_ram.u_macro/rd_out*"]),
 ]
 LEAST_SHARE = 80.0
 REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)\w*_ASAP7_75t_")

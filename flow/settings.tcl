@@ -1,0 +1,86 @@
+# kit
+set site asap7sc7p5t
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHL* DLL*}
+set tap_master TAPCELL_ASAP7_75t_R
+set macro_masters {fakeram7_2048x39 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
+set bank_master fakeram7_2048x39
+set table_masters {fakeram_256x64 fakeram7_256x32}
+set buffer_master fakeregfile_64x64
+
+# floorplan
+set utilization 0.48
+set aspect 1.5
+set die_margin 2.16
+set channel_width 12.0
+set keepout_size 36.0
+set keepout_x 0.45
+set keepout_y 0.5
+set keepout_least_gap 8.0
+set narrow_region 14.0
+set macro_halo 2.0
+set tap_distance 25.0
+set table_offset 20.0
+set small_macro_gap 16.0
+set buffer_start 0.55
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid
+set rail_width 0.018
+set m3_width 0.09
+set m3_pitch 10.8
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set top_width 1.6
+set top_pitch 12.5
+
+# scan
+set scan_chains 16
+set apb_chain 15
+set synchronizer_flops {*.stage1_q* *.stage2_q* *.stage1_reg* *.stage2_reg*}
+set synchronizer_first {*.stage1_q* *.stage1_reg*}
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4
+                DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3 DFFLQx4 SDFLx4}
+set inverter_master INVx2_ASAP7_75t_R
+
+# placement
+set slvt_limit 25.0
+set place_density 0.62
+set timing_paths 20
+
+# clock tree
+set corner_names {slow fast}
+set corner_tags {slow SS fast FF typical TT}
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_slew 55
+set clock_skew 40
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_ndr root_only
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set setup_margin 5
+set hold_margin 10
+
+# routing
+set layer_adjustments {M2 0.35 M3 0.25 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+set route_end_iteration 64
+set worst_slack_to_route -44
+
+# finishing
+set filler_masters {}
+foreach vt {R L SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_masters ${size}_ASAP7_75t_$vt
+    }
+}
+set gds_allow_empty {fake.*}
+set clock_pin_slew 60
