@@ -86,7 +86,8 @@
       "+test=ecc",
       "+test=registers",
       "+test=reset_core",
-      "+test=reset_apb"
+      "+test=reset_apb",
+      "+test=overlap"
     ],
     "timescale": "1ns/1ps"
   },

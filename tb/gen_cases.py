@@ -109,6 +109,11 @@ def catalogue():
     transmit(134, lb3, 2, 2, 1, 2400)
     transmit(135, lb3, 3, 8, 3, 4800)
 
+    # N_cb = 1100 ends in the core parity, at column 24, so no extension row is needed
+    lb4 = block(14, 1000, False, 1, nref=1100)
+    transmit(136, lb4, 0, 2, 1, 1100)
+    transmit(137, lb4, 2, 4, 1, 2400)
+
     # lifting sizes, one of each set on both graphs and the extremes
     cycle_qm = (2, 4, 6, 8, 10)
     cycle_layers = (1, 2, 3, 4)
@@ -136,6 +141,7 @@ def catalogue():
     assert c3.params["C"] == 3 and c3.params["Zc"] == 320
     transmit(410, c3, 0, 2, 1, 20000)
     transmit(411, c3, 1, 6, 2, 13992)
+    transmit(412, c3, 0, 2, 1, 6)
 
     # single and double errors in lane 5 of the first row
     ecc = block(70, 2024, False, 1)

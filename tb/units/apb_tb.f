@@ -1,4 +1,3 @@
---timescale 1ns/100fs
 rtl/reset_sync.sv
 rtl/sync_2ff.sv
 rtl/apb_regs.sv

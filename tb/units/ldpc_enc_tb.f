@@ -1,5 +1,3 @@
---timescale 1ns/1ps
-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 rtl/belay_pkg.sv
 rtl/ldpc_bg_pkg.sv
 rtl/clock_gate.sv

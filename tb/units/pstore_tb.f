@@ -1,4 +1,3 @@
-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 rtl/belay_pkg.sv
 rtl/clock_gate.sv
 rtl/models/fakeram7_2048x39.sv

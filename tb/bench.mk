@@ -1,0 +1,141 @@
+include tools/checks/checks.mk
+
+BENCH_DIR ?= $(BUILD)/tb
+BENCH_THREADS ?= 3
+BENCH_TIMEOUT_S ?= 300
+VERILATOR ?= verilator
+
+BENCH_MODELS = $(sort $(wildcard rtl/models/*.sv))
+BENCH_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_READ = $(PYTHON) -c 'import json, sys; d = json.load(open("$(DESIGN)")); print(eval(sys.argv[1]))'
+BENCH_TOP := $(shell $(BENCH_READ) 'd["bench"]["top"]' 2>/dev/null)
+BENCH_FILES := $(shell $(BENCH_READ) '" ".join(d["bench"]["files"])' 2>/dev/null)
+BENCH_TIMESCALE := $(shell $(BENCH_READ) 'd["bench"].get("timescale") or "1ns/1ps"' 2>/dev/null)
+BENCH_PERIOD := $(shell $(BENCH_READ) 'd["clocks"][0]["period_ns"]' 2>/dev/null)
+BENCH_BIN = $(BENCH_DIR)/top/V$(BENCH_TOP)
+
+UNIT_DIR = $(BENCH_DIR)/units
+UNIT_VECTORS = seed1 seed2 seed5 throughput
+
+# unit runs, each with its name, top, vector set (- for none) and plusargs
+define UNIT_RUNS
+apb apb_tb -
+ctrl ctrl_tb -
+ingest ingest_tb -
+ldpc_enc ldpc_enc_tb -
+pstore pstore_tb -
+wrappers wrappers_tb -
+segmenter_seed1 segmenter_tb seed1 +seed=1 +latency=5
+segmenter_seed2_latency6 segmenter_tb seed2 +seed=2 +latency=6
+segmenter_seed5_ready10 segmenter_tb seed5 +seed=5 +latency=6 +ready=10
+segmenter_reset segmenter_tb seed1 +seed=1 +reset_at=1500
+segmenter_throughput segmenter_tb throughput +throughput
+rate_match_seed1 rate_match_tb seed1 +seed=1
+rate_match_seed5_slow rate_match_tb seed5 +seed=5 +valid=20 +ready=10
+rate_match_reset rate_match_tb seed2 +seed=2 +reset_at=3000
+rate_match_throughput rate_match_tb throughput +throughput
+endef
+export UNIT_RUNS
+
+.PHONY: test-units bus-latency bus-latency-selftest bench bench-build
+
+# a log passes when the run exited 0, printed no fail line and its last verdict line is the pass line
+# $(1) log, $(2) pass line, $(3) fail pattern
+bench_judge = test -s $(1) && ! grep -q -E '$(3)|%Error|Assertion failed' $(1) && \
+    test "$$(grep -E '^$(2)$$|$(3)' $(1) | tail -1)" = "$(2)"
+
+test-units:
+	@mkdir -p $(UNIT_DIR)
+	@failed=0; \
+	for set in $(UNIT_VECTORS); do \
+	    rm -rf $(UNIT_DIR)/vectors/$$set; \
+	    case $$set in \
+	        seed*) options="--seed $${set#seed}" ;; \
+	        *) options="--$$set" ;; \
+	    esac; \
+	    $(PYTHON) tb/units/gen_chain_vectors.py --out $(UNIT_DIR)/vectors/$$set $$options > $(UNIT_DIR)/vectors_$$set.log 2>&1 \
+	        || { echo "FAIL  vectors $$set (exit $$?): $$(tail -1 $(UNIT_DIR)/vectors_$$set.log)"; failed=$$((failed + 1)); }; \
+	done; \
+	printf '%s\n' "$$UNIT_RUNS" | { \
+	    while read -r name top set args; do \
+	        test -n "$$name" || continue; \
+	        mkdir -p $(UNIT_DIR)/$$name; \
+	        log=$(UNIT_DIR)/$$name/run.log; \
+	        rm -f $$log; \
+	        vectors=; \
+	        test "$$set" = - || vectors=+vectors=$(UNIT_DIR)/vectors/$$set; \
+	        label="$$(echo $$top $$args)"; \
+	        start=$$(date +%s); \
+	        CHECK_TOP=$$top CHECK_SOURCES=tb/units/$$top.f CHECK_DIR=$(UNIT_DIR)/$$name \
+	            timeout $(BENCH_TIMEOUT_S) $(CHECK_SIM_RTL) $$vectors $$args > $$log 2>&1; \
+	        status=$$?; \
+	        seconds=$$(( $$(date +%s) - start )); \
+	        if test $$status -eq 0 && $(call bench_judge,$$log,UNIT PASS,UNIT FAIL); then \
+	            echo "PASS  unit $$name ($$label, $$seconds s)"; \
+	        else \
+	            echo "FAIL  unit $$name ($$label, exit $$status): $$(grep -m1 -E 'ERROR|[Ee]rror' $$log || tail -1 $$log)"; \
+	            failed=$$((failed + 1)); \
+	        fi; \
+	    done; \
+	    test $$failed -eq 0; \
+	}
+
+# bus latency, with the design's RTL and the macro models
+$(BENCH_DIR)/bus_latency/sources.f: $(RTL_FILES) $(BENCH_MODELS) tb/belay_harq_tb_pkg.sv tb/bus_latency_tb.sv FORCE
+	@test -n "$(RTL_FILES)" || { echo "bus-latency: no RTL files (from $(DESIGN) or RTL_FILES)"; exit 1; }
+	@mkdir -p $(@D)
+	@printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) $(RTL_FILES) $(BENCH_MODELS) tb/belay_harq_tb_pkg.sv tb/bus_latency_tb.sv > $@
+
+bus-latency: $(BENCH_DIR)/bus_latency/sources.f
+	@log=$(BENCH_DIR)/bus_latency/run.log; \
+	CHECK_TOP=bus_latency_tb CHECK_SOURCES=$< CHECK_DIR=$(BENCH_DIR)/bus_latency \
+	    timeout $(BENCH_TIMEOUT_S) $(CHECK_SIM_RTL) > $$log 2>&1; \
+	status=$$?; \
+	grep -E '^LATENCY ' $$log | sed -e 's/^LATENCY PASS /PASS  latency /' -e 's/^LATENCY FAIL /FAIL  latency /'; \
+	grep -q '^LATENCY ' $$log || echo "FAIL  latency: no measurement was printed (exit $$status): $$(tail -1 $$log)"; \
+	test $$status -eq 0 && $(call bench_judge,$$log,BENCH PASS,BENCH FAIL) && ! grep -q '^LATENCY FAIL' $$log
+
+# the bench must reject a plan that differs from what the design does
+bus-latency-selftest: $(BENCH_DIR)/bus_latency/sources.f
+	@log=$(BENCH_DIR)/bus_latency/selftest.log; \
+	if CHECK_TOP=bus_latency_tb CHECK_SOURCES=$< CHECK_DIR=$(BENCH_DIR)/bus_latency \
+	    timeout $(BENCH_TIMEOUT_S) $(CHECK_SIM_RTL) +plan_read_gather=6 > $$log 2>&1; then \
+	    echo "bus-latency-selftest: a read gather planned at 6 cycles was accepted"; exit 1; \
+	else grep '^LATENCY FAIL read gather: plan 6' $$log && grep -q '^BENCH FAIL' $$log && \
+	    echo "bus-latency-selftest: rejected as it should be"; fi
+
+# top-level bench, built once in Verilator as the sign-off run builds it
+$(BENCH_BIN): $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) $(DESIGN)
+	@test -n "$(BENCH_TOP)" || { echo "bench: no bench in $(DESIGN)"; exit 1; }
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --timescale $(BENCH_TIMESCALE) --top-module $(BENCH_TOP) -Mdir $(@D) -j $(BENCH_THREADS) \
+	    -Wno-fatal -Wno-lint -Wno-style $(BENCH_CELLS) $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	    > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; rm -f $@; exit 1; }
+
+bench-build: $(BENCH_BIN)
+
+bench:
+	@$(MAKE) -s --no-print-directory bench-build || echo "bench: the build failed, so no run can pass"; \
+	failed=0; \
+	runs=$$($(BENCH_READ) '"\n".join(d["bench"]["plusargs"])'); \
+	test -n "$$runs" || { echo "FAIL  bench: no runs in $(DESIGN)"; exit 1; }; \
+	mkdir -p $(BENCH_DIR)/top/runs; \
+	printf '%s\n' "$$runs" | { \
+	    while read -r args; do \
+	        name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	        log=$(BENCH_DIR)/top/runs/$$(echo "$$name" | tr '/' '_').log; \
+	        rm -f $$log; \
+	        start=$$(date +%s); \
+	        if test -x $(BENCH_BIN); then \
+	            timeout $(BENCH_TIMEOUT_S) $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	        else status=127; echo "bench binary missing" > $$log; fi; \
+	        seconds=$$(( $$(date +%s) - start )); \
+	        if test $$status -eq 0 && $(call bench_judge,$$log,BENCH PASS,BENCH FAIL); then \
+	            echo "PASS  bench $$name ($$seconds s)"; \
+	        else \
+	            echo "FAIL  bench $$name (exit $$status): $$(grep -m1 -E '^ERROR|%Error' $$log || tail -1 $$log)"; \
+	            failed=$$((failed + 1)); \
+	        fi; \
+	    done; \
+	    test $$failed -eq 0; \
+	}
