@@ -49,14 +49,14 @@ segmenter registers the data.
      - 1 cycle
    * - code-block read
      - 384
-     - register files to the engines' read register and the rate matcher's holding
-       register
+     - register files to the encoder's read register, which also feeds the systematic
+       columns to the codeword register
      - none
      - M4/M5
      - 1 cycle
    * - codeword
      - 384
-     - encoder to rate matcher
+     - encoder to the rate matcher's holding register, parity and systematic columns
      - encoder output register
      - M4/M5
      - 1 cycle

@@ -247,9 +247,9 @@ When a block with a deferred release also expires, it is freed once, and the exp
 is sent only if no release was waiting.
 
 Expiry. The expiry slot must lie less than 512 slots after the slot in which the block
-arrives. After each slot tick every stored block with (slot - expiry) mod 1024 below 512 is
-expired: an idle one is freed at once with an expired event, a busy one when it becomes
-idle. The check ends at most 300 cycles after the tick is taken, plus the cycles in which
+arrives. After each slot tick every stored block, and every block still arriving, with
+(slot - expiry) mod 1024 below 512 is expired: an idle one is freed at once with an expired
+event, a busy one (an arriving block among them) when it becomes idle. The check ends at most 300 cycles after the tick is taken, plus the cycles in which
 the event FIFO is full. Ticks are taken one at a time: a tick that arrives while the
 previous check runs waits at the command port, and so do the commands behind it. With one
 tick a slot this never happens in operation, but ticks sent back to back advance the slot

@@ -91,7 +91,8 @@ en, SE = test_en), so synthesis keeps it as it is. gclk follows clk in every cyc
 enable is high when clk rises, and pulses are never cut, because the cell's latch is
 transparent only while clk is low. Simulations outside sign-off read the PDK's own model
 of the cell in place from
-``$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v``. That file
+``$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v``, which the
+simulator's common file list in ``tools/checks/`` supplies with the time scale. That file
 sets a time scale, so a Verilator build that reads it needs ``--timescale`` for the
 project's modules, which set none.
 
