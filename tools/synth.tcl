@@ -46,6 +46,9 @@ set includes {}
 foreach dir [split [string trim $::env(RTL_INCLUDE)]] {
     if {$dir ne ""} { lappend includes -include $dir }
 }
+# the reset synchronizers stay whole, so that their scan bypass is not folded into the logic they
+# reset, where the raw reset would reach flops past the case analysis of scan_mode
+set_keep_hierarchy -ports reset_sync
 read_rtl -top belay_harq {*}$includes {*}$boxes $sources
 
 # registers pair by name with the RTL for the sign-off proofs
