@@ -27,10 +27,10 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/belay_harq_$(corner).lib)
 gds: $(FINAL_DIR)/belay_harq.gds
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/place.odb FORCE
-	$(call stamp,$(PLACE_DIR)/place.def constraints/func.sdc flow/cts.tcl $(BACK_COMMON))
+	$(call stamp,$(PLACE_DIR)/place.def constraints/func.sdc flow/cts.tcl $(CTS_HOOK) $(BACK_COMMON))
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha
-	IN_DB=$(PLACE_DIR)/place.odb SDC=constraints/func.sdc OUT_DIR=$(CTS_DIR) PLACE_HOOK=$(PLACE_HOOK) \
+	IN_DB=$(PLACE_DIR)/place.odb SDC=constraints/func.sdc OUT_DIR=$(CTS_DIR) PLACE_HOOK=$(PLACE_HOOK) CTS_HOOK=$(CTS_HOOK) \
 	$(PNR) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
 	@! grep -E '$(STA_UNMATCHED)' $(CTS_DIR)/cts.log
 	@grep -E '^clock tree: [0-9]|CTS-0901|^slow:|^fast:' $(CTS_DIR)/cts.log
@@ -54,10 +54,14 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha
 	@grep -E 'DRT-0199|^slow:|^fast:' $(ROUTE_DIR)/route.log | tail -3
 
 $(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/route.odb FORCE
-	$(call stamp,$(ROUTE_DIR)/route.def constraints/func.sdc flow/eco.tcl $(BACK_COMMON))
+	$(call stamp,$(ROUTE_DIR)/route.def constraints/func.sdc constraints/shift.sdc flow/eco.tcl $(BACK_COMMON))
 
+# the shift mode first, since the functional constraints hold no hold check on the scan inputs
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha
-	IN_DB=$(ROUTE_DIR)/route.odb SDC=constraints/func.sdc OUT_DIR=$(ECO_DIR) PLACE_HOOK=$(PLACE_HOOK) \
+	IN_DB=$(ROUTE_DIR)/route.odb SDC=constraints/shift.sdc OUT_DIR=$(ECO_DIR) OUT_NAME=shift PLACE_HOOK=$(PLACE_HOOK) \
+	$(PNR) flow/eco.tcl > $(ECO_DIR)/shift.log 2>&1 || { tail -20 $(ECO_DIR)/shift.log; exit 1; }
+	@grep -E '^eco:|^slow:|^fast:' $(ECO_DIR)/shift.log
+	IN_DB=$(ECO_DIR)/shift.odb SDC=constraints/func.sdc OUT_DIR=$(ECO_DIR) OUT_NAME=eco PLACE_HOOK=$(PLACE_HOOK) \
 	$(PNR) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	@grep -E '^eco:|^slow:|^fast:' $(ECO_DIR)/eco.log
 
@@ -70,8 +74,6 @@ $(FINAL_DIR)/belay_harq.odb: $(FINAL_DIR)/inputs.sha
 	@! grep -E '$(STA_UNMATCHED)' $(FINAL_DIR)/final.log
 	@grep -E '^final:|^slow:|^fast:|DRT-0199|violations' $(FINAL_DIR)/final.log
 
-$(FINAL_DIR)/belay_harq.def $(FINAL_DIR)/belay_harq.v $(FINAL_DIR)/belay_harq.spef $(FINAL_DIR)/belay_harq.lef: $(FINAL_DIR)/belay_harq.odb
-
 # each corner's model in a session of its own, so that no other corner's delays leak into it
 $(VIEWS_DIR)/belay_harq_%.lib: $(FINAL_DIR)/belay_harq.odb flow/views.tcl
 	@mkdir -p $(@D)
@@ -79,14 +81,15 @@ $(VIEWS_DIR)/belay_harq_%.lib: $(FINAL_DIR)/belay_harq.odb flow/views.tcl
 	$(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 	@grep -E '^views:' $(VIEWS_DIR)/views_$*.log
 
-$(FINAL_DIR)/belay_harq.gds: $(FINAL_DIR)/belay_harq.def scripts/merge_gds.py
+# the DEF comes with the database, and is what the merge reads
+$(FINAL_DIR)/belay_harq.gds: $(FINAL_DIR)/belay_harq.odb scripts/merge_gds.py
 	$(PYTHON_KLAYOUT) scripts/merge_gds.py --def $(FINAL_DIR)/belay_harq.def --top belay_harq --tech $(GDS_TECH) \
 	    $(addprefix --lef ,$(GDS_LEF)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fake.*' \
 	    --out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	@grep -E '^merge_gds: [0-9]' $(FINAL_DIR)/gds.log
 
 # the merge must refuse a macro without a layout when none is allowed
-gds-selftest: $(FINAL_DIR)/belay_harq.def
+gds-selftest: $(FINAL_DIR)/belay_harq.odb
 	@mkdir -p $(BUILD)/selftest
 	@if $(PYTHON_KLAYOUT) scripts/merge_gds.py --def $(FINAL_DIR)/belay_harq.def --top belay_harq --tech $(GDS_TECH) \
 	    $(addprefix --lef ,$(GDS_LEF)) $(addprefix --gds ,$(GDS_CELLS)) \

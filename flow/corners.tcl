@@ -34,6 +34,14 @@ proc renew_bus_layers {} {
     }
 }
 
+# timing reads the extracted wires through a SPEF file
+proc extract_for_timing {spef} {
+    global extraction_rules
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $spef
+    read_spef $spef
+}
+
 proc report_stage {out {paths 20}} {
     report_checks -path_delay max -group_path_count $paths -format full_clock_expanded -fields {slew cap fanout} > $out/setup_paths.txt
     report_checks -path_delay min -group_path_count $paths -format full_clock_expanded -fields {slew cap} > $out/hold_paths.txt

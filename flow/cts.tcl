@@ -26,8 +26,10 @@ unset_case_analysis [get_ports scan_en]
 set_max_transition $clock_slew -clock_path [all_clocks]
 set_cts_config -apply_ndr $clock_ndr -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_slew $clock_slew -max_skew $clock_skew -no_inverters
+# limits that only the tree builder of the layout tool takes come from its hook
+set clock_tree_options {}
+if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} { source $::env(CTS_HOOK) }
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
 
 # each macro clock pin gets a buffer of its own beside it, fed from the net above the nearest ungated leaf,
 # so that the macro is clocked with the registers around it and its heavy pin loads no register leaf

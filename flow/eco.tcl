@@ -7,22 +7,23 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 set out $::env(OUT_DIR)
+set stage $::env(OUT_NAME)
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
-report_checks -path_delay max -group_path_count 5 > $out/setup_before.txt
-report_checks -path_delay min -group_path_count 5 > $out/hold_before.txt
+extract_for_timing $out/${stage}_before.spef
+report_checks -path_delay max -group_path_count 5 > $out/${stage}_setup_before.txt
+report_checks -path_delay min -group_path_count 5 > $out/${stage}_hold_before.txt
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set electrical [sta::max_slew_violation_count]
 incr electrical [sta::max_capacitance_violation_count]
-puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d slew or load violations" $setup $hold $electrical]
+puts [format "eco: %s, routed setup %.1f ps, hold %.1f ps, %d slew or load violations" [file tail $::env(SDC)] $setup $hold $electrical]
 
 # a clean route passes through unchanged, since the extraction above has dropped the router's patches
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
-    puts "eco: nothing to repair"
-    file copy -force $::env(IN_DB) $out/eco.odb
-    file copy -force [file rootname $::env(IN_DB)].def $out/eco.def
-    file copy -force [file rootname $::env(IN_DB)].v $out/eco.v
+    puts "eco: [file tail $::env(SDC)], nothing to repair"
+    foreach kind {odb def v} {
+        file copy -force [file rootname $::env(IN_DB)].$kind $out/$stage.$kind
+    }
     report_stage $out $timing_paths
     exit
 }
@@ -37,21 +38,21 @@ foreach inst [$block getInsts] {
 remove_fillers
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 
 set touched {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    set cell [$inst getName]
+    if {[dict exists $before $cell] &&
+        [dict get $before $cell] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
         dict set touched [$net getName] $net
     }
 }
-dict for {name net} $touched {
+dict for {net_name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
@@ -66,11 +67,11 @@ global_route -allow_congestion
 filler_placement $filler_masters
 global_connect
 check_placement -verbose
-detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+detailed_route -output_drc $out/${stage}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
-write_db $out/eco.odb
-write_def $out/eco.def
-write_verilog $out/eco.v
+write_db $out/$stage.odb
+write_def $out/$stage.def
+write_verilog $out/$stage.v
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_for_timing $out/$stage.spef
 report_stage $out $timing_paths

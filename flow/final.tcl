@@ -20,8 +20,7 @@ write_def $out/belay_harq.def
 write_verilog $out/belay_harq.v
 write_abstract_lef -bloat_occupied_layers $out/belay_harq.lef
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
-write_spef $out/belay_harq.spef
+extract_for_timing $out/belay_harq.spef
 write_sdc $out/belay_harq.sdc
 
 report_stage $out $timing_paths

@@ -25,5 +25,5 @@ write_db $out/route.odb
 write_def $out/route.def
 write_verilog $out/route.v
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_for_timing $out/route.spef
 report_stage $out $timing_paths

@@ -69,6 +69,7 @@ set macro_clock_pins {clk wclk rclk}
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set setup_margin 5
 set hold_margin 10
+set eco_hold_margin 5
 
 # routing
 set layer_adjustments {M2 0.35 M3 0.25 M4 0.2 M5 0.2 M6 0.15 M7 0.15}

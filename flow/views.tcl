@@ -40,3 +40,4 @@ foreach pin $pins {
 puts [format "views: %s, %d clock pins, worst slew %.1f ps, %d over %.0f ps" $corner [dict size $seen] $worst $over $clock_pin_slew]
 report_worst_slack -max
 report_worst_slack -min
+if {$corner eq "typical" && $over} { error "views: $over clock pins over $clock_pin_slew ps at the typical corner" }

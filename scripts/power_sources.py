@@ -40,9 +40,14 @@ def straps(def_path, layer):
     return found, die
 
 
-def nearest_point(segments, x, y):
+def nearest_point(segments, x, y, inset=1.0):
+    """The point of the segments nearest to (x, y), kept the inset away from a segment's ends."""
     best = None
     for x0, y0, x1, y1 in segments:
+        if x1 - x0 > 2 * inset:
+            x0, x1 = x0 + inset, x1 - inset
+        if y1 - y0 > 2 * inset:
+            y0, y1 = y0 + inset, y1 - inset
         px, py = min(max(x, x0), x1), min(max(y, y0), y1)
         distance = abs(px - x) + abs(py - y)
         if best is None or distance < best[0]:

@@ -39,6 +39,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[0]", "cmd_data[1]", "cmd_data[2]", "cmd_data[3]", "cmd_data[4]", "cmd_data[5]",
+         "cmd_data[6]", "cmd_data[7]", "cmd_data[8]", "cmd_data[9]", "cmd_data[10]", "cmd_data[11]"]
+reason = "bits 11 to 0 of every command are reserved and ignored, as the interface specification states"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.req_q*", "u_apb.ack_q*", "u_apb.core_ready_q*"]
@@ -55,12 +61,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asserted asynchronously, released through the reset synchronizer of each domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "held released while the chains shift, with the synchronizers bypassed by scan_mode"
-
 # bump sites of the SoC, from scripts/power_sources.py on the routed DEF
 [power]
 sources.VDD = [
@@ -71,7 +71,7 @@ sources.VDD = [
     ["M9", 181.160, 75.000], ["M9", 231.160, 75.000], ["M9", 281.160, 75.000],
     ["M9", 331.160, 75.000], ["M9", 381.160, 75.000], ["M9", 406.160, 75.000],
     ["M9", 31.160, 125.000], ["M9", 81.160, 125.000], ["M9", 131.160, 125.000],
-    ["M9", 168.660, 125.000], ["M9", 231.160, 125.000], ["M9", 281.160, 125.000],
+    ["M9", 181.160, 119.995], ["M9", 231.160, 125.000], ["M9", 281.160, 125.000],
     ["M9", 331.160, 125.000], ["M9", 381.160, 125.000], ["M9", 406.160, 125.000],
     ["M9", 31.160, 175.000], ["M9", 81.160, 175.000], ["M9", 131.160, 175.000],
     ["M9", 181.160, 175.000], ["M9", 231.160, 175.000], ["M9", 281.160, 175.000],
@@ -79,9 +79,9 @@ sources.VDD = [
     ["M9", 31.160, 225.000], ["M9", 81.160, 225.000], ["M9", 131.160, 225.000],
     ["M9", 181.160, 225.000], ["M9", 231.160, 225.000], ["M9", 281.160, 225.000],
     ["M9", 331.160, 225.000], ["M9", 381.160, 225.000], ["M9", 406.160, 225.000],
-    ["M9", 31.160, 265.130], ["M9", 81.160, 265.130], ["M9", 131.160, 265.130],
-    ["M9", 181.160, 265.130], ["M9", 231.160, 265.130], ["M9", 281.160, 265.130],
-    ["M9", 331.160, 265.130], ["M9", 381.160, 265.130], ["M9", 406.160, 265.130],
+    ["M9", 31.160, 264.995], ["M9", 81.160, 264.995], ["M9", 131.160, 264.995],
+    ["M9", 181.160, 264.995], ["M9", 231.160, 264.995], ["M9", 281.160, 264.995],
+    ["M9", 331.160, 264.995], ["M9", 381.160, 264.995], ["M9", 406.160, 264.995],
 ]
 sources.VSS = [
     ["M9", 22.260, 25.000], ["M9", 72.260, 25.000], ["M9", 122.260, 25.000],
@@ -91,7 +91,7 @@ sources.VSS = [
     ["M9", 172.260, 75.000], ["M9", 222.260, 75.000], ["M9", 272.260, 75.000],
     ["M9", 322.260, 75.000], ["M9", 372.260, 75.000], ["M9", 409.760, 75.000],
     ["M9", 22.260, 125.000], ["M9", 72.260, 125.000], ["M9", 122.260, 125.000],
-    ["M9", 172.260, 121.130], ["M9", 222.260, 125.000], ["M9", 272.260, 125.000],
+    ["M9", 172.260, 119.995], ["M9", 222.260, 125.000], ["M9", 272.260, 125.000],
     ["M9", 322.260, 125.000], ["M9", 372.260, 125.000], ["M9", 409.760, 125.000],
     ["M9", 22.260, 175.000], ["M9", 72.260, 175.000], ["M9", 122.260, 175.000],
     ["M9", 172.260, 175.000], ["M9", 222.260, 175.000], ["M9", 272.260, 175.000],
@@ -99,8 +99,7 @@ sources.VSS = [
     ["M9", 22.260, 225.000], ["M9", 72.260, 225.000], ["M9", 122.260, 225.000],
     ["M9", 172.260, 225.000], ["M9", 222.260, 225.000], ["M9", 272.260, 225.000],
     ["M9", 322.260, 225.000], ["M9", 372.260, 225.000], ["M9", 409.760, 225.000],
-    ["M9", 22.260, 265.130], ["M9", 72.260, 265.130], ["M9", 122.260, 265.130],
-    ["M9", 172.260, 265.130], ["M9", 222.260, 265.130], ["M9", 272.260, 265.130],
-    ["M9", 322.260, 265.130], ["M9", 372.260, 265.130], ["M9", 409.760, 265.130],
+    ["M9", 22.260, 264.995], ["M9", 72.260, 264.995], ["M9", 122.260, 264.995],
+    ["M9", 172.260, 264.995], ["M9", 222.260, 264.995], ["M9", 272.260, 264.995],
+    ["M9", 322.260, 264.995], ["M9", 372.260, 264.995], ["M9", 409.760, 264.995],
 ]
-
