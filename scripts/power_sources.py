@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Print the [power] sources of a routed block: one feed point a net in every square of the bump grid,
-on the net's top-layer strap nearest to the square's centre."""
+"""Print the [power] sources of a routed block: a bump of each net in every square of the bump grid, on the
+net's top-layer strap nearest to the square's centre, fed at points along every strap of the net under its pad."""
 
 import argparse
 import math
@@ -55,12 +55,47 @@ def nearest_point(segments, x, y, inset=1.0):
     return best[1], best[2]
 
 
+def pad_centre(segments, x, y, pad):
+    """Centre of a pad near (x, y) over two straps of the net where they lie closer than the pad's size."""
+    vertical = sum(y1 - y0 for x0, y0, x1, y1 in segments) >= sum(x1 - x0 for x0, y0, x1, y1 in segments)
+    across = sorted({(x0 + x1) / 2 if vertical else (y0 + y1) / 2 for x0, y0, x1, y1 in segments})
+    at = x if vertical else y
+    below = [value for value in across if value <= at]
+    above = [value for value in across if value > at]
+    if below and above and above[0] - below[-1] <= pad - 2.0:
+        middle = (below[-1] + above[0]) / 2
+        return (middle, y) if vertical else (x, middle)
+    return nearest_point(segments, x, y)
+
+
+def under_pad(segments, x, y, pad, step, inset=1.0):
+    """Feed points on every segment that a pad centred at (x, y) covers, one every step along it."""
+    half = pad / 2
+    count = max(1, int(pad / step))
+    offsets = [(index + 0.5) * pad / count - half for index in range(count)]
+    points = set()
+    for x0, y0, x1, y1 in segments:
+        vertical = (y1 - y0) >= (x1 - x0)
+        middle = (x0 + x1) / 2 if vertical else (y0 + y1) / 2
+        if abs(middle - (x if vertical else y)) > half:
+            continue
+        low, high = (y0, y1) if vertical else (x0, x1)
+        for offset in offsets:
+            along = (y if vertical else x) + offset
+            if low + inset <= along <= high - inset:
+                points.add((middle, along) if vertical else (along, middle))
+    return sorted(points) or [(x, y)]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--pad", type=float, default=16.0,
+                        help="bump pad size in um; every strap of the net under the pad gets feed points")
+    parser.add_argument("--step", type=float, default=5.0, help="spacing of the feed points along a strap")
     args = parser.parse_args()
 
     found, die = straps(args.def_file, args.layer)
@@ -77,8 +112,9 @@ def main():
             for column in range(columns):
                 x = (column * args.pitch + min((column + 1) * args.pitch, die[0])) / 2
                 y = (row * args.pitch + min((row + 1) * args.pitch, die[1])) / 2
-                px, py = nearest_point(found[net], x, y)
-                points.append(f'["{args.layer}", {px:.3f}, {py:.3f}]')
+                px, py = pad_centre(found[net], x, y, args.pad)
+                for qx, qy in under_pad(found[net], px, py, args.pad, args.step):
+                    points.append(f'["{args.layer}", {qx:.3f}, {qy:.3f}]')
         print(f"sources.{net} = [")
         for start in range(0, len(points), 3):
             print("    " + ", ".join(points[start:start + 3]) + ",")
