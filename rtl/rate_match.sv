@@ -371,12 +371,13 @@ module rate_match
     end
   end
 
-  // control outputs are known from reset on
+  // control outputs are known from reset on, and load only with a beat, since the packet
+  // queue behind them holds no reset value
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_tuser <= '0;
       out_tlast <= 1'b0;
-    end else if (output_open) begin
+    end else if (output_open && (skid_valid || push)) begin
       if (skid_valid) begin
         out_tuser <= skid_user;
         out_tlast <= skid_last;

@@ -19,7 +19,22 @@ module reset_sync (
     end
   end
 
-  // the pin controls the reset during scan
-  assign rst_n = test_mode ? arst_n : stage2_q;
+  // the pin controls the reset during scan. The bypass is built from kit cells because
+  // synthesis made the multiplexer an OA222 in which arst_n stays on a redundant input,
+  // and the crossing check then finds the raw reset past the case analysis of test_mode
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_inv (
+    .Y(test_mode_n),
+    .A(test_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .Y(rst_n),
+    .A1(test_mode),
+    .A2(arst_n),
+    .B1(test_mode_n),
+    .B2(stage2_q)
+  );
 
 endmodule

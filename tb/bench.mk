@@ -6,7 +6,8 @@ BENCH_TIMEOUT_S ?= 300
 VERILATOR ?= verilator
 
 BENCH_MODELS = $(sort $(wildcard rtl/models/*.sv))
-BENCH_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_CELLS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 BENCH_READ = $(PYTHON) -c 'import json, sys; d = json.load(open("$(DESIGN)")); print(eval(sys.argv[1]))'
 BENCH_TOP := $(shell $(BENCH_READ) 'd["bench"]["top"]' 2>/dev/null)
 BENCH_FILES := $(shell $(BENCH_READ) '" ".join(d["bench"]["files"])' 2>/dev/null)
