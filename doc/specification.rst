@@ -444,6 +444,16 @@ simulator. Its sustained workload encodes back-to-back base-graph-1 code blocks 
 Zc = 384, RV0 and rate 1/2 (E_r = 16,896, so the output port is not the bound), and prints
 the mean cycles per code block and the number of engines.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit c7904cc. At that commit synthesis at SS gives 76,838 cells, of
+which 16,465 are registers, and 53,795 um2 of area with the macros (43,102 um2 of it the
+20 macros). The encoder has one engine (E = 1). At 48% utilization, counted as cells, taps
+and macros over the core area, the core is 414.126 x 275.940 um and the die
+418.446 x 280.260 um (floorplan of that commit, 11,141 um2 of cells after the scan swap). A later RTL change needs a reason from a report, a review or a
+failing test.
+
 Unit details
 ------------
 

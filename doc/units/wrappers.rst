@@ -35,7 +35,11 @@ second clk edge after arst_n rises. rst_n is held low for at least two clk edges
 when arst_n is low for only a fraction of a cycle. In test mode rst_n is arst_n, so the
 reset pin controls every flop of the domain during scan. The block has two instances,
 ``u_core_rst`` on clk and ``u_apb_rst`` on pclk. Synthesis maps both flops to
-DFFASRHQNx1_ASAP7_75t_R.
+DFFASRHQNx1_ASAP7_75t_R. The test-mode selection is built from two kit cells (an
+INVx1_ASAP7_75t_R and an AO22x1_ASAP7_75t_R), and synthesis keeps the module whole, so arst_n
+reaches only the two flops and the AND arm that test_mode = 0 closes. A multiplexer left to
+synthesis became an OA222 with arst_n on a redundant input, which the crossing check cannot
+cut by case analysis.
 
 sync_2ff
 ^^^^^^^^
