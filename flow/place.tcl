@@ -98,6 +98,21 @@ close $report
 # port buffers and repair; scan_en is freed for the repair so that it gets a buffer tree
 estimate_parasitics -placement
 buffer_ports
+# the port buffers stay through repair, which removed the one on event_tready in run f01
+set data_inputs {}
+foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] ni {clk pclk}} { lappend data_inputs $port }
+}
+foreach net [get_nets -of_objects $data_inputs] {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set_dont_touch [get_cells -of_objects $pin]
+    }
+}
+foreach port [get_ports -filter "direction == output"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+        set_dont_touch [get_cells -of_objects $pin]
+    }
+}
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -16,6 +16,7 @@ def main():
 
     folder = args.models or os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "verilog", "stdcell")
     sources = sorted(glob.glob(os.path.join(folder, "asap7sc7p5t_*_RVT_*.v")))
+    sources += glob.glob(os.path.join(folder, "empty.v"))
     if not sources:
         raise SystemExit(f"cell_models: no RVT cell models in {folder}")
 
@@ -23,9 +24,13 @@ def main():
     wrappers = []
     for source in sources:
         text = open(source).read()
-        for match in re.finditer(r"^module\s+(\w+)_ASAP7_75t_R\s*\(([^)]*)\)\s*;(.*?)^endmodule", text, re.M | re.S):
+        # fill, decap and tap cells have no ports
+        for match in re.finditer(r"^module\s+(\w+)_ASAP7_75t_R\s*(?:\(([^)]*)\))?\s*;(.*?)^endmodule", text, re.M | re.S):
             cell, ports, body = match.groups()
-            ports = [port.strip() for port in ports.split(",") if port.strip()]
+            ports = [port.strip() for port in (ports or "").split(",") if port.strip()]
+            if not ports:
+                wrappers += [f"module {cell}_ASAP7_75t_{flavour};\nendmodule\n" for flavour in ("L", "SL")]
+                continue
             declarations = re.findall(r"^\s*((?:input|output|inout)\b[^;]*;)", body, re.M)
             for flavour in ("L", "SL"):
                 wrappers.append(
