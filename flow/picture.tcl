@@ -7,5 +7,6 @@ foreach macro {fakeram7_2048x39 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
     read_lef $platform/lef/$macro.lef
 }
 read_def $::env(DEF)
-save_image -resolution 0.4 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.4}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {{Heat Maps/Placement Density} true} $::env(PNG)

@@ -1,0 +1,11 @@
+run,rtl,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,record
+p01,units without harq_ctrl (stand-in),place,78567,54899,-440.8,-1163.8,28.3,not routed,not routed,repair_sequence.rst
+p02,units without harq_ctrl (stand-in),place,not counted,55101,31.2,0.0,25.1,not routed,not routed,repair_sequence.rst
+p03,units without harq_ctrl (stand-in),place,79065,55204,43.0,0.0,26.4,not routed,not routed,top_straps.rst
+p04,e345535 with control units,place,77990,56186,31.9,0.0,24.7,not routed,not routed,
+p05,p04 with bus layer ranges on every planned net,place,76601,56172,31.4,0.0,25.8,not routed,not routed,
+p06,p05 with the reset exception narrowed,place,76601,56147,56.8,0.0,27.1,not routed,not routed,
+b01,p06 placement,route,76601,56770,22.2,0.0,9.3,0 (18 edges at capacity),0,2026-12-22-first-full-pass.rst
+s01,e36d919,signoff,76581,13444 cells + macros,21.2,0.0,10.1,0,0 (deck: stock-block rules only),2026-12-22-first-full-pass.rst
+f01,17ec085,signoff,78180,13537 cells + macros,17.0,0.0,9.0,0 (free tracks at 18 edges),0 (deck); 12 grid markers at the keep-out in the router's check,2026-12-22-f01-signoff.rst
+p07,c7904cc with port buffers held through repair,place,76838,56199,23.7,0.0,23.4,not routed,not routed,2026-12-22-f01-signoff.rst
