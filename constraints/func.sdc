@@ -72,10 +72,6 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # the synchronizer flops take the reset on their clear pins, and removal is met by their own release stage
 set_false_path -hold -from [get_ports {rst_n presetn}]
-# synthesis folds the apb reset bypass into the gates of apb_pready and apb_pslverr, where the case analysis
-# on scan_mode no longer cuts it. With scan_mode low the reset reaches them only through the synchronizer's
-# clear, as the equivalence proof with scan_mode held low shows, so the 4 ns apb budget does not apply.
-set_false_path -from [get_ports presetn] -to [get_ports {apb_pready apb_pslverr}]
 
 # crossings
 # core data reaches the apb side only through a synchronizer or held behind the ack toggle
