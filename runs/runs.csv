@@ -9,3 +9,4 @@ b01,p06 placement,route,76601,56770,22.2,0.0,9.3,0 (18 edges at capacity),0,2026
 s01,e36d919,signoff,76581,13444 cells + macros,21.2,0.0,10.1,0,0 (deck: stock-block rules only),2026-12-22-first-full-pass.rst
 f01,17ec085,signoff,78180,13537 cells + macros,17.0,0.0,9.0,0 (free tracks at 18 edges),0 (deck); 12 grid markers at the keep-out in the router's check,2026-12-22-f01-signoff.rst
 p07,c7904cc with port buffers held through repair,place,76838,56199,23.7,0.0,23.4,not routed,not routed,2026-12-22-f01-signoff.rst
+f02,c7904cc + 11ff0e0 (frozen RTL),GDS; sign-off structure and crossings only,76838,not counted,18.9 (layout),0.0,10.2 (layout),0,12 grid markers at the keep-out in the router's check,2026-12-22-f02-frozen-rtl.rst

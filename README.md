@@ -38,14 +38,15 @@ the RTL was frozen afterwards at c7904cc with two fixes that f01 called for.
 | Coverage | 90% of lines and branches | 99.3% lines, 98.3% branches | f01, 17ec085 |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 17 of 20 | f01, 17ec085 |
 | DRC, LVS, routing, equivalence, gate-level simulation | no error | pass | f01, 17ec085 |
-| Crossings | every crossing listed and of its scheme | fail at f01 (reset bypass), fixed in the RTL at c7904cc, not yet signed off | f01, 17ec085 |
+| Crossings | every crossing listed and of its scheme | fail at f01 (reset bypass); pass on the frozen RTL | f01, 17ec085; f02, c7904cc |
 | Port buffers | every port buffered | fail at f01 (event_tready), fixed in the flow at 11ff0e0, not yet signed off | f01, 17ec085 |
 | Power at the workload, SS | (reported) | 162.7 mW | f01, 17ec085 |
 
 ## Status
 
 The block is **not signed off**. The last complete sign-off run (f01) ended SIGNOFF FAIL
-with 25 checks passed and three failed, and each miss stands in `signoff/pending`.
+with 25 checks passed and three failed. The crossing miss is closed on the frozen RTL (f02);
+the other two stand in `signoff/pending`.
 
 Closed:
 
@@ -56,15 +57,17 @@ Closed:
 * the layout flow from synthesis to GDS and hand-off views (`make gds views`), meeting timing
   at every corner in both modes, with clean routing, DRC, LVS and equivalence;
 * RTL freeze at c7904cc (see the specification's RTL freeze section);
-* CI (`.ci/run`): the test command, the sign-off function checks with mutants, the flow to
+* CI (`.ci/run`): the test command, the sign-off function checks with coverage and mutants, the flow to
   global placement with its checks, equivalence and the early run.
 
 Open:
 
 * Static IR drop: 3.04% on VDD and 3.66% on VSS against 3%, at the supply pins of the
   code-block register files. The power grid over the register files needs more M5 straps.
-* The reset crossing and the port buffer of event_tready are fixed in the RTL and the flow
-  after f01 but have not yet been through a complete sign-off run.
+* The reset crossing passes on the layout of the frozen RTL (run f02, structure and crossings
+  only). The port buffer of event_tready is fixed in the flow; the electrical check has not
+  been run on f02. In f02 one clock pin reads 60.2 ps of slew at the typical corner against
+  60 ps, so its views were not written and no complete sign-off run exists for the frozen RTL.
 * The four-state check on a netlist failed on f01's netlist (out_tlast and out_tuser) and
   passes on the placed netlist of c7904cc.
 * Mutant survivors 0, 90, 102 and 106 are explained in `tb/README.rst`; the bars are met.
