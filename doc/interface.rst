@@ -227,8 +227,8 @@ arrival order. A transmit of a block that is still being ingested waits until th
 stored, and meanwhile the scheduler serves the nearest deadline among the transmits whose
 blocks are stored. A transmit is granted as soon as the job register ahead of the segmenter
 is free, so the order applies among the transmits pending at that moment. The scheduler's
-minimum is pipelined, so a transmit takes part in the order from the third cycle after it
-is queued, and a grant in the two cycles before that can go to a farther deadline. The segmenter
+minimum is pipelined, so a transmit takes part in the order from the third cycle after
+the first cycle in which it is held in the queue, and a grant in the two cycles before that can go to a farther deadline. The segmenter
 takes the next job once it has read every row of the current one, which needs a free
 buffer half for each code block. So while the output stream is stalled, the segmenter
 stops when both halves are full, and one more granted transmit waits in the job register.

@@ -893,6 +893,194 @@ module ctrl_tb;
     jobs = {};
   endtask
 
+  // D1: the window of the pipelined minimum (interface specification,
+  // Scheduling). Cycle n is the clock period that begins with rising edge n;
+  // cyc reads n from just after that edge to the next one.
+  //
+  // Counting. A transmit is queued in cycle Q, the first cycle in which it
+  // sits in the queue: the push (s6 of its table operation, push_valid of
+  // u_sched) is high in cycle Q - 1 and takes effect at edge Q. "From the
+  // third cycle after it is queued" is then cycle Q + 3 and "the two cycles
+  // before that" are Q + 1 and Q + 2; control.rst says the same as "the RTL's
+  // [minimum sees a transmit] three edges after [the push]" (edges Q + 1 to
+  // Q + 3). A grant happens in the cycle in which its table operation issues
+  // (grant_valid and grant_ready of u_sched), when the job register is free
+  // (control.rst, issue table). The bench raises job_ready in cycle J = Q + k;
+  // the job register's job leaves at edge J + 1, so the register is free and
+  // the grant issues in cycle G = J + 1 = Q + k + 1, which the bench checks.
+  // The nearer transmit B must therefore win for G >= Q + 3, that is k >= 2.
+  // For k <= 1 the interface specification only says the farther deadline
+  // "can" win; control.rst makes it exact (the minimum offered before edge
+  // Q + 3 was computed without B), so the bench requires A there and prints
+  // the winner for every k.
+  int cyc = 0;
+  bit win_watch = 1'b0;
+  int win_push_cycle [$];
+  logic [20:0] win_push_tag [$];
+  int win_take_cycle [$];
+  int win_grant_cycle [$];
+  logic [20:0] win_grant_tag [$];
+
+  always @(posedge clk) cyc <= cyc + 1;
+
+  always @(negedge clk) begin
+    #0.2;
+    if (win_watch) begin
+      if (dut.u_sched.push_valid) begin
+        win_push_cycle.push_back(cyc + 1);
+        win_push_tag.push_back(dut.u_sched.push_fields.g);
+      end
+      if (job_valid && job_ready) begin
+        win_take_cycle.push_back(cyc);
+      end
+      if (dut.u_sched.grant_valid && dut.u_sched.grant_ready) begin
+        win_grant_cycle.push_back(cyc);
+        win_grant_tag.push_back(dut.u_sched.grant_fields.g);
+      end
+    end
+  end
+
+  task automatic wait_job_register();
+    int waited = 0;
+    while (!job_valid && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!job_valid) begin
+      fail("the first transmit did not reach the job register");
+    end
+  endtask
+
+  // A (process 141, rv 1) is pending behind a full job register (process 140,
+  // rv 0), and B (process 142, rv 2) is queued k cycles before job_ready rises,
+  // with a nearer deadline or, with tie set, the same deadline as A.
+  task automatic window_case(bit tie, int k);
+    int s;
+    int q;
+    int j;
+    int g;
+    int waited;
+    bit b_first;
+    bit want_b;
+    string name;
+    logic [20:0] tag_z;
+    logic [20:0] tag_a;
+    logic [20:0] tag_b;
+    logic [20:0] first_tag;
+    logic [20:0] second_tag;
+    name = tie ? "tie" : "nearer";
+    tag_z = 21'(1400 + 10 * k + 100 * tie);
+    tag_a = tag_z + 21'd1;
+    tag_b = tag_z + 21'd2;
+    s = int'(slot);
+    seg_enable = 1'b0;
+    repeat (4) @(negedge clk);
+    jobs = {};
+    transmit(140, 1'b0, 0, s + 1, int'(tag_z));
+    wait_job_register();
+    transmit(141, 1'b0, 1, s + 40, int'(tag_a));
+    // A is queued and through the minimum long before B arrives
+    repeat (20) @(negedge clk);
+    win_push_cycle = {};
+    win_push_tag = {};
+    win_take_cycle = {};
+    win_grant_cycle = {};
+    win_grant_tag = {};
+    win_watch = 1'b1;
+    transmit(142, 1'b0, 2, tie ? s + 40 : s + 7, int'(tag_b));
+    waited = 0;
+    while (win_push_cycle.size() == 0 && waited < 50) begin
+      @(negedge clk);
+      #0.3;
+      waited++;
+    end
+    if (win_push_cycle.size() != 1 || win_push_tag[0] != tag_b) begin
+      fail($sformatf("D1 %s k=%0d: transmit B was not pushed once into the queue", name, k));
+      win_watch = 1'b0;
+      seg_enable = 1'b1;
+      return;
+    end
+    q = win_push_cycle[0];
+    // job_ready is driven by the segmenter stand-in at the falling edge from
+    // seg_enable, so setting seg_enable just after rising edge q + k makes
+    // job_ready high in cycle q + k
+    while (cyc < q + k) begin
+      @(posedge clk);
+      #0.1;
+    end
+    if (cyc != q + k) begin
+      fail($sformatf("D1 %s k=%0d: B was queued too late to raise job_ready %0d cycles after it", name, k, k));
+    end
+    seg_enable = 1'b1;
+    wait_jobs(3);
+    repeat (100) @(negedge clk);
+    win_watch = 1'b0;
+    if (jobs.size() != 3 || win_grant_cycle.size() != 2 || win_take_cycle.size() < 1) begin
+      fail($sformatf("D1 %s k=%0d: %0d jobs and %0d grants, expected 3 jobs and 2 grants", name, k, jobs.size(), win_grant_cycle.size()));
+      jobs = {};
+      events = {};
+      return;
+    end
+    j = win_take_cycle[0];
+    g = win_grant_cycle[0];
+    first_tag = jobs[1].g;
+    second_tag = jobs[2].g;
+    b_first = first_tag == tag_b;
+    want_b = !tie && (g >= q + 3);
+    $display("D1 %s k=%0d: B queued in cycle Q, job_ready in Q+%0d, grant in Q+%0d: %s granted first, %s next",
+             name, k, j - q, g - q, b_first ? "B" : "A", (second_tag == tag_b) ? "B" : "A");
+    if (jobs[0].g != tag_z) begin
+      fail($sformatf("D1 %s k=%0d: the job in the register was replaced", name, k));
+    end
+    if (j != q + k) begin
+      fail($sformatf("D1 %s k=%0d: job_ready taken in cycle Q+%0d", name, k, j - q));
+    end
+    if (g != j + 1) begin
+      fail($sformatf("D1 %s k=%0d: grant in cycle Q+%0d, not as soon as the job register was free (Q+%0d)", name, k, g - q, j - q + 1));
+    end
+    if (win_grant_tag[0] != first_tag || win_grant_tag[1] != second_tag) begin
+      fail($sformatf("D1 %s k=%0d: jobs do not follow the grants", name, k));
+    end
+    if (!((first_tag == tag_a && second_tag == tag_b) || (first_tag == tag_b && second_tag == tag_a))) begin
+      fail($sformatf("D1 %s k=%0d: granted %0d then %0d, expected A (%0d) and B (%0d) once each",
+                     name, k, first_tag, second_tag, tag_a, tag_b));
+    end else if (b_first != want_b) begin
+      fail($sformatf("D1 %s k=%0d: %s granted first in cycle Q+%0d, expected %s (%s)", name, k,
+                     b_first ? "B" : "A", g - q, want_b ? "B" : "A",
+                     tie ? "equal deadlines go in arrival order" :
+                     (want_b ? "B takes part in the order from cycle Q+3" : "the minimum sees B three edges after the push")));
+    end
+    expect_event(EV_TRANSMIT_DONE, 140, 0);
+    expect_event(EV_TRANSMIT_DONE, first_tag == tag_b ? 142 : 141, first_tag == tag_b ? 2 : 1);
+    expect_event(EV_TRANSMIT_DONE, first_tag == tag_b ? 141 : 142, first_tag == tag_b ? 1 : 2);
+    expect_quiet(20);
+    jobs = {};
+  endtask
+
+  task automatic test_deadline_window();
+    int ids [3];
+    int free_before;
+    $display("deadline order in the window of the pipelined minimum (D1)");
+    free_before = int'(free_pages);
+    for (int p = 0; p < 3; p++) begin
+      store(140 + p, 1'b0, 1, int'(slot) + 300, ids[p]);
+    end
+    wait_free(free_before - 3);
+    for (int k = 0; k <= 5; k++) begin
+      window_case(1'b0, k);
+    end
+    for (int k = 0; k <= 5; k++) begin
+      window_case(1'b1, k);
+    end
+    for (int p = 0; p < 3; p++) begin
+      free_block(140 + p, 1'b0);
+      kill_block(140 + p);
+    end
+    wait_free(free_before);
+    expect_quiet(50);
+    jobs = {};
+  endtask
+
   initial begin
     reference_reset();
     repeat (3) @(negedge clk);
@@ -924,6 +1112,7 @@ module ctrl_tb;
     test_command_waits();
     test_backpressure();
     test_reset_in_traffic();
+    test_deadline_window();
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
