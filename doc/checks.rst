@@ -47,6 +47,26 @@ self-test target that gives it a bad input and passes only when the check reject
      - at least 80% on the planned layers, and no bus without routed nets
      - ``bus-layers``
      - ``bus-layers-selftest``: the routed DEF without the nets of the codeword bus
+   * - Pin order
+     - Every PINS entry of the routed DEF: each signal pin's direction, die edge, layer and
+       position, written to ``$(BUILD)/checks/pin_order.csv`` by edge and position along
+       the edge, with a summary a line an interface. ``doc/pin_order.csv`` is the committed
+       copy (``make pin-order-doc PIN_ORDER_LABEL="run NAME"`` writes it anew).
+     - every entry read, every pin placed and on one die edge
+     - ``pin-order``
+     - ``pin-order-selftest``: the DEF with the placement of out_tvalid removed, and with
+       its shape's keyword garbled
+   * - Clock report
+     - The rising-edge arrival of core_clk and apb_clk at the port registers of each
+       interface (ingest, commands, events, output stream, APB) on the routed database with
+       its SPEF, at the slow and the fast corner, one session a corner; the insertion delay
+       (smallest, mean, largest) and the skew (largest minus smallest), and the mean of all
+       the clock's sinks, from which the port budgets count.
+     - reported; fails where an interface has no port register of its clock or a clock pin
+       has no tree
+     - ``clock-report``
+     - ``clock-report-selftest``: an interface of scan_en alone, and the placed database,
+       which has no clock tree
    * - Equivalence
      - The placed netlist against the RTL, with scan_en and scan_mode held low, scan_out
        taken off both sides, clk and pclk as clocks and the check for pulses on clocks
@@ -55,7 +75,8 @@ self-test target that gives it a bad input and passes only when the check reject
      - ``equivalence``
      - ``equivalence-selftest``: the netlist with rst_n and presetn swapped, which must be found unequal
 
-``make checks`` runs every check but the bus layers, which need a routed database, and
+``make checks`` runs every check but the bus layers, the pin order and the clock report,
+which need a routed database, and
 ``make checks-selftest`` runs the matching self-tests. The commands and options of the
 simulator and the equivalence checker are in ``tools/checks/``.
 
@@ -85,7 +106,10 @@ on the make command line.
      - equivalence
    * - ``ROUTED_DEF``
      - ``$(BUILD)/final/belay_harq.def``
-     - bus layers
+     - bus layers, pin order (``PIN_ORDER_DEF``)
+   * - ``CLOCK_REPORT_DB``, ``CLOCK_REPORT_SPEF``
+     - ``$(BUILD)/final/belay_harq.odb``, ``$(BUILD)/final/belay_harq.spef``
+     - clock report (its self-test reads ``CLOCK_SELFTEST_DB``, the placed database)
 
 The RTL runs read the files of ``design.json`` (or ``RTL_FILES``) and the macro models in
 ``rtl/models/``. The netlist runs read the PDK's RVT cell models in place from
@@ -175,6 +199,36 @@ bus ends on pins, the pin layers of the plan (M4 and M6) count as planned.
    * - process table
      - process-table SRAM pins
      - M4, M5
+
+Pin order
+---------
+
+``scripts/pin_order.py`` reads the PINS section of a DEF statement by statement. An entry
+with a keyword or shape that it does not know, a pin without ``+ NET`` or ``+ DIRECTION``, a
+port without a placement, a signal pin with more than one shape or one that touches no die
+edge or a corner, and a pin count other than the section's stop it with ``pin order: FAIL``
+and exit status 1. The supply pins are read and checked too, and named in comment lines
+instead of rows. The table's first line says that the script generated it and from which
+DEF and run; its rows give pin, direction, edge, layer, the position along the edge from the
+die's lower-left corner (y on the west and east edges, x on the south and north) and the
+pin's centre.
+
+Clock report
+------------
+
+``scripts/clock_report.tcl`` runs in the place-and-route tool (``$(PNR)``) on the final database, loaded as
+``flow/views.tcl`` loads a corner: ``flow/corners.tcl`` with one corner, the SPEF, then
+``constraints/func.sdc`` behind the tree. A port register is a flip-flop whose D pin an
+interface's input reaches through logic (``get_fanout -endpoints_only``), or whose clock pin
+starts a path to one of its outputs (``get_fanin -startpoints_only``); macros and clock
+gates are not registers. Its insertion delay is the arrival of the rising clock edge at its
+clock pin midway between the early and the late arrival, which is how the SDC's
+``at_mean_arrival`` counts, so that the 5% derates cancel. The script writes one row an
+interface and clock into ``$(BUILD)/checks/clock_report/CORNER.tsv``, and
+``scripts/clock_table.py`` prints the two corners as one table, with each interface's
+farthest register from the mean of all the clock's sinks. Those are the sinks that
+``at_mean_arrival`` takes, the registers and the SRAM clock pins (the timer does not count the
+SRAMs as macros); the port budgets count from their mean.
 
 Equivalence
 -----------

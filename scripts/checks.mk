@@ -142,3 +142,77 @@ equivalence-selftest: $(EQUIV_NETLIST) $(SYNTH_DIR)/synth.v
 	@! cmp -s $(EQUIV_NETLIST) $(CHECKS_DIR)/selftest/resets_swapped.v || { echo "equivalence-selftest: the netlist was not changed"; exit 1; }
 	$(call equivalence_job,equivalence_selftest,$(CHECKS_DIR)/selftest/resets_swapped.v,1)
 	@echo "equivalence-selftest: rejected as it should be"
+
+# pin order of the routed block: one row a signal pin, by edge and position; doc/pin_order.csv is the committed copy
+PIN_ORDER_DEF ?= $(ROUTED_DEF)
+PIN_ORDER_LABEL ?=
+PIN_ORDER = $(PYTHON) scripts/pin_order.py
+.PHONY: pin-order pin-order-doc pin-order-selftest clock-report clock-report-selftest
+
+pin-order: $(PIN_ORDER_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	$(PIN_ORDER) $(PIN_ORDER_DEF) --out $(CHECKS_DIR)/pin_order.csv $(if $(PIN_ORDER_LABEL),--label "$(PIN_ORDER_LABEL)")
+	@$(PIN_ORDER) --summary $(CHECKS_DIR)/pin_order.csv
+	@if diff -q -I '^#' $(CHECKS_DIR)/pin_order.csv doc/pin_order.csv > /dev/null 2>&1; then \
+	    echo "pin order: doc/pin_order.csv has the same pins and positions"; \
+	else echo "pin order: doc/pin_order.csv differs from this layout's; make pin-order-doc writes it anew"; fi
+
+# the committed copy, written anew from the layout named (PIN_ORDER_LABEL, for example "run f03")
+pin-order-doc: pin-order
+	@test -n "$(PIN_ORDER_LABEL)" || { echo "pin-order-doc: name the layout's run in PIN_ORDER_LABEL"; exit 1; }
+	cp $(CHECKS_DIR)/pin_order.csv doc/pin_order.csv
+
+# the bad layouts: one pin without its placement, and one pin entry that cannot be read
+PIN_ORDER_VICTIM = out_tvalid
+pin-order-selftest: $(PIN_ORDER_DEF)
+	@mkdir -p $(CHECKS_DIR)/selftest
+	awk '/^PINS /{pins = 1} /^END PINS/{pins = 0} pins && $$0 ~ /^ *- $(PIN_ORDER_VICTIM) /{hit = 1} \
+	    hit && /\+ (PLACED|FIXED|COVER) /{sub(/\+ (PLACED|FIXED|COVER) \( -?[0-9]+ -?[0-9]+ \) [A-Z]+ */, ""); hit = 0} {print}' \
+	    $(PIN_ORDER_DEF) > $(CHECKS_DIR)/selftest/no_placement.def
+	@! cmp -s $(PIN_ORDER_DEF) $(CHECKS_DIR)/selftest/no_placement.def || { echo "pin-order-selftest: the DEF was not changed"; exit 1; }
+	@if $(PIN_ORDER) $(CHECKS_DIR)/selftest/no_placement.def --out $(CHECKS_DIR)/selftest/no_placement.csv \
+	    > $(CHECKS_DIR)/selftest/no_placement.log 2>&1; then \
+	    echo "pin-order-selftest: a pin without placement was accepted"; exit 1; \
+	else grep 'pin $(PIN_ORDER_VICTIM): port 0 has no placement' $(CHECKS_DIR)/selftest/no_placement.log && \
+	    echo "pin-order-selftest: rejected as it should be"; fi
+	awk '/^PINS /{pins = 1} /^END PINS/{pins = 0} pins && $$0 ~ /^ *- $(PIN_ORDER_VICTIM) /{hit = 1} \
+	    hit && /\+ LAYER /{sub(/\+ LAYER /, "+ LAYER_SHAPE "); hit = 0} {print}' \
+	    $(PIN_ORDER_DEF) > $(CHECKS_DIR)/selftest/unreadable_pin.def
+	@! cmp -s $(PIN_ORDER_DEF) $(CHECKS_DIR)/selftest/unreadable_pin.def || { echo "pin-order-selftest: the DEF was not changed"; exit 1; }
+	@if $(PIN_ORDER) $(CHECKS_DIR)/selftest/unreadable_pin.def --out $(CHECKS_DIR)/selftest/unreadable_pin.csv \
+	    > $(CHECKS_DIR)/selftest/unreadable_pin.log 2>&1; then \
+	    echo "pin-order-selftest: a pin entry that cannot be read was accepted"; exit 1; \
+	else grep "pin $(PIN_ORDER_VICTIM): cannot read" $(CHECKS_DIR)/selftest/unreadable_pin.log && \
+	    echo "pin-order-selftest: rejected as it should be"; fi
+
+# clock insertion delay and skew at each interface's port registers, on the routed database, one session a corner
+CLOCK_REPORT_DB ?= $(BUILD)/final/belay_harq.odb
+CLOCK_REPORT_SPEF ?= $(BUILD)/final/belay_harq.spef
+CLOCK_REPORT_CORNERS = slow fast
+CLOCK_REPORT_DIR = $(CHECKS_DIR)/clock_report
+
+clock-report: $(foreach corner,$(CLOCK_REPORT_CORNERS),$(CLOCK_REPORT_DIR)/$(corner).tsv)
+	@$(PYTHON) scripts/clock_table.py $^ | tee $(CLOCK_REPORT_DIR)/clock_report.txt
+
+$(CLOCK_REPORT_DIR)/%.tsv: $(CLOCK_REPORT_DB) $(CLOCK_REPORT_SPEF) scripts/clock_report.tcl constraints/func.sdc FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	IN_DB=$(CLOCK_REPORT_DB) SPEF=$(CLOCK_REPORT_SPEF) SDC=constraints/func.sdc CORNER=$* OUT=$@ \
+	$(PNR) scripts/clock_report.tcl > $(@D)/$*.log 2>&1 || { grep -E '^clock report|Error' $(@D)/$*.log; rm -f $@; exit 1; }
+	@grep '^clock report' $(@D)/$*.log
+
+# the bad inputs: an interface whose ports reach no register's D input, and a placed database without a clock tree
+CLOCK_SELFTEST_DB ?= $(PLACE_DIR)/place.odb
+clock-report-selftest: $(CLOCK_SELFTEST_DB)
+	@mkdir -p $(CHECKS_DIR)/selftest
+	@if INTERFACES='{scan enable} core_clk scan_en' IN_DB=$(CLOCK_SELFTEST_DB) SPEF=none SDC=constraints/func.sdc \
+	    CORNER=slow OUT=$(CHECKS_DIR)/selftest/no_registers.tsv \
+	    $(PNR) scripts/clock_report.tcl > $(CHECKS_DIR)/selftest/no_registers.log 2>&1; then \
+	    echo "clock-report-selftest: an interface without port registers was accepted"; exit 1; \
+	else grep '^clock report: FAIL scan enable: no port registers' $(CHECKS_DIR)/selftest/no_registers.log && \
+	    echo "clock-report-selftest: rejected as it should be"; fi
+	@if IN_DB=$(CLOCK_SELFTEST_DB) SPEF=none SDC=constraints/func.sdc CORNER=slow OUT=$(CHECKS_DIR)/selftest/no_tree.tsv \
+	    $(PNR) scripts/clock_report.tcl > $(CHECKS_DIR)/selftest/no_tree.log 2>&1; then \
+	    echo "clock-report-selftest: a database without a clock tree was accepted"; exit 1; \
+	else grep '^clock report: FAIL .*no clock-tree database' $(CHECKS_DIR)/selftest/no_tree.log && \
+	    echo "clock-report-selftest: rejected as it should be"; fi

@@ -1,0 +1,570 @@
+Belay-HARQ integration notes
+============================
+
+These notes are for the SoC team that places the four instances of ``belay_harq``, one per
+carrier group. They give what an instance needs from the SoC and what it offers at its
+boundary: orientation, clocks, port budgets, resets, scan, the bump map and supply, the
+keep-out, the layers and the pin order. What is seen at the ports and registers is given in
+the interface specification, and the implementation plan in the specification.
+
+Every figure names the run that it comes from. Run f03 is the committed flow of commit
+f9b4808 rebuilt from synthesis to the final database (``make gds``); f01 is the last
+complete sign-off run (commit 17ec085). The block is not yet signed off (see the README),
+so the figures of f03 are layout figures, and the hand-off views will be those of the
+released layout.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 418.446 x 280.260 um, origin at its lower-left corner (f03)
+   * - Core
+     - 414.126 x 275.940 um, 2.16 um inside each die edge (f03)
+   * - Macros
+     - 20 SRAM macros; twelve page-store banks stand against the north edge
+   * - Pins
+     - west, south and east edges only; none on the north edge
+   * - Keep-out
+     - 36 x 36 um for the process and temperature monitor, x 170.301 to 206.301 um,
+       y 122.130 to 158.130 um (f03)
+
+Orientation
+-----------
+
+An instance is placed unmirrored and unrotated (R0, DEF orientation N), with its origin on
+a point of the SoC's 50 um bump grid. No other orientation is allowed.
+
+The pins are placed for their neighbours. The west edge faces the L2 block and carries
+ingest, commands and events; the east edge faces the interleaver and carries the output
+stream; the south edge faces the south of the SoC and carries APB, scan, clk and rst_n.
+The bump map (below) is drawn on the die from its origin, with sites at 12.5 um (VDD) and
+37.5 um (VSS) from the lower-left corner of each 50 um square; the power grid is being
+redone for these sites, and the static drop will be measured on them. The abstract LEF of
+f03 states no SYMMETRY, so a placer that reads it keeps the instance at R0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Orientation
+     - Pins
+     - Bump map, with the origin on the grid
+   * - R0 (N)
+     - as planned
+     - as planned
+   * - MY (FN), mirrored east to west
+     - ingest, commands and events face the interleaver, and the output stream faces the
+       L2 block
+     - die x becomes 418.446 - x, so the SoC's VDD sites fall at 5.946 um and its VSS
+       sites at 30.946 um into each square of the die, 6.554 um west of the map's sites;
+       the keep-out moves to 55% of the width, and other sites beside it are lost
+   * - MX (FS), mirrored north to south
+     - APB, scan, clk and rst_n move to the north edge, and the west and east pins move to
+       the top of their edges, beside the banks
+     - die y becomes 280.260 - y, so the sites fall 5.26 um off in y (17.76 and 42.76 um
+       into each square)
+   * - R180 (S)
+     - both of the above
+     - both of the above
+   * - R90, R270 and their mirrors
+     - every interface on another side, and the pins on layers that run along their
+       edge instead of across it
+     - x and y trade places and one of them is reversed, so the sites fall 5.26 or
+       6.554 um off the map's, as for MX or MY
+
+Because the sites sit symmetrically about the middle of a square (12.5 and 37.5 um), a
+mirrored instance would meet the sites again only with its origin 6.554 um (MY) or
+5.26 um (MX) off the grid, which the origin rule excludes.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - SDC clock
+     - Period
+     - Use
+   * - clk
+     - core_clk
+     - 0.8888 ns (1.125 GHz) in ``func``, 10 ns in ``shift``
+     - every interface but APB, and 15 of the 16 scan chains
+   * - pclk
+     - apb_clk
+     - 10 ns (100 MHz), asynchronous to clk
+     - APB, and scan chain 15
+
+Both clock pins sit at the south edge (pin order below). Each clock has its own tree inside
+the block, rooted at its pin; the macro clock pins hang on the register tree. The block's
+constraints carry 27 ps of setup and 8 ps of hold uncertainty on each clock and 5% on-chip
+variation, and every input, clocks included, is timed as driven by a BUFx2_ASAP7_75t_R.
+
+The port budgets count from the mean arrival of the clock at all the registers of its
+domain (``at_mean_arrival`` in the constraints, see Port budgets). The SoC should therefore
+balance the clock of its boundary registers to that mean, taking the block's clock pin as a
+sink with the mean insertion delay below. The skew across an interface's port registers is
+the spread that the block's own paths see around it.
+
+.. list-table:: Insertion delay and skew at the port registers, run f03 (``make clock-report``)
+   :header-rows: 1
+   :widths: 16 10 10 20 9 20 9
+
+   * - Interface
+     - Clock
+     - Port registers
+     - SS insertion, least / mean / most (ps)
+     - SS skew (ps)
+     - FF insertion, least / mean / most (ps)
+     - FF skew (ps)
+   * - ingest
+     - core_clk
+     - 149
+     - 288.4 / 308.1 / 319.5
+     - 31.1
+     - 176.0 / 186.2 / 192.6
+     - 16.6
+   * - commands
+     - core_clk
+     - 108
+     - 288.4 / 296.1 / 302.0
+     - 13.6
+     - 176.0 / 181.1 / 184.0
+     - 8.0
+   * - events
+     - core_clk
+     - 43
+     - 288.4 / 304.9 / 307.9
+     - 19.5
+     - 176.0 / 186.1 / 188.5
+     - 12.5
+   * - output stream
+     - core_clk
+     - 178
+     - 288.4 / 315.4 / 330.9
+     - 42.5
+     - 176.0 / 188.4 / 200.6
+     - 24.6
+   * - APB
+     - apb_clk
+     - 81
+     - 65.9 / 66.5 / 66.7
+     - 0.8
+     - 38.7 / 39.3 / 39.7
+     - 1.1
+   * - all sinks (budget reference)
+     - core_clk
+     - 16,397
+     - 286.7 / 303.3 / 346.7
+     - 60.0
+     - 173.6 / 185.8 / 211.3
+     - 37.8
+   * - all sinks (budget reference)
+     - apb_clk
+     - 88
+     - 65.9 / 66.5 / 66.7
+     - 0.8
+     - 38.7 / 39.3 / 39.7
+     - 1.1
+
+The figures are the arrival of the rising edge at each register's clock pin, measured from
+the edge at the block's clock pin, on the final database of f03 and its SPEF, one timing
+session a corner (SS: 0.63 V, 100 C; FF: 0.77 V, 0 C). Each is taken midway between the
+early and the late arrival, as the constraints' ``at_mean_arrival`` takes it, so the 5%
+derates cancel. A port register is a flip-flop whose D input an input of the interface
+reaches through logic, or whose output reaches one of its outputs; the skew is the most
+minus the least across them. The rows "all sinks" are every register and SRAM clock pin of
+the clock as ``at_mean_arrival`` counts them: their mean is the point from which the port
+budgets count.
+
+* The SoC balances its boundary registers on core_clk to 303.3 ps (SS) and 185.8 ps (FF)
+  after the edge at clk, and those on apb_clk to 66.5 ps and 39.3 ps after the edge at
+  pclk, taking each clock pin as a sink of that insertion delay.
+* In each core interface the earliest port register is the core reset synchronizer's second
+  flop (u_core_rst.stage2_q, 288.4 ps at SS), which gates the handshake outputs; the
+  latest are data registers, u_rm.out_tkeep[12] at 330.9 ps for the output stream.
+* The port register farthest from its clock's mean lies 27.6 ps from it at SS (output
+  stream) and 14.8 ps at FF; for the other interfaces it is 16.2 ps or less at SS.
+
+The layout of f03 closes at its final stage with +18.9 ps of setup slack at SS and
++10.2 ps of hold slack at FF (``flow/final.tcl``, layout figures; the sign-off run will
+restate them).
+
+Port budgets
+------------
+
+The budgets are those of ``constraints/func.sdc``. An input's maximum is the time that the
+SoC may use from its clock edge to the pin, and an output's maximum the time that the SoC
+needs from the pin to its capturing register, setup included; the block meets its side with
+the uncertainty above. Every minimum is 0, so the block meets hold for inputs that change no
+earlier than the clock edge and outputs captured at the edge. Each edge counts from the
+mean arrival of the port's clock at the block's registers (Clocks). Outputs are timed into
+5 fF; a longer wire on the SoC side needs a repeater inside the SoC's share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 10 12 12 14
+
+   * - Interface
+     - Ports
+     - Clock
+     - Inputs, max (ps)
+     - Outputs, max (ps)
+     - Edge, facing
+   * - ingest
+     - ingest_tdata[127:0], ingest_tkeep[15:0], ingest_tuser, ingest_tlast, ingest_tvalid
+       in; ingest_tready out
+     - core_clk
+     - 445
+     - 400
+     - west, L2 block
+   * - commands
+     - cmd_data[63:0], cmd_valid in; cmd_ready out
+     - core_clk
+     - 445
+     - 400
+     - west, L2 block
+   * - events
+     - event_tready in; event_tdata[31:0], event_tvalid out
+     - core_clk
+     - 445
+     - 400
+     - west, L2 block
+   * - output stream
+     - out_tready in; out_tdata[127:0], out_tkeep[15:0], out_tuser[15:0], out_tlast,
+       out_tvalid out
+     - core_clk
+     - 445
+     - 320
+     - east, interleaver
+   * - APB
+     - apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0], apb_pwdata[31:0] in;
+       apb_prdata[31:0], apb_pready, apb_pslverr out
+     - apb_clk
+     - 4,000
+     - 4,000
+     - south
+
+So at SS the block delivers ingest_tready, cmd_ready and the events within 888.8 - 400 - 27
+= 461.8 ps of the mean clock edge, and the output stream within 888.8 - 320 - 27 =
+541.8 ps; the interleaver keeps 320 ps, because it abuts the east edge. The other ports
+carry no budget in ``func``:
+
+* rst_n and presetn are asserted asynchronously and released through a synchronizer, so
+  only their wire inside the block is bounded (888.8 ps, clock latency ignored) and they
+  have no hold check;
+* scan_en and scan_mode are held at 0 in ``func`` and must be driven static low there;
+* scan_in is bounded like the resets and scan_out likewise, with no hold relation to an
+  outside clock; their budgets are those of ``shift`` (Scan).
+
+The handshake outputs (ingest_tready, cmd_ready, event_tvalid, out_tvalid, apb_pready)
+are gated by their domain's reset synchronizer, so that a port closes in the cycle in which
+its reset is asserted; the synchronizer's second flop therefore counts among the port
+registers of its interfaces in the clock report.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a two-flop
+synchronizer in their own domain (interface specification, Resets; specification, Level,
+clocks, resets and modes). Logic flops take a synchronous reset from the synchronizer's
+output, so each clock must run while its reset is low: a reset pin low for any time holds
+its domain's reset for at least two edges of its clock. The interface specification sets
+no least width. The project's X-after-reset check asserts both resets at time zero with
+both clocks running and releases them after eight pclk cycles (80 ns, 90 clk cycles),
+which is the sequence shown free of unknowns on the RTL and the netlist.
+
+Sequence at power-up:
+
+#. Hold rst_n and presetn low with clk and pclk running, scan_en and scan_mode low.
+#. Release both, in either order. Each side waits for the other's handshake level to be
+   low before it starts or accepts an APB access, so neither order repeats or invents an
+   access.
+#. After rst_n rises, the core takes two clk edges through its synchronizer and then
+   clears the process table and the page links for 256 cycles. ingest_tready, cmd_ready,
+   event_tvalid and out_tvalid stay low until the clear ends.
+#. The first event after the clear is a core-reset event (code 8, process 0). The event
+   stream should be drained: while the 16-entry event FIFO is full, ingest and commands
+   stall.
+#. APB accesses during the reset and the clear end with PSLVERR and have no effect.
+   Software polls STATUS (0x004) until an access ends without PSLVERR and bit 0 (core
+   ready) is set.
+
+What each reset does alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - rst_n alone
+     - ingest_tready, cmd_ready, event_tvalid and out_tvalid fall in the cycle in which
+       rst_n is asserted, so no transfer completes at or after that edge. Every stored
+       block, pending transmit and counter is lost, the slot counter restarts at 0, and
+       ECC_INJECT and SCRATCH are cleared. After the release and the 256-cycle clear, the
+       first event is a core-reset event. The ingest port drops beats until a descriptor
+       beat (ingest_tuser set), because the sender is not reset and can resume in
+       mid-packet; an output packet cut by the reset is not resumed, and the next packet
+       starts a transmission (out_tuser bit 0). APB accesses during the reset and the clear
+       end with PSLVERR. The APB bridge keeps its held read data and error flag, so an
+       access whose acknowledge was raised just before the reset ends with what the core
+       produced.
+   * - presetn alone
+     - apb_pready and apb_pslverr stay low while presetn is low. An access in progress is
+       abandoned: the APB side does not complete it; if the core had already taken its
+       request, the core performs it once, otherwise never. The core's registers keep their
+       values, and the core's interfaces go on. After the release, an access in the first
+       cycle is served normally.
+
+In test mode (scan_mode high) the synchronizers are bypassed and each reset pin drives its
+domain's reset directly.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Use
+   * - scan_in[15:0]
+     - in
+     - chain inputs; chain k starts at scan_in[k]
+   * - scan_out[15:0]
+     - out
+     - chain outputs; chain k ends at scan_out[k]
+   * - scan_en
+     - in
+     - shift enable (SE of every scan flop); 0 in ``func``
+   * - scan_mode
+     - in
+     - test mode: opens every clock gate and bypasses the reset synchronizers; 0 in
+       ``func``
+
+Sixteen chains of SDFH flops are stitched by location after global placement
+(``flow/place.tcl``), chains 0 to 14 on clk and chain 15 on pclk, which holds the APB
+domain alone. The reset synchronizer flops are not scan flops and are on no chain. An SDFH
+flop has only an inverted output, and each stage takes the last one's QN, so a chain of odd
+length inverts: the bit shifted in comes out inverted after as many shift clocks as the
+chain has flops.
+
+.. list-table:: Chains of run f03 (placement log)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Inverts
+   * - 0, 2, 4, 6, 8, 10, 12
+     - clk
+     - 1,091
+     - yes
+   * - 1, 3, 5, 7, 9, 11, 13, 14
+     - clk
+     - 1,092
+     - no
+   * - 15
+     - pclk
+     - 82
+     - no
+
+The chains shift in mode ``shift`` (``constraints/shift.sdc``): scan_en and scan_mode
+high, rst_n and presetn held high, clk and pclk each at 10 ns (100 MHz). Every scan and
+functional port then has an input budget of 4,000 ps maximum and 0 minimum and an output
+budget of 4,000 ps maximum and 0 minimum against the mean arrival of its clock
+(scan_in[15], scan_out[15] and the APB ports against apb_clk, the other ports against
+core_clk), and the functional ports are to be held quiet by the tester. Only the shift is constrained;
+capture (scan_mode high, scan_en low) has no constraints of its own. The project's scan
+flush check shifts a pattern through every chain of the placed netlist this way.
+
+Bump map and supply
+-------------------
+
+The SoC's bump grid is a grid of 50 um squares, and the origin of each instance sits on one
+of its points, so the squares of the grid start at the die's origin. Each square holds one
+VDD and one VSS site:
+
+* a site is a 16 um square pad on the bump layer above M9, centred 12.5 um (VDD) or
+  37.5 um (VSS) from its square's lower-left corner in both x and y;
+* its pad is joined by vias only to the M9 straps of its own net under the pad;
+* a site is kept when its centre lies on the die and its pad, grown by 2 um of spacing,
+  stays clear of the keep-out.
+
+On the die of f03 (418.446 x 280.260 um) and its keep-out (x 170.301 to 206.301 um,
+y 122.130 to 158.130 um) this gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 24 10 32
+
+   * - Net
+     - Site centres x (um)
+     - Site centres y (um)
+     - Sites
+     - Left out
+   * - VDD
+     - 12.5 to 412.5, every 50 (9)
+     - 12.5 to 262.5, every 50 (6)
+     - 50
+     - (162.5, 112.5), (162.5, 162.5), (212.5, 112.5) and (212.5, 162.5), beside the
+       keep-out
+   * - VSS
+     - 37.5 to 387.5, every 50 (8)
+     - 37.5 to 237.5, every 50 (5)
+     - 39
+     - (187.5, 137.5), on the keep-out; the squares whose VSS centre falls past the east
+       (x 437.5) or north (y 287.5) edge hold no VSS site
+
+The six VDD pads of the column at x = 412.5 um reach 2.054 um past the east die edge
+(to x = 420.5 um); their centres lie on the die, so they are kept. The SoC's bump layer
+must leave that strip to them, and the SoC's own sites in the squares that the die only
+partly covers lie outside the die.
+
+Supply:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Voltage
+     - Block pin
+     - Sites
+   * - VDD
+     - 0.7 V nominal; 0.63 V at SS (100 C), 0.77 V at FF (0 C)
+     - one pin, M9 straps over the die
+     - 50
+   * - VSS
+     - 0 V
+     - one pin, M9 straps over the die
+     - 39
+
+At the workload, SS, the block draws 162.7 mW (f01), about 258 mA on each rail at 0.63 V,
+or on average 5.2 mA a VDD site and 6.6 mA a VSS site of this map.
+
+The static drop is held to 3% of each rail at SS (18.9 mV). Because the bumps land on the
+block's own M9 straps, with no SoC grid between, the block's measured drop is the whole
+on-die drop, and the SoC's budget ends at the bump. The last measured figures are those of
+f01: VDD 3.043% (19.2 mV) and VSS 3.663% (23.1 mV), worst at the supply pins of the
+code-block register files (u_cbbuf.g_slice[1].u_rf.u_ram, at 258.904, 16.08 um), against
+3%. They were measured on the old bump model (one 16 um pad of each net near each square's
+centre over two straps of its net), not on this map. The power grid is being redone for
+this map by another engineer, and the drop will be restated from the first run on the new
+grid.
+
+Keep-out
+--------
+
+The keep-out of the process and temperature monitor is 36 x 36 um, centred at 45% of the
+die's width and half its height: x 170.301 to 206.301 um and y 122.130 to 158.130 um in
+f03. Inside the block it is blocked for placement and for routing on every layer from M1 to
+M9, the M8 and M9 straps stop around it, no bump pad comes within 2 um of it, and the two
+banks beside it face it across gaps of at least 8 um. A mirrored instance would move it
+(Orientation).
+
+The abstract LEF that ``flow/final.tcl`` writes (``write_abstract_lef
+-bloat_occupied_layers``) covers the whole die on M1 to M9, the keep-out included. Until the
+abstract leaves the keep-out open, the monitor's placement and its wiring into the keep-out
+have to be checked against the layout rather than the abstract.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use inside the block
+     - SoC over the block
+   * - M1 to M7
+     - signals; pins on M4 and M6 on the west and east edges, M5 and M7 on the south edge
+     - no routing; reach each pin from outside its edge, on the pin's layer
+   * - M8, M9
+     - power only: the VDD and VSS grid, wide straps on both
+     - no routing
+   * - bump layer (above M9)
+     - the pads of the bump map
+     - the pads and their vias to M9 only
+
+The SoC routes nothing over the block on M1 to M9. Signal pins are 24 nm wide on M4 and M5
+(84 nm deep) and 32 nm wide on M6 and M7 (69 nm deep), at the die edge.
+
+Pin order
+---------
+
+``doc/pin_order.csv`` lists every signal pin with its direction, edge, layer and position,
+sorted by edge and by position along it (``make pin-order`` writes it from the routed DEF;
+the committed copy is from f03 and will be written anew from the released layout). Positions
+run from the die's lower-left corner: y on the west and east edges, x on the south edge.
+
+.. list-table:: Pins by interface, run f03 (``doc/pin_order.csv``)
+   :header-rows: 1
+   :widths: 16 16 9 14 22 23
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layers
+     - Span along the edge (um)
+     - Facing
+   * - ingest
+     - 148: 147 in, ingest_tready out
+     - west
+     - M4 87, M6 61
+     - y 79.260 to 105.180
+     - L2 block
+   * - commands
+     - 66: 65 in, cmd_ready out
+     - west
+     - M4 38, M6 28
+     - y 26.064 to 48.732
+     - L2 block
+   * - events
+     - 34: event_tready in, 33 out
+     - west
+     - M4 19, M6 15
+     - y 21.968 to 23.772
+     - L2 block
+   * - output stream
+     - 163: out_tready in, 162 out
+     - east
+     - M4 97, M6 66
+     - y 70.224 to 100.668
+     - interleaver
+   * - APB
+     - 83: 49 in (pclk and presetn among them), 34 out
+     - south
+     - M5 47, M7 36
+     - x 138.108 to 148.476
+     - south
+   * - core clock and reset
+     - clk, rst_n: in
+     - south
+     - clk M5, rst_n M7
+     - x 206.268 (clk), 212.176 (rst_n)
+     - south
+   * - scan
+     - 34: scan_in[15:0], scan_en, scan_mode in; scan_out[15:0] out
+     - south
+     - M5 20, M7 14
+     - x 83.280 to 136.016
+     - south
+
+Within an interface the pins of the edge's two layers interleave, each layer's pins two
+tracks apart (0.096 um on M4 and M5, 0.128 um on M6 and M7), so the spans are short: the 34 event pins take 1.8 um and the 83 APB pins
+10.4 um. The supply pins VDD and VSS are the M9 straps over the die (Bump map and supply)
+and are not in the table.
+
+The west edge faces the L2 block, the east edge the interleaver and the south edge the
+south of the SoC. All west and east pins lie in the logic band along the south edge, below
+the page-store banks; the north edge has none.

@@ -71,9 +71,10 @@ Open:
 * The four-state check on a netlist failed on f01's netlist (out_tlast and out_tuser) and
   passes on the placed netlist of c7904cc.
 * Mutant survivors 0, 90, 102 and 106 are explained in `tb/README.rst`; the bars are met.
-* `signoff run --release` and the hand-off package have not been run. The skew and insertion
-  delay at the port registers are judged by the sign-off command's clocks and constrained
-  checks, not by a script of the project's own.
+* `signoff run --release` and the hand-off package have not been run. The integration notes
+  (`doc/integration.rst`) and the pin order (`doc/pin_order.csv`) are written from run f03
+  (f9b4808 rebuilt); `make clock-report` measures the insertion delay and skew at the port
+  registers on the routed database, beside the sign-off command's clocks check.
 
 Figures that rest on the SRAM macros' typical-only timing and power views are estimates.
 
@@ -81,7 +82,7 @@ Figures that rest on the SRAM macros' typical-only timing and power views are es
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (plan, floorplan, clocking, unit details), interface specification, bus plan, design review, project checks, unit manuals |
+| `doc/` | specification (plan, floorplan, clocking, unit details), interface specification, bus plan, integration notes and pin order, design review, project checks, unit manuals |
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` holds the macros' behavioural models |
 | `tb/` | top-level testbench, unit benches under `tb/units/`, bus-latency, X and scan-flush benches |
 | `model/` | Python reference model, base-graph generator, Murphi models of the process protocol and the control pipeline |
@@ -111,7 +112,7 @@ project's sign-off: only its SIGNOFF PASS signs the block off.
 | `make model` | the Murphi models (outside CI) |
 | `make gds views` | clock tree, routing, ECO, fill, GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
 | `make signoff` | the whole flow from a clean checkout to GDS and the sign-off run |
-| `make checks`, `make bus-layers`, `make check-floorplan` | the project's own checks (see the project checks document) |
+| `make checks`, `make bus-layers`, `make check-floorplan`, `make pin-order`, `make clock-report` | the project's own checks (see the project checks document) |
 | `.ci/run` | what CI runs on every landing |
 
 `build/` is the build folder; it may be a link to a cache folder. Tool-specific commands
