@@ -91,6 +91,73 @@ foreach iterm $macro_pins {
         -buffer_name macro_clock -net_name macro_clock
     puts [format "clock tree: %s fed beside leaf %s, %.1f um away" $pin_name [$best getName] [expr {double($best_distance) / $dbu}]]
 }
+
+# a gate or register far from its leaf buffer gets a repeater halfway along the L-shaped path that misses the
+# keep-out, since the router takes such a wire round the keep-out and its slew then exceeds the limit
+set die [$block getDieArea]
+set keepout_cx [expr {[$die xMin] + $keepout_x * [$die dx]}]
+set keepout_cy [expr {[$die yMin] + $keepout_y * [$die dy]}]
+set half_size [expr {$keepout_size * $dbu / 2}]
+set keepout [list [expr {$keepout_cx - $half_size}] [expr {$keepout_cy - $half_size}] \
+                  [expr {$keepout_cx + $half_size}] [expr {$keepout_cy + $half_size}]]
+proc crosses {box x0 y0 x1 y1} {
+    lassign $box bx0 by0 bx1 by1
+    return [expr {max($x0, $x1) > $bx0 && min($x0, $x1) < $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1}]
+}
+set far_sinks {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found dx dy
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        lassign [$iterm getAvgXY] found sx sy
+        if {abs($sx - $dx) + abs($sy - $dy) > $clock_sink_reach * $dbu} {
+            lappend far_sinks [list $iterm $dx $dy $sx $sy]
+        }
+    }
+}
+foreach entry $far_sinks {
+    lassign $entry iterm dx dy sx sy
+    set across [expr {abs($sx - $dx)}]
+    set along [expr {abs($sy - $dy)}]
+    set middle [expr {($across + $along) / 2.0}]
+    set step_x [expr {$sx >= $dx ? 1 : -1}]
+    set step_y [expr {$sy >= $dy ? 1 : -1}]
+    if {![crosses $keepout $dx $dy $dx $sy] && ![crosses $keepout $dx $sy $sx $sy]} {
+        # upright first
+        set x [expr {$middle <= $along ? $dx : $dx + $step_x * ($middle - $along)}]
+        set y [expr {$middle <= $along ? $dy + $step_y * $middle : $sy}]
+    } elseif {![crosses $keepout $dx $dy $sx $dy] && ![crosses $keepout $sx $dy $sx $sy]} {
+        set x [expr {$middle <= $across ? $dx + $step_x * $middle : $sx}]
+        set y [expr {$middle <= $across ? $dy : $dy + $step_y * ($middle - $across)}]
+    } else {
+        # both paths meet the keep-out: the repeater stands beside the side that the shortest detour passes
+        lassign $keepout bx0 by0 bx1 by1
+        set clear $dbu
+        set mid_x [expr {min(max(($dx + $sx) / 2, $bx0), $bx1)}]
+        set mid_y [expr {min(max(($dy + $sy) / 2, $by0), $by1)}]
+        set sides [list [expr {$bx0 - $clear}] $mid_y [expr {$bx1 + $clear}] $mid_y]
+        if {min($dy, $sy) < $by1 && max($dy, $sy) > $by0 && ($dx <= $bx0) != ($sx <= $bx0)} {
+            set sides [list $mid_x [expr {$by0 - $clear}] $mid_x [expr {$by1 + $clear}]]
+        }
+        set best_length 1e18
+        foreach {cx cy} $sides {
+            set length [expr {abs($cx - $dx) + abs($cy - $dy) + abs($sx - $cx) + abs($sy - $cy)}]
+            if {$length < $best_length} {
+                set best_length $length
+                set x $cx
+                set y $cy
+            }
+        }
+    }
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    insert_buffer -buffer_cell $clock_repeater -load_pins [get_pins $pin_name] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name clock_repeater -net_name clock_repeater
+    puts [format "clock tree: repeater for %s at %.1f %.1f, %.1f um from its leaf" $pin_name \
+              [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {2 * $middle / $dbu}]]
+}
 detailed_placement
 
 # port budgets follow the tree from here on

@@ -46,22 +46,23 @@ foreach lib [[ord::get_db] getLibs] {
     if {$found ne "NULL"} { set tap_width [um [$found getWidth]] }
 }
 
-# core at the planned utilization, taps counted, about 3:2
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-    set tap_area [expr {2.0 * $tap_width * ($core_area - $macro_area) / $tap_distance}]
-    set core_area [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
+# fixed outline; a netlist that no longer fits it at the planned utilization goes back to review
+set core_area [expr {$core_width * $core_height}]
+set tap_area [expr {2.0 * $tap_width * ($core_area - $macro_area) / $tap_distance}]
+set used [expr {($cell_area + $macro_area + $tap_area) / $core_area}]
+if {abs($used - $utilization) > $utilization_tolerance} {
+    error [format "floorplan: the netlist fills %.1f%% of the fixed outline, not %.0f%% within %.0f points" \
+               [expr {100 * $used}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
 }
-set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
-set core_width [snap [expr {$core_area / $core_height}] $site_width]
+
 set core_x0 $die_margin
 set core_y0 $die_margin
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_width [expr {$core_x1 + $die_margin}]
 set die_height [expr {$core_y1 + $die_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps %.1f um2, core %.3f x %.3f um" \
-          $cell_area $macro_area $tap_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+          $cell_area $macro_area $tap_area $core_width $core_height [expr {100 * $used}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site

@@ -8,8 +8,11 @@ set table_masters {fakeram_256x64 fakeram7_256x32}
 set buffer_master fakeregfile_64x64
 
 # floorplan
+# outline fixed at RTL freeze, from 48% utilization at 76,838 cells
+set core_width 414.126
+set core_height 275.940
 set utilization 0.48
-set aspect 1.5
+set utilization_tolerance 0.01
 set die_margin 2.16
 set channel_width 12.0
 set keepout_size 36.0
@@ -36,9 +39,18 @@ set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
-set m7_pitch 10.8
+set m7_pitch 8.1
+set buffer_m5_width 0.312
+set buffer_m5_spacing 0.36
+set buffer_m5_pitch 1.344
 set top_width 1.6
-set top_pitch 12.5
+set m8_pitch 6.25
+set m8_spacing 1.525
+set m8_offset 2.0
+set grid_clearance 0.1
+set bump_pitch 50.0
+set bump_sites {VDD 12.5 VSS 37.5}
+set bump_straps {-6.0 -2.0 2.0 6.0}
 
 # scan
 set scan_chains 16
@@ -67,6 +79,8 @@ set clock_cluster_diameter 40
 set clock_ndr root_only
 set macro_clock_pins {clk wclk rclk}
 set macro_clock_buffer BUFx8_ASAP7_75t_L
+set clock_sink_reach 40.0
+set clock_repeater BUFx8_ASAP7_75t_L
 set setup_margin 5
 set hold_margin 10
 set eco_hold_margin 5

@@ -111,9 +111,22 @@ def check(args):
     die_width = die_x1 - die_x0
     die_height = die_y1 - die_y0
 
+    # the outline fixed at RTL freeze, exactly
+    margin = float(settings["die_margin"])
+    core_width = float(settings["core_width"])
+    core_height = float(settings["core_height"])
+    print("die %.3f x %.3f um (outline %.3f x %.3f um)" % (die_width, die_height, core_width + 2 * margin, core_height + 2 * margin))
+    if abs(die_width - core_width - 2 * margin) > 0.0005 or abs(die_height - core_height - 2 * margin) > 0.0005:
+        failures.append("die %.3f x %.3f um is not the fixed outline %.3f x %.3f um"
+                        % (die_width, die_height, core_width + 2 * margin, core_height + 2 * margin))
+    core_rows = [(x, y, x1) for x, y, x1 in placed.rows]
+    if core_rows:
+        row_box = (min(x for x, _, _ in core_rows), min(y for _, y, _ in core_rows), max(x1 for _, _, x1 in core_rows))
+        if abs(row_box[0] - die_x0 - margin) > 0.0005 or abs(row_box[1] - die_y0 - margin) > 0.0005:
+            failures.append("rows start at %.3f %.3f, not at the core's corner" % row_box[:2])
+
     # utilization at the floorplan: cells, taps and macros over the core
     floorplan = Def(args.floorplan)
-    margin = float(settings["die_margin"])
     core_area = (floorplan.die[2] - floorplan.die[0] - 2 * margin) * (floorplan.die[3] - floorplan.die[1] - 2 * margin)
     used = sum(sizes[master][0] * sizes[master][1] for master, _ in floorplan.components.values() if master in sizes)
     utilization = used / core_area
@@ -275,6 +288,18 @@ def turn_bank(source, target):
     open(target, "w").write(turned)
 
 
+def change_outline(source, target, width, height):
+    text = open(source).read()
+    dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    changed = re.sub(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                     lambda match: "DIEAREA ( %s %s ) ( %d %d )" % (match.group(1), match.group(2),
+                                                                   round(float(width) * dbu), round(float(height) * dbu)),
+                     text, count=1)
+    if changed == text:
+        sys.exit("no DIEAREA to change in %s" % source)
+    open(target, "w").write(changed)
+
+
 def move_pin(source, target, port, layer):
     text = open(source).read()
     moved = re.sub(r"(- %s \+ NET .*?\+ LAYER )\S+" % re.escape(port), r"\g<1>%s" % layer, text, count=1, flags=re.S)
@@ -291,7 +316,11 @@ def main():
     parser.add_argument("--settings")
     parser.add_argument("--turn-bank", nargs=2, metavar=("SOURCE", "TARGET"))
     parser.add_argument("--move-pin", nargs=4, metavar=("SOURCE", "TARGET", "PORT", "LAYER"))
+    parser.add_argument("--change-outline", nargs=4, metavar=("SOURCE", "TARGET", "WIDTH", "HEIGHT"))
     args = parser.parse_args()
+    if args.change_outline:
+        change_outline(*args.change_outline)
+        return
     if args.turn_bank:
         turn_bank(*args.turn_bank)
         return
