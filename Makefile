@@ -18,9 +18,10 @@ FLOORPLAN_DIR = $(BUILD)/floorplan
 SCAN_DIR = $(BUILD)/scan
 PDN_DIR = $(BUILD)/pdn
 PLACE_DIR = $(BUILD)/place
+ROUTED_DEF ?= $(BUILD)/final/belay_harq.def
 
 .PHONY: all synth floorplan scan pdn place ci-flow flow-check flow-check-selftest check-floorplan check-floorplan-selftest \
-    early picture clean FORCE
+    power-sources power-sources-check power-sources-selftest early picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -118,6 +119,27 @@ check-floorplan-selftest: $(PLACE_DIR)/place.odb
 	    > $(BUILD)/selftest/check_pin.log 2>&1; then \
 	    echo "check-floorplan-selftest: clk on M4 at the south edge was accepted"; exit 1; \
 	else grep 'port clk is on M4' $(BUILD)/selftest/check_pin.log && echo "check-floorplan-selftest: rejected as it should be"; fi
+	$(PYTHON) scripts/check_floorplan.py --change-outline $(PLACE_DIR)/place.def $(BUILD)/selftest/outline.def 450 260
+	@if $(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/floorplan.def \
+	    --placed $(BUILD)/selftest/outline.def --chains $(PLACE_DIR)/scan_chains.tsv --settings flow/settings.tcl \
+	    > $(BUILD)/selftest/check_outline.log 2>&1; then \
+	    echo "check-floorplan-selftest: a 450 x 260 um die was accepted"; exit 1; \
+	else grep 'is not the fixed outline' $(BUILD)/selftest/check_outline.log && echo "check-floorplan-selftest: rejected as it should be"; fi
+
+# sign-off's supply sources from the bump map and the routed straps
+power-sources: $(ROUTED_DEF)
+	$(PYTHON) scripts/power_sources.py $(ROUTED_DEF) --update signoff/belay_harq.toml
+
+power-sources-check: $(ROUTED_DEF)
+	$(PYTHON) scripts/power_sources.py $(ROUTED_DEF) --check signoff/belay_harq.toml
+
+# the bad map: a VDD site kept over the keep-out's north-west corner
+power-sources-selftest: $(ROUTED_DEF)
+	@mkdir -p $(BUILD)/selftest
+	@if $(PYTHON) scripts/power_sources.py $(ROUTED_DEF) --force-site VDD 162.5 162.5 --out $(BUILD)/selftest/sources.toml \
+	    > $(BUILD)/selftest/sources.log 2>&1; then \
+	    echo "power-sources-selftest: a pad over the keep-out was accepted"; exit 1; \
+	else grep 'of the keep-out' $(BUILD)/selftest/sources.log && echo "power-sources-selftest: rejected as it should be"; fi
 
 ci-flow: place flow-check flow-check-selftest check-floorplan check-floorplan-selftest
 

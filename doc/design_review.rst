@@ -230,3 +230,59 @@ the core outline and the fit of the bank field, pin counts per edge, stage timin
 slow corner, port budgets, routing capacity in the channels and the band, static drop
 near 2% at the planned feed pitch, scan chain lengths, and the bound on held APB data
 into the core.
+
+After the first full layout the outline was fixed at RTL freeze and the bump model was
+replaced by the SoC's bump map. A further reading of the changed plan found these faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BM-1
+     - A 16 um pad drawn on M9 would cover straps of both nets, which repeat every 12.5 um
+       in pairs 3.6 um apart, and short them.
+     - high
+     - The pad is on the bump layer above M9 and is joined only to the M9 straps of its
+       own net that it covers. The M9 straps stand in groups of four under the pads of
+       their net.
+     - the source generator on the routed DEF, which refuses a feed point on no strap of
+       its net or on another net's strap; sign-off's IR check on that list
+   * - BM-2
+     - The die is not a whole number of 50 um squares: VDD pads at x 412.5 reach past the
+       die, VSS sites at x 437.5 and y 287.5 lie off it, and the east bank's corner is
+       about 50 um from its nearest VSS pad. With abutted instances the map would shift
+       from one instance to the next.
+     - medium
+     - A site is kept when its centre lies on the die, and each instance's origin sits on
+       the SoC's 50 um bump grid (integration notes).
+     - IR run on the kept sites, with the east bank's supply pins in its report
+   * - BM-3
+     - Taken by centre alone, the VDD pads at (162.5, 162.5) and (212.5, 162.5) clip the
+       keep-out's north corners.
+     - medium
+     - A site is dropped when its pad, grown by 2 um, touches the keep-out. Worked on the
+       final outline this drops five sites, since the VDD pads at y 112.5 also come within
+       1.6 um of the keep-out's south corners.
+     - the source generator's own check, seen to refuse a site forced over the keep-out
+   * - BM-4
+     - The register files' supply pins near y 16 are 9 um from the old pad centres but
+       21.5 um below the new VSS pads, so the old drop figure no longer describes the
+       failing rail.
+     - high
+     - The drop is judged on the new map, and the grid over the register-file row is
+       designed to it.
+     - IR runs on the new map before and after the grid change, with the drop map
+   * - BM-5
+     - A goal on die area alone admits a 450 x 260 um die or the earlier 396 x 264 um core
+       at 52.5% utilization, and a netlist change such as E = 2 would run the fixed outline
+       at 49.8% without notice.
+     - medium
+     - The outline's width and height are floorplan settings, the floorplan check holds
+       the die to them exactly, and the floorplan stops when the netlist is more than one
+       point off 48% in the outline.
+     - floorplan check in CI, seen to refuse a 450 x 260 um die

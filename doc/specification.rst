@@ -207,12 +207,18 @@ bring the cell count nearest 50,000, among the values whose derived count is wit
 Floorplan
 ---------
 
-The outline follows from the cells and the macros. The core is sized from the
-synthesized cell area and the macro area at 48% utilization, counted as cells, taps and
-macros over the core area, with an aspect ratio of 3:2. At 7,000 um2 of cells the core is
-(7,000 + 43,102) / 0.48 = 104,379 um2, about 396 x 264 um, and the die adds 2 um a side
-(400 x 268 um). The floorplan script recomputes these figures from the synthesized area
-at every run.
+The outline was derived from the cells and the macros and is fixed since RTL freeze. The
+core was sized from the synthesized cell area and the macro area at 48% utilization,
+counted as cells, taps and macros over the core area, with an aspect ratio of 3:2. At
+7,000 um2 of cells the core is (7,000 + 43,102) / 0.48 = 104,379 um2, about 396 x 264 um,
+and the die adds 2 um a side (400 x 268 um). At RTL freeze the same rule gave a core of
+414.126 x 275.940 um in a die of 418.446 x 280.260 um (117,274 um2), and that outline now
+stands in the floorplan settings as a width and a height. The floorplan stops when the
+netlist fills the outline to more than one point away from 48%, and the floorplan check
+holds the die to the outline exactly, so a netlist change of that size (E = 2 adds about
+13,000 cells) comes back to review rather than running at a changed utilization. The
+figures below were worked at 7,000 um2 of cells, and the floorplan script places
+everything by query from the outline.
 
 The banks (166.60 um tall) stand against the north edge, top-aligned, and leave a logic
 band of 264 - 166.6 = 97.4 um along the south edge. Their pins all lie on one long edge on
@@ -356,10 +362,25 @@ gates sit on the encoder engines, the segmenter, the rate matcher and the statio
 and scan_mode forces each gate's test enable. The APB logic has its own small tree.
 
 The grid has M1 and M2 rails, straps on M3, M5, M6 and M7 sized by the drop budget, wide
-straps on M8 and M9, and M5 straps over every macro to its M4 supply pins. Supply is fed
-at the SoC's bump sites, one VDD and one VSS site in every 50 um square on M9. The static
-drop is held to 3% of each rail at the SS corner, with 4 mW on each page-store bank and
-1.5 mW on each other macro.
+straps on M8 and M9, and M5 straps over every macro to its M4 supply pins. The static drop
+is held to 3% of each rail at the SS corner, with 4 mW on each page-store bank and 1.5 mW
+on each other macro. The block is flat, so the whole 3% belongs to it, and the drop is
+the whole on-die drop because the bumps land on the block's own M9 straps.
+
+Supply is fed at the SoC's bump sites. The SoC's bump grid has one VDD and one VSS site in
+every 50 um square, and the origin of every instance sits on that grid (here the die's
+origin). Each site is a 16 um pad on the bump layer above M9, centred 12.5 um (VDD) or
+37.5 um (VSS) from its square's lower-left corner in x and in y, so the two pads of a
+square are 35 um apart on the diagonal. A pad is joined by vias only to the M9 straps of
+its own net that it covers whole, and those straps are its feed points. A site is kept
+when its centre lies on the die and its pad, grown by 2 um of spacing, stays clear of the
+keep-out. On this die 50 VDD and 39 VSS sites are kept. The spacing rule drops five
+sites: the VDD sites at (162.5, 112.5), (212.5, 112.5), (162.5, 162.5) and
+(212.5, 162.5), whose pads come within 1.6 um of the keep-out's corners, and the VSS site
+at (187.5, 137.5) over its centre. The grid is designed to this map, and the map is never
+moved to relieve the drop. scripts/power_sources.py writes the sign-off sources from the
+map and the straps of the routed layout, and refuses a feed point that is not on a strap
+of its own net or a pad within the spacing of the keep-out.
 
 Logic is mapped to RVT and LVT, SLVT only where timing needs it, and a project script holds
 SLVT to 25% of the cells. Sixteen scan chains of SDFH flops are stitched by location after
