@@ -8,6 +8,12 @@ SIGNOFF_DIR = $(BUILD)/signoff/belay_harq
 
 BACK_COMMON = flow/corners.tcl flow/bus_nets.tcl $(PLACE_HOOK) $(FLOW_COMMON) flow/backend.mk
 VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+VIEW_FILES = belay_harq.gds belay_harq.v belay_harq_pg.v belay_harq.lef \
+    $(foreach corner,$(VIEW_CORNERS),belay_harq_$(corner).lib belay_harq_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),belay_harq_$(mode).sdc)
+VIEWS_CHECK_CORNERS = slow fast
+VIEWS_TOLERANCE ?= 3
 
 GDS_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -16,14 +22,14 @@ GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 
-.PHONY: cts groute route eco final views gds gds-selftest signoff clean-back
+.PHONY: cts groute route eco final views views-check views-check-selftest gds gds-selftest signoff clean-back
 
 cts: $(CTS_DIR)/cts.odb
 groute: $(GROUTE_DIR)/groute.odb
 route: $(ROUTE_DIR)/route.odb
 eco: $(ECO_DIR)/eco.odb
 final: $(FINAL_DIR)/belay_harq.odb
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/belay_harq_$(corner).lib)
+views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 gds: $(FINAL_DIR)/belay_harq.gds
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/place.odb FORCE
@@ -74,12 +80,54 @@ $(FINAL_DIR)/belay_harq.odb: $(FINAL_DIR)/inputs.sha
 	@! grep -E '$(STA_UNMATCHED)' $(FINAL_DIR)/final.log
 	@grep -E '^final:|^slow:|^fast:|DRT-0199|violations' $(FINAL_DIR)/final.log
 
-# each corner's model in a session of its own, so that no other corner's delays leak into it
-$(VIEWS_DIR)/belay_harq_%.lib: $(FINAL_DIR)/belay_harq.odb flow/views.tcl
+# each corner's model in a session of its own, so that no other corner's delays leak into it; the kit's
+# extraction rules hold a single model, so every corner takes the parasitics that the final stage extracted
+$(VIEWS_DIR)/belay_harq_%.lib $(VIEWS_DIR)/belay_harq_%.spef: $(FINAL_DIR)/belay_harq.odb flow/views.tcl
 	@mkdir -p $(@D)
-	IN_DB=$(FINAL_DIR)/belay_harq.odb SPEF=$(FINAL_DIR)/belay_harq.spef SDC=constraints/func.sdc OUT_DIR=$(VIEWS_DIR) CORNER=$* \
+	cp $(FINAL_DIR)/belay_harq.spef $(VIEWS_DIR)/belay_harq_$*.spef
+	IN_DB=$(FINAL_DIR)/belay_harq.odb SPEF=$(VIEWS_DIR)/belay_harq_$*.spef SDC=constraints/func.sdc OUT_DIR=$(VIEWS_DIR) CORNER=$* \
 	$(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 	@grep -E '^views:' $(VIEWS_DIR)/views_$*.log
+
+$(VIEWS_DIR)/belay_harq.v $(VIEWS_DIR)/belay_harq_pg.v $(VIEWS_DIR)/belay_harq.lef &: $(FINAL_DIR)/belay_harq.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	IN_DB=$(FINAL_DIR)/belay_harq.odb OUT_DIR=$(VIEWS_DIR) \
+	$(PNR) flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+	@grep -E '^views:' $(VIEWS_DIR)/abstract.log
+
+$(VIEWS_DIR)/belay_harq_%.sdc: $(FINAL_DIR)/belay_harq.odb constraints/%.sdc flow/views_sdc.tcl
+	@mkdir -p $(@D)
+	IN_DB=$(FINAL_DIR)/belay_harq.odb SPEF=$(FINAL_DIR)/belay_harq.spef SDC=constraints/$*.sdc OUT_DIR=$(VIEWS_DIR) MODE=$* \
+	$(PNR) flow/views_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+	@grep -E '^views:' $(VIEWS_DIR)/sdc_$*.log
+
+$(VIEWS_DIR)/belay_harq.gds: $(FINAL_DIR)/belay_harq.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the models against the routed block's own timing at the same corner, on a few ports of each interface
+views-check: $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_DIR)/belay_harq_$(corner).lib)
+	@for corner in $(VIEWS_CHECK_CORNERS); do for mode in $(VIEW_MODES); do \
+	    IN_DB=$(FINAL_DIR)/belay_harq.odb SPEF=$(VIEWS_DIR)/belay_harq_$$corner.spef SDC=constraints/$$mode.sdc \
+	    LIBERTY=$(VIEWS_DIR)/belay_harq_$$corner.lib CORNER=$$corner MODE=$$mode TOLERANCE=$(VIEWS_TOLERANCE) OUT_DIR=$(VIEWS_DIR) \
+	    $(PNR) flow/views_check.tcl > $(VIEWS_DIR)/views_check_$${corner}_$$mode.log 2>&1; status=$$?; \
+	    grep '^views check' $(VIEWS_DIR)/views_check_$${corner}_$$mode.log; \
+	    test $$status -eq 0 || exit 1; done; done
+
+# the bad model: every clock-to-output arc of the slow view 25 ps late
+views-check-selftest: $(VIEWS_DIR)/belay_harq_slow.lib
+	@mkdir -p $(BUILD)/selftest
+	awk -v late=25 '/cell_(rise|fall)\(/ { table = 1 } \
+	    table && /"/ { line = ""; while (match($$0, /-?[0-9.]+/)) { \
+	        line = line substr($$0, 1, RSTART - 1) (substr($$0, RSTART, RLENGTH) + late); $$0 = substr($$0, RSTART + RLENGTH) } \
+	        $$0 = line $$0 } \
+	    table && /}/ { table = 0 } { print }' $(VIEWS_DIR)/belay_harq_slow.lib > $(BUILD)/selftest/belay_harq_slow_late.lib
+	@! cmp -s $(VIEWS_DIR)/belay_harq_slow.lib $(BUILD)/selftest/belay_harq_slow_late.lib || { echo "views-check-selftest: the model was not changed"; exit 1; }
+	@if IN_DB=$(FINAL_DIR)/belay_harq.odb SPEF=$(VIEWS_DIR)/belay_harq_slow.spef SDC=constraints/func.sdc \
+	    LIBERTY=$(BUILD)/selftest/belay_harq_slow_late.lib CORNER=slow MODE=func TOLERANCE=$(VIEWS_TOLERANCE) OUT_DIR=$(BUILD)/selftest \
+	    $(PNR) flow/views_check.tcl > $(BUILD)/selftest/views_check.log 2>&1; then \
+	    echo "views-check-selftest: a model with late outputs was accepted"; exit 1; \
+	else grep 'views check: .*FAIL' $(BUILD)/selftest/views_check.log && echo "views-check-selftest: rejected as it should be"; fi
 
 # the DEF comes with the database, and is what the merge reads
 $(FINAL_DIR)/belay_harq.gds: $(FINAL_DIR)/belay_harq.odb scripts/merge_gds.py
@@ -97,8 +145,11 @@ gds-selftest: $(FINAL_DIR)/belay_harq.odb
 	    echo "gds-selftest: macros without a layout were accepted"; exit 1; \
 	else grep -c 'has no layout$$' $(BUILD)/selftest/gds.log; echo "gds-selftest: rejected as it should be"; fi
 
+# the sign-off command, then the project's own checks on the final layout; both run, and either can fail it
+SIGNOFF_FLAGS ?=
 signoff: gds views
-	signoff run signoff/belay_harq.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)
+	@status=0; signoff run signoff/belay_harq.toml -D build=$(BUILD) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	    $(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
 
 clean-back:
 	rm -rf $(CTS_DIR) $(GROUTE_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR)

@@ -108,6 +108,33 @@ bus-layers-selftest: $(ROUTED_DEF)
 	    echo "bus-layers-selftest: a layout without the codeword bus was accepted"; exit 1; \
 	else grep 'codeword: 0 nets' $(CHECKS_DIR)/selftest/bus_layers.log && echo "bus-layers-selftest: rejected as it should be"; fi
 
+# the checks above on the routed block, with the scan chains of placement since the last stages keep them
+FINAL_NETLIST ?= $(BUILD)/final/belay_harq.v
+SIGNOFF_CHECKS = scan-flush xcheck-netlist check-slvt bus-layers check-floorplan-routed bus-latency power-sources-check
+.PHONY: signoff-scripts check-floorplan-routed
+
+check-floorplan-routed: $(ROUTED_DEF) $(SCAN_CHAINS)
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/floorplan.def \
+	    --placed $(ROUTED_DEF) --chains $(SCAN_CHAINS) --settings flow/settings.tcl
+
+signoff-scripts: SCAN_NETLIST = $(FINAL_NETLIST)
+signoff-scripts: XCHECK_NETLIST = $(FINAL_NETLIST)
+signoff-scripts: SLVT_DESIGN = $(ROUTED_DEF)
+
+# every check runs even after one has failed. The placed database is taken as up to date (-o), so that a stale
+# stamp never starts the flow again under a finished layout
+signoff-scripts:
+	@failed=0; verdicts=; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    echo "signoff-scripts: running $$check"; \
+	    if $(MAKE) --no-print-directory -o $(PLACE_DIR)/place.odb $$check SCAN_NETLIST=$(SCAN_NETLIST) \
+	        XCHECK_NETLIST=$(XCHECK_NETLIST) SLVT_DESIGN=$(SLVT_DESIGN) ROUTED_DEF=$(ROUTED_DEF) SCAN_CHAINS=$(SCAN_CHAINS); \
+	    then verdicts="$$verdicts PASS:$$check"; \
+	    else verdicts="$$verdicts FAIL:$$check"; failed=$$((failed + 1)); fi; \
+	done; \
+	for verdict in $$verdicts; do echo "signoff-scripts: $${verdict%%:*} $${verdict#*:}"; done; \
+	test $$failed -eq 0
+
 # equivalence of a netlist with the RTL, passing on the exit status given; scan_en and scan_mode are held low
 # and the scan outputs left out, and the run is made from the build folder's real path with its inputs one folder below
 define equivalence_job

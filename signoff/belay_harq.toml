@@ -61,219 +61,244 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asserted asynchronously, released through the reset synchronizer of each domain"
 
-# bump sites of the SoC, each a 16 um pad over two straps of its net, from scripts/power_sources.py
-# on the routed DEF
+# project checks
+# make is given -o for the placed database, because a copy holds only the large built files listed under
+# needs, and make would otherwise run the flow again in it
+[[fault]]
+patch = "tests/faults/reset_sync_no_clear.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "netlist_reset_sync_no_clear"
+build = '''sed -i -E "s/[.]RESETN[(][^)]*[)]/.RESETN(1'b1)/" build/place/place.v && grep -c "RESETN(1'b1)" build/place/place.v'''
+command = "make -o build/place/place.odb xcheck-netlist"
+says = "XCHECK FAIL"
+needs = ["build/place/place.v"]
+
+[[fault]]
+name = "scan_chain_short"
+build = '''awk -F'\t' 'NR == 1 || $1 != 0 { print; next } { held = $0; if (length(previous)) print previous; previous = held }' build/place/scan_chains.tsv > build/place/short.tsv && mv build/place/short.tsv build/place/scan_chains.tsv'''
+command = "make -o build/place/place.odb scan-flush"
+says = "SCAN FLUSH FAIL"
+needs = ["build/place/place.v", "build/place/scan_chains.tsv"]
+
+[[fault]]
+name = "all_slvt"
+build = '''sed -i -E 's/_ASAP7_75t_(R|L)([^A-Za-z0-9_]|$)/_ASAP7_75t_SL\2/g' build/place/place.def'''
+command = "make -o build/place/place.odb check-slvt"
+says = "(limit 25%) FAIL"
+needs = ["build/place/place.def"]
+
+[[fault]]
+name = "no_codeword_bus"
+build = "python3 scripts/bus_layers.py build/final/belay_harq.def --drop codeword --out build/final/no_codeword.def && mv build/final/no_codeword.def build/final/belay_harq.def"
+command = "make bus-layers"
+says = "codeword: 0 nets"
+needs = ["build/final/belay_harq.def"]
+
+[[fault]]
+patch = "tests/faults/read_gather_plan.patch"
+command = "make bus-latency"
+says = "FAIL  latency read gather: plan 6"
+
+# a floorplan without its memories, as from a netlist that lost them
+[[fault]]
+name = "floorplan_without_macros"
+build = '''grep -c ' fakeram7_2048x39 + FIXED' build/floorplan/floorplan.def && sed -i -E '/^ *- \S+ fake\w+ \+ (FIXED|PLACED)/d' build/floorplan/floorplan.def'''
+command = "make -o build/place/place.odb check-floorplan"
+says = "FAIL utilization"
+needs = ["build/floorplan/floorplan.def", "build/place/place.def", "build/place/scan_chains.tsv"]
+
+[[fault]]
+name = "bank_r0"
+build = "python3 scripts/check_floorplan.py --turn-bank build/place/place.def build/place/bank_r0.def && mv build/place/bank_r0.def build/place/place.def"
+command = "make -o build/place/place.odb check-floorplan"
+says = "has orientation N,"
+needs = ["build/floorplan/floorplan.def", "build/place/place.def", "build/place/scan_chains.tsv"]
+
+# bump map of the specification (Clock, power and test), written by scripts/power_sources.py
+# from the straps of M9; do not edit
 [power]
 sources.VDD = [
-    ["M9", 18.660, 19.667], ["M9", 18.660, 25.000], ["M9", 18.660, 30.333],
-    ["M9", 31.160, 19.667], ["M9", 31.160, 25.000], ["M9", 31.160, 30.333],
-    ["M9", 68.660, 19.667], ["M9", 68.660, 25.000], ["M9", 68.660, 30.333],
-    ["M9", 81.160, 19.667], ["M9", 81.160, 25.000], ["M9", 81.160, 30.333],
-    ["M9", 118.660, 19.667], ["M9", 118.660, 25.000], ["M9", 118.660, 30.333],
-    ["M9", 131.160, 19.667], ["M9", 131.160, 25.000], ["M9", 131.160, 30.333],
-    ["M9", 168.660, 19.667], ["M9", 168.660, 25.000], ["M9", 168.660, 30.333],
-    ["M9", 181.160, 19.667], ["M9", 181.160, 25.000], ["M9", 181.160, 30.333],
-    ["M9", 218.660, 19.667], ["M9", 218.660, 25.000], ["M9", 218.660, 30.333],
-    ["M9", 231.160, 19.667], ["M9", 231.160, 25.000], ["M9", 231.160, 30.333],
-    ["M9", 268.660, 19.667], ["M9", 268.660, 25.000], ["M9", 268.660, 30.333],
-    ["M9", 281.160, 19.667], ["M9", 281.160, 25.000], ["M9", 281.160, 30.333],
-    ["M9", 318.660, 19.667], ["M9", 318.660, 25.000], ["M9", 318.660, 30.333],
-    ["M9", 331.160, 19.667], ["M9", 331.160, 25.000], ["M9", 331.160, 30.333],
-    ["M9", 368.660, 19.667], ["M9", 368.660, 25.000], ["M9", 368.660, 30.333],
-    ["M9", 381.160, 19.667], ["M9", 381.160, 25.000], ["M9", 381.160, 30.333],
-    ["M9", 406.160, 19.667], ["M9", 406.160, 25.000], ["M9", 406.160, 30.333],
-    ["M9", 18.660, 69.667], ["M9", 18.660, 75.000], ["M9", 18.660, 80.333],
-    ["M9", 31.160, 69.667], ["M9", 31.160, 75.000], ["M9", 31.160, 80.333],
-    ["M9", 68.660, 69.667], ["M9", 68.660, 75.000], ["M9", 68.660, 80.333],
-    ["M9", 81.160, 69.667], ["M9", 81.160, 75.000], ["M9", 81.160, 80.333],
-    ["M9", 118.660, 69.667], ["M9", 118.660, 75.000], ["M9", 118.660, 80.333],
-    ["M9", 131.160, 69.667], ["M9", 131.160, 75.000], ["M9", 131.160, 80.333],
-    ["M9", 168.660, 69.667], ["M9", 168.660, 75.000], ["M9", 168.660, 80.333],
-    ["M9", 181.160, 69.667], ["M9", 181.160, 75.000], ["M9", 181.160, 80.333],
-    ["M9", 218.660, 69.667], ["M9", 218.660, 75.000], ["M9", 218.660, 80.333],
-    ["M9", 231.160, 69.667], ["M9", 231.160, 75.000], ["M9", 231.160, 80.333],
-    ["M9", 268.660, 69.667], ["M9", 268.660, 75.000], ["M9", 268.660, 80.333],
-    ["M9", 281.160, 69.667], ["M9", 281.160, 75.000], ["M9", 281.160, 80.333],
-    ["M9", 318.660, 69.667], ["M9", 318.660, 75.000], ["M9", 318.660, 80.333],
-    ["M9", 331.160, 69.667], ["M9", 331.160, 75.000], ["M9", 331.160, 80.333],
-    ["M9", 368.660, 69.667], ["M9", 368.660, 75.000], ["M9", 368.660, 80.333],
-    ["M9", 381.160, 69.667], ["M9", 381.160, 75.000], ["M9", 381.160, 80.333],
-    ["M9", 406.160, 69.667], ["M9", 406.160, 75.000], ["M9", 406.160, 80.333],
-    ["M9", 18.660, 119.667], ["M9", 18.660, 125.000], ["M9", 18.660, 130.333],
-    ["M9", 31.160, 119.667], ["M9", 31.160, 125.000], ["M9", 31.160, 130.333],
-    ["M9", 68.660, 119.667], ["M9", 68.660, 125.000], ["M9", 68.660, 130.333],
-    ["M9", 81.160, 119.667], ["M9", 81.160, 125.000], ["M9", 81.160, 130.333],
-    ["M9", 118.660, 119.667], ["M9", 118.660, 125.000], ["M9", 118.660, 130.333],
-    ["M9", 131.160, 119.667], ["M9", 131.160, 125.000], ["M9", 131.160, 130.333],
-    ["M9", 168.660, 119.667], ["M9", 168.660, 125.000], ["M9", 168.660, 130.333],
-    ["M9", 181.160, 119.667], ["M9", 218.660, 119.667], ["M9", 218.660, 125.000],
-    ["M9", 218.660, 130.333], ["M9", 231.160, 119.667], ["M9", 231.160, 125.000],
-    ["M9", 231.160, 130.333], ["M9", 268.660, 119.667], ["M9", 268.660, 125.000],
-    ["M9", 268.660, 130.333], ["M9", 281.160, 119.667], ["M9", 281.160, 125.000],
-    ["M9", 281.160, 130.333], ["M9", 318.660, 119.667], ["M9", 318.660, 125.000],
-    ["M9", 318.660, 130.333], ["M9", 331.160, 119.667], ["M9", 331.160, 125.000],
-    ["M9", 331.160, 130.333], ["M9", 368.660, 119.667], ["M9", 368.660, 125.000],
-    ["M9", 368.660, 130.333], ["M9", 381.160, 119.667], ["M9", 381.160, 125.000],
-    ["M9", 381.160, 130.333], ["M9", 406.160, 119.667], ["M9", 406.160, 125.000],
-    ["M9", 406.160, 130.333], ["M9", 18.660, 169.667], ["M9", 18.660, 175.000],
-    ["M9", 18.660, 180.333], ["M9", 31.160, 169.667], ["M9", 31.160, 175.000],
-    ["M9", 31.160, 180.333], ["M9", 68.660, 169.667], ["M9", 68.660, 175.000],
-    ["M9", 68.660, 180.333], ["M9", 81.160, 169.667], ["M9", 81.160, 175.000],
-    ["M9", 81.160, 180.333], ["M9", 118.660, 169.667], ["M9", 118.660, 175.000],
-    ["M9", 118.660, 180.333], ["M9", 131.160, 169.667], ["M9", 131.160, 175.000],
-    ["M9", 131.160, 180.333], ["M9", 168.660, 169.667], ["M9", 168.660, 175.000],
-    ["M9", 168.660, 180.333], ["M9", 181.160, 169.667], ["M9", 181.160, 175.000],
-    ["M9", 181.160, 180.333], ["M9", 218.660, 169.667], ["M9", 218.660, 175.000],
-    ["M9", 218.660, 180.333], ["M9", 231.160, 169.667], ["M9", 231.160, 175.000],
-    ["M9", 231.160, 180.333], ["M9", 268.660, 169.667], ["M9", 268.660, 175.000],
-    ["M9", 268.660, 180.333], ["M9", 281.160, 169.667], ["M9", 281.160, 175.000],
-    ["M9", 281.160, 180.333], ["M9", 318.660, 169.667], ["M9", 318.660, 175.000],
-    ["M9", 318.660, 180.333], ["M9", 331.160, 169.667], ["M9", 331.160, 175.000],
-    ["M9", 331.160, 180.333], ["M9", 368.660, 169.667], ["M9", 368.660, 175.000],
-    ["M9", 368.660, 180.333], ["M9", 381.160, 169.667], ["M9", 381.160, 175.000],
-    ["M9", 381.160, 180.333], ["M9", 406.160, 169.667], ["M9", 406.160, 175.000],
-    ["M9", 406.160, 180.333], ["M9", 18.660, 219.667], ["M9", 18.660, 225.000],
-    ["M9", 18.660, 230.333], ["M9", 31.160, 219.667], ["M9", 31.160, 225.000],
-    ["M9", 31.160, 230.333], ["M9", 68.660, 219.667], ["M9", 68.660, 225.000],
-    ["M9", 68.660, 230.333], ["M9", 81.160, 219.667], ["M9", 81.160, 225.000],
-    ["M9", 81.160, 230.333], ["M9", 118.660, 219.667], ["M9", 118.660, 225.000],
-    ["M9", 118.660, 230.333], ["M9", 131.160, 219.667], ["M9", 131.160, 225.000],
-    ["M9", 131.160, 230.333], ["M9", 168.660, 219.667], ["M9", 168.660, 225.000],
-    ["M9", 168.660, 230.333], ["M9", 181.160, 219.667], ["M9", 181.160, 225.000],
-    ["M9", 181.160, 230.333], ["M9", 218.660, 219.667], ["M9", 218.660, 225.000],
-    ["M9", 218.660, 230.333], ["M9", 231.160, 219.667], ["M9", 231.160, 225.000],
-    ["M9", 231.160, 230.333], ["M9", 268.660, 219.667], ["M9", 268.660, 225.000],
-    ["M9", 268.660, 230.333], ["M9", 281.160, 219.667], ["M9", 281.160, 225.000],
-    ["M9", 281.160, 230.333], ["M9", 318.660, 219.667], ["M9", 318.660, 225.000],
-    ["M9", 318.660, 230.333], ["M9", 331.160, 219.667], ["M9", 331.160, 225.000],
-    ["M9", 331.160, 230.333], ["M9", 368.660, 219.667], ["M9", 368.660, 225.000],
-    ["M9", 368.660, 230.333], ["M9", 381.160, 219.667], ["M9", 381.160, 225.000],
-    ["M9", 381.160, 230.333], ["M9", 406.160, 219.667], ["M9", 406.160, 225.000],
-    ["M9", 406.160, 230.333], ["M9", 18.660, 259.797], ["M9", 18.660, 265.130],
-    ["M9", 18.660, 270.463], ["M9", 31.160, 259.797], ["M9", 31.160, 265.130],
-    ["M9", 31.160, 270.463], ["M9", 68.660, 259.797], ["M9", 68.660, 265.130],
-    ["M9", 68.660, 270.463], ["M9", 81.160, 259.797], ["M9", 81.160, 265.130],
-    ["M9", 81.160, 270.463], ["M9", 118.660, 259.797], ["M9", 118.660, 265.130],
-    ["M9", 118.660, 270.463], ["M9", 131.160, 259.797], ["M9", 131.160, 265.130],
-    ["M9", 131.160, 270.463], ["M9", 168.660, 259.797], ["M9", 168.660, 265.130],
-    ["M9", 168.660, 270.463], ["M9", 181.160, 259.797], ["M9", 181.160, 265.130],
-    ["M9", 181.160, 270.463], ["M9", 218.660, 259.797], ["M9", 218.660, 265.130],
-    ["M9", 218.660, 270.463], ["M9", 231.160, 259.797], ["M9", 231.160, 265.130],
-    ["M9", 231.160, 270.463], ["M9", 268.660, 259.797], ["M9", 268.660, 265.130],
-    ["M9", 268.660, 270.463], ["M9", 281.160, 259.797], ["M9", 281.160, 265.130],
-    ["M9", 281.160, 270.463], ["M9", 318.660, 259.797], ["M9", 318.660, 265.130],
-    ["M9", 318.660, 270.463], ["M9", 331.160, 259.797], ["M9", 331.160, 265.130],
-    ["M9", 331.160, 270.463], ["M9", 368.660, 259.797], ["M9", 368.660, 265.130],
-    ["M9", 368.660, 270.463], ["M9", 381.160, 259.797], ["M9", 381.160, 265.130],
-    ["M9", 381.160, 270.463], ["M9", 406.160, 259.797], ["M9", 406.160, 265.130],
-    ["M9", 406.160, 270.463],
+    ["M9", 6.160, 6.500], ["M9", 6.160, 10.500], ["M9", 6.160, 14.500],
+    ["M9", 6.160, 18.500], ["M9", 18.660, 6.500], ["M9", 18.660, 10.500],
+    ["M9", 18.660, 14.500], ["M9", 18.660, 18.500], ["M9", 56.160, 6.500],
+    ["M9", 56.160, 10.500], ["M9", 56.160, 14.500], ["M9", 56.160, 18.500],
+    ["M9", 68.660, 6.500], ["M9", 68.660, 10.500], ["M9", 68.660, 14.500],
+    ["M9", 68.660, 18.500], ["M9", 106.160, 6.500], ["M9", 106.160, 10.500],
+    ["M9", 106.160, 14.500], ["M9", 106.160, 18.500], ["M9", 118.660, 6.500],
+    ["M9", 118.660, 10.500], ["M9", 118.660, 14.500], ["M9", 118.660, 18.500],
+    ["M9", 156.160, 6.500], ["M9", 156.160, 10.500], ["M9", 156.160, 14.500],
+    ["M9", 156.160, 18.500], ["M9", 168.660, 6.500], ["M9", 168.660, 10.500],
+    ["M9", 168.660, 14.500], ["M9", 168.660, 18.500], ["M9", 206.160, 6.500],
+    ["M9", 206.160, 10.500], ["M9", 206.160, 14.500], ["M9", 206.160, 18.500],
+    ["M9", 218.660, 6.500], ["M9", 218.660, 10.500], ["M9", 218.660, 14.500],
+    ["M9", 218.660, 18.500], ["M9", 256.160, 6.500], ["M9", 256.160, 10.500],
+    ["M9", 256.160, 14.500], ["M9", 256.160, 18.500], ["M9", 268.660, 6.500],
+    ["M9", 268.660, 10.500], ["M9", 268.660, 14.500], ["M9", 268.660, 18.500],
+    ["M9", 306.160, 6.500], ["M9", 306.160, 10.500], ["M9", 306.160, 14.500],
+    ["M9", 306.160, 18.500], ["M9", 318.660, 6.500], ["M9", 318.660, 10.500],
+    ["M9", 318.660, 14.500], ["M9", 318.660, 18.500], ["M9", 356.160, 6.500],
+    ["M9", 356.160, 10.500], ["M9", 356.160, 14.500], ["M9", 356.160, 18.500],
+    ["M9", 368.660, 6.500], ["M9", 368.660, 10.500], ["M9", 368.660, 14.500],
+    ["M9", 368.660, 18.500], ["M9", 406.160, 6.500], ["M9", 406.160, 10.500],
+    ["M9", 406.160, 14.500], ["M9", 406.160, 18.500], ["M9", 6.160, 56.500],
+    ["M9", 6.160, 60.500], ["M9", 6.160, 64.500], ["M9", 6.160, 68.500],
+    ["M9", 18.660, 56.500], ["M9", 18.660, 60.500], ["M9", 18.660, 64.500],
+    ["M9", 18.660, 68.500], ["M9", 56.160, 56.500], ["M9", 56.160, 60.500],
+    ["M9", 56.160, 64.500], ["M9", 56.160, 68.500], ["M9", 68.660, 56.500],
+    ["M9", 68.660, 60.500], ["M9", 68.660, 64.500], ["M9", 68.660, 68.500],
+    ["M9", 106.160, 56.500], ["M9", 106.160, 60.500], ["M9", 106.160, 64.500],
+    ["M9", 106.160, 68.500], ["M9", 118.660, 56.500], ["M9", 118.660, 60.500],
+    ["M9", 118.660, 64.500], ["M9", 118.660, 68.500], ["M9", 156.160, 56.500],
+    ["M9", 156.160, 60.500], ["M9", 156.160, 64.500], ["M9", 156.160, 68.500],
+    ["M9", 168.660, 56.500], ["M9", 168.660, 60.500], ["M9", 168.660, 64.500],
+    ["M9", 168.660, 68.500], ["M9", 206.160, 56.500], ["M9", 206.160, 60.500],
+    ["M9", 206.160, 64.500], ["M9", 206.160, 68.500], ["M9", 218.660, 56.500],
+    ["M9", 218.660, 60.500], ["M9", 218.660, 64.500], ["M9", 218.660, 68.500],
+    ["M9", 256.160, 56.500], ["M9", 256.160, 60.500], ["M9", 256.160, 64.500],
+    ["M9", 256.160, 68.500], ["M9", 268.660, 56.500], ["M9", 268.660, 60.500],
+    ["M9", 268.660, 64.500], ["M9", 268.660, 68.500], ["M9", 306.160, 56.500],
+    ["M9", 306.160, 60.500], ["M9", 306.160, 64.500], ["M9", 306.160, 68.500],
+    ["M9", 318.660, 56.500], ["M9", 318.660, 60.500], ["M9", 318.660, 64.500],
+    ["M9", 318.660, 68.500], ["M9", 356.160, 56.500], ["M9", 356.160, 60.500],
+    ["M9", 356.160, 64.500], ["M9", 356.160, 68.500], ["M9", 368.660, 56.500],
+    ["M9", 368.660, 60.500], ["M9", 368.660, 64.500], ["M9", 368.660, 68.500],
+    ["M9", 406.160, 56.500], ["M9", 406.160, 60.500], ["M9", 406.160, 64.500],
+    ["M9", 406.160, 68.500], ["M9", 6.160, 106.500], ["M9", 6.160, 110.500],
+    ["M9", 6.160, 114.500], ["M9", 6.160, 118.500], ["M9", 18.660, 106.500],
+    ["M9", 18.660, 110.500], ["M9", 18.660, 114.500], ["M9", 18.660, 118.500],
+    ["M9", 56.160, 106.500], ["M9", 56.160, 110.500], ["M9", 56.160, 114.500],
+    ["M9", 56.160, 118.500], ["M9", 68.660, 106.500], ["M9", 68.660, 110.500],
+    ["M9", 68.660, 114.500], ["M9", 68.660, 118.500], ["M9", 106.160, 106.500],
+    ["M9", 106.160, 110.500], ["M9", 106.160, 114.500], ["M9", 106.160, 118.500],
+    ["M9", 118.660, 106.500], ["M9", 118.660, 110.500], ["M9", 118.660, 114.500],
+    ["M9", 118.660, 118.500], ["M9", 256.160, 106.500], ["M9", 256.160, 110.500],
+    ["M9", 256.160, 114.500], ["M9", 256.160, 118.500], ["M9", 268.660, 106.500],
+    ["M9", 268.660, 110.500], ["M9", 268.660, 114.500], ["M9", 268.660, 118.500],
+    ["M9", 306.160, 106.500], ["M9", 306.160, 110.500], ["M9", 306.160, 114.500],
+    ["M9", 306.160, 118.500], ["M9", 318.660, 106.500], ["M9", 318.660, 110.500],
+    ["M9", 318.660, 114.500], ["M9", 318.660, 118.500], ["M9", 356.160, 106.500],
+    ["M9", 356.160, 110.500], ["M9", 356.160, 114.500], ["M9", 356.160, 118.500],
+    ["M9", 368.660, 106.500], ["M9", 368.660, 110.500], ["M9", 368.660, 114.500],
+    ["M9", 368.660, 118.500], ["M9", 406.160, 106.500], ["M9", 406.160, 110.500],
+    ["M9", 406.160, 114.500], ["M9", 406.160, 118.500], ["M9", 6.160, 156.500],
+    ["M9", 6.160, 160.500], ["M9", 6.160, 164.500], ["M9", 6.160, 168.500],
+    ["M9", 18.660, 156.500], ["M9", 18.660, 160.500], ["M9", 18.660, 164.500],
+    ["M9", 18.660, 168.500], ["M9", 56.160, 156.500], ["M9", 56.160, 160.500],
+    ["M9", 56.160, 164.500], ["M9", 56.160, 168.500], ["M9", 68.660, 156.500],
+    ["M9", 68.660, 160.500], ["M9", 68.660, 164.500], ["M9", 68.660, 168.500],
+    ["M9", 106.160, 156.500], ["M9", 106.160, 160.500], ["M9", 106.160, 164.500],
+    ["M9", 106.160, 168.500], ["M9", 118.660, 156.500], ["M9", 118.660, 160.500],
+    ["M9", 118.660, 164.500], ["M9", 118.660, 168.500], ["M9", 256.160, 156.500],
+    ["M9", 256.160, 160.500], ["M9", 256.160, 164.500], ["M9", 256.160, 168.500],
+    ["M9", 268.660, 156.500], ["M9", 268.660, 160.500], ["M9", 268.660, 164.500],
+    ["M9", 268.660, 168.500], ["M9", 306.160, 156.500], ["M9", 306.160, 160.500],
+    ["M9", 306.160, 164.500], ["M9", 306.160, 168.500], ["M9", 318.660, 156.500],
+    ["M9", 318.660, 160.500], ["M9", 318.660, 164.500], ["M9", 318.660, 168.500],
+    ["M9", 356.160, 156.500], ["M9", 356.160, 160.500], ["M9", 356.160, 164.500],
+    ["M9", 356.160, 168.500], ["M9", 368.660, 156.500], ["M9", 368.660, 160.500],
+    ["M9", 368.660, 164.500], ["M9", 368.660, 168.500], ["M9", 406.160, 156.500],
+    ["M9", 406.160, 160.500], ["M9", 406.160, 164.500], ["M9", 406.160, 168.500],
+    ["M9", 6.160, 206.500], ["M9", 6.160, 210.500], ["M9", 6.160, 214.500],
+    ["M9", 6.160, 218.500], ["M9", 18.660, 206.500], ["M9", 18.660, 210.500],
+    ["M9", 18.660, 214.500], ["M9", 18.660, 218.500], ["M9", 56.160, 206.500],
+    ["M9", 56.160, 210.500], ["M9", 56.160, 214.500], ["M9", 56.160, 218.500],
+    ["M9", 68.660, 206.500], ["M9", 68.660, 210.500], ["M9", 68.660, 214.500],
+    ["M9", 68.660, 218.500], ["M9", 106.160, 206.500], ["M9", 106.160, 210.500],
+    ["M9", 106.160, 214.500], ["M9", 106.160, 218.500], ["M9", 118.660, 206.500],
+    ["M9", 118.660, 210.500], ["M9", 118.660, 214.500], ["M9", 118.660, 218.500],
+    ["M9", 156.160, 206.500], ["M9", 156.160, 210.500], ["M9", 156.160, 214.500],
+    ["M9", 156.160, 218.500], ["M9", 168.660, 206.500], ["M9", 168.660, 210.500],
+    ["M9", 168.660, 214.500], ["M9", 168.660, 218.500], ["M9", 206.160, 206.500],
+    ["M9", 206.160, 210.500], ["M9", 206.160, 214.500], ["M9", 206.160, 218.500],
+    ["M9", 218.660, 206.500], ["M9", 218.660, 210.500], ["M9", 218.660, 214.500],
+    ["M9", 218.660, 218.500], ["M9", 256.160, 206.500], ["M9", 256.160, 210.500],
+    ["M9", 256.160, 214.500], ["M9", 256.160, 218.500], ["M9", 268.660, 206.500],
+    ["M9", 268.660, 210.500], ["M9", 268.660, 214.500], ["M9", 268.660, 218.500],
+    ["M9", 306.160, 206.500], ["M9", 306.160, 210.500], ["M9", 306.160, 214.500],
+    ["M9", 306.160, 218.500], ["M9", 318.660, 206.500], ["M9", 318.660, 210.500],
+    ["M9", 318.660, 214.500], ["M9", 318.660, 218.500], ["M9", 356.160, 206.500],
+    ["M9", 356.160, 210.500], ["M9", 356.160, 214.500], ["M9", 356.160, 218.500],
+    ["M9", 368.660, 206.500], ["M9", 368.660, 210.500], ["M9", 368.660, 214.500],
+    ["M9", 368.660, 218.500], ["M9", 406.160, 206.500], ["M9", 406.160, 210.500],
+    ["M9", 406.160, 214.500], ["M9", 406.160, 218.500], ["M9", 6.160, 256.500],
+    ["M9", 6.160, 260.500], ["M9", 6.160, 264.500], ["M9", 6.160, 268.500],
+    ["M9", 18.660, 256.500], ["M9", 18.660, 260.500], ["M9", 18.660, 264.500],
+    ["M9", 18.660, 268.500], ["M9", 56.160, 256.500], ["M9", 56.160, 260.500],
+    ["M9", 56.160, 264.500], ["M9", 56.160, 268.500], ["M9", 68.660, 256.500],
+    ["M9", 68.660, 260.500], ["M9", 68.660, 264.500], ["M9", 68.660, 268.500],
+    ["M9", 106.160, 256.500], ["M9", 106.160, 260.500], ["M9", 106.160, 264.500],
+    ["M9", 106.160, 268.500], ["M9", 118.660, 256.500], ["M9", 118.660, 260.500],
+    ["M9", 118.660, 264.500], ["M9", 118.660, 268.500], ["M9", 156.160, 256.500],
+    ["M9", 156.160, 260.500], ["M9", 156.160, 264.500], ["M9", 156.160, 268.500],
+    ["M9", 168.660, 256.500], ["M9", 168.660, 260.500], ["M9", 168.660, 264.500],
+    ["M9", 168.660, 268.500], ["M9", 206.160, 256.500], ["M9", 206.160, 260.500],
+    ["M9", 206.160, 264.500], ["M9", 206.160, 268.500], ["M9", 218.660, 256.500],
+    ["M9", 218.660, 260.500], ["M9", 218.660, 264.500], ["M9", 218.660, 268.500],
+    ["M9", 256.160, 256.500], ["M9", 256.160, 260.500], ["M9", 256.160, 264.500],
+    ["M9", 256.160, 268.500], ["M9", 268.660, 256.500], ["M9", 268.660, 260.500],
+    ["M9", 268.660, 264.500], ["M9", 268.660, 268.500], ["M9", 306.160, 256.500],
+    ["M9", 306.160, 260.500], ["M9", 306.160, 264.500], ["M9", 306.160, 268.500],
+    ["M9", 318.660, 256.500], ["M9", 318.660, 260.500], ["M9", 318.660, 264.500],
+    ["M9", 318.660, 268.500], ["M9", 356.160, 256.500], ["M9", 356.160, 260.500],
+    ["M9", 356.160, 264.500], ["M9", 356.160, 268.500], ["M9", 368.660, 256.500],
+    ["M9", 368.660, 260.500], ["M9", 368.660, 264.500], ["M9", 368.660, 268.500],
+    ["M9", 406.160, 256.500], ["M9", 406.160, 260.500], ["M9", 406.160, 264.500],
+    ["M9", 406.160, 268.500],
 ]
 sources.VSS = [
-    ["M9", 22.260, 19.667], ["M9", 22.260, 25.000], ["M9", 22.260, 30.333],
-    ["M9", 34.760, 19.667], ["M9", 34.760, 25.000], ["M9", 34.760, 30.333],
-    ["M9", 72.260, 19.667], ["M9", 72.260, 25.000], ["M9", 72.260, 30.333],
-    ["M9", 84.760, 19.667], ["M9", 84.760, 25.000], ["M9", 84.760, 30.333],
-    ["M9", 122.260, 19.667], ["M9", 122.260, 25.000], ["M9", 122.260, 30.333],
-    ["M9", 134.760, 19.667], ["M9", 134.760, 25.000], ["M9", 134.760, 30.333],
-    ["M9", 172.260, 19.667], ["M9", 172.260, 25.000], ["M9", 172.260, 30.333],
-    ["M9", 184.760, 19.667], ["M9", 184.760, 25.000], ["M9", 184.760, 30.333],
-    ["M9", 222.260, 19.667], ["M9", 222.260, 25.000], ["M9", 222.260, 30.333],
-    ["M9", 234.760, 19.667], ["M9", 234.760, 25.000], ["M9", 234.760, 30.333],
-    ["M9", 272.260, 19.667], ["M9", 272.260, 25.000], ["M9", 272.260, 30.333],
-    ["M9", 284.760, 19.667], ["M9", 284.760, 25.000], ["M9", 284.760, 30.333],
-    ["M9", 322.260, 19.667], ["M9", 322.260, 25.000], ["M9", 322.260, 30.333],
-    ["M9", 334.760, 19.667], ["M9", 334.760, 25.000], ["M9", 334.760, 30.333],
-    ["M9", 372.260, 19.667], ["M9", 372.260, 25.000], ["M9", 372.260, 30.333],
-    ["M9", 384.760, 19.667], ["M9", 384.760, 25.000], ["M9", 384.760, 30.333],
-    ["M9", 397.260, 19.667], ["M9", 397.260, 25.000], ["M9", 397.260, 30.333],
-    ["M9", 409.760, 19.667], ["M9", 409.760, 25.000], ["M9", 409.760, 30.333],
-    ["M9", 22.260, 69.667], ["M9", 22.260, 75.000], ["M9", 22.260, 80.333],
-    ["M9", 34.760, 69.667], ["M9", 34.760, 75.000], ["M9", 34.760, 80.333],
-    ["M9", 72.260, 69.667], ["M9", 72.260, 75.000], ["M9", 72.260, 80.333],
-    ["M9", 84.760, 69.667], ["M9", 84.760, 75.000], ["M9", 84.760, 80.333],
-    ["M9", 122.260, 69.667], ["M9", 122.260, 75.000], ["M9", 122.260, 80.333],
-    ["M9", 134.760, 69.667], ["M9", 134.760, 75.000], ["M9", 134.760, 80.333],
-    ["M9", 172.260, 69.667], ["M9", 172.260, 75.000], ["M9", 172.260, 80.333],
-    ["M9", 184.760, 69.667], ["M9", 184.760, 75.000], ["M9", 184.760, 80.333],
-    ["M9", 222.260, 69.667], ["M9", 222.260, 75.000], ["M9", 222.260, 80.333],
-    ["M9", 234.760, 69.667], ["M9", 234.760, 75.000], ["M9", 234.760, 80.333],
-    ["M9", 272.260, 69.667], ["M9", 272.260, 75.000], ["M9", 272.260, 80.333],
-    ["M9", 284.760, 69.667], ["M9", 284.760, 75.000], ["M9", 284.760, 80.333],
-    ["M9", 322.260, 69.667], ["M9", 322.260, 75.000], ["M9", 322.260, 80.333],
-    ["M9", 334.760, 69.667], ["M9", 334.760, 75.000], ["M9", 334.760, 80.333],
-    ["M9", 372.260, 69.667], ["M9", 372.260, 75.000], ["M9", 372.260, 80.333],
-    ["M9", 384.760, 69.667], ["M9", 384.760, 75.000], ["M9", 384.760, 80.333],
-    ["M9", 397.260, 69.667], ["M9", 397.260, 75.000], ["M9", 397.260, 80.333],
-    ["M9", 409.760, 69.667], ["M9", 409.760, 75.000], ["M9", 409.760, 80.333],
-    ["M9", 22.260, 119.667], ["M9", 22.260, 125.000], ["M9", 22.260, 130.333],
-    ["M9", 34.760, 119.667], ["M9", 34.760, 125.000], ["M9", 34.760, 130.333],
-    ["M9", 72.260, 119.667], ["M9", 72.260, 125.000], ["M9", 72.260, 130.333],
-    ["M9", 84.760, 119.667], ["M9", 84.760, 125.000], ["M9", 84.760, 130.333],
-    ["M9", 122.260, 119.667], ["M9", 122.260, 125.000], ["M9", 122.260, 130.333],
-    ["M9", 134.760, 119.667], ["M9", 134.760, 125.000], ["M9", 134.760, 130.333],
-    ["M9", 172.260, 119.667], ["M9", 184.760, 119.667], ["M9", 222.260, 119.667],
-    ["M9", 222.260, 125.000], ["M9", 222.260, 130.333], ["M9", 234.760, 119.667],
-    ["M9", 234.760, 125.000], ["M9", 234.760, 130.333], ["M9", 272.260, 119.667],
-    ["M9", 272.260, 125.000], ["M9", 272.260, 130.333], ["M9", 284.760, 119.667],
-    ["M9", 284.760, 125.000], ["M9", 284.760, 130.333], ["M9", 322.260, 119.667],
-    ["M9", 322.260, 125.000], ["M9", 322.260, 130.333], ["M9", 334.760, 119.667],
-    ["M9", 334.760, 125.000], ["M9", 334.760, 130.333], ["M9", 372.260, 119.667],
-    ["M9", 372.260, 125.000], ["M9", 372.260, 130.333], ["M9", 384.760, 119.667],
-    ["M9", 384.760, 125.000], ["M9", 384.760, 130.333], ["M9", 397.260, 119.667],
-    ["M9", 397.260, 125.000], ["M9", 397.260, 130.333], ["M9", 409.760, 119.667],
-    ["M9", 409.760, 125.000], ["M9", 409.760, 130.333], ["M9", 22.260, 169.667],
-    ["M9", 22.260, 175.000], ["M9", 22.260, 180.333], ["M9", 34.760, 169.667],
-    ["M9", 34.760, 175.000], ["M9", 34.760, 180.333], ["M9", 72.260, 169.667],
-    ["M9", 72.260, 175.000], ["M9", 72.260, 180.333], ["M9", 84.760, 169.667],
-    ["M9", 84.760, 175.000], ["M9", 84.760, 180.333], ["M9", 122.260, 169.667],
-    ["M9", 122.260, 175.000], ["M9", 122.260, 180.333], ["M9", 134.760, 169.667],
-    ["M9", 134.760, 175.000], ["M9", 134.760, 180.333], ["M9", 172.260, 169.667],
-    ["M9", 172.260, 175.000], ["M9", 172.260, 180.333], ["M9", 184.760, 169.667],
-    ["M9", 184.760, 175.000], ["M9", 184.760, 180.333], ["M9", 222.260, 169.667],
-    ["M9", 222.260, 175.000], ["M9", 222.260, 180.333], ["M9", 234.760, 169.667],
-    ["M9", 234.760, 175.000], ["M9", 234.760, 180.333], ["M9", 272.260, 169.667],
-    ["M9", 272.260, 175.000], ["M9", 272.260, 180.333], ["M9", 284.760, 169.667],
-    ["M9", 284.760, 175.000], ["M9", 284.760, 180.333], ["M9", 322.260, 169.667],
-    ["M9", 322.260, 175.000], ["M9", 322.260, 180.333], ["M9", 334.760, 169.667],
-    ["M9", 334.760, 175.000], ["M9", 334.760, 180.333], ["M9", 372.260, 169.667],
-    ["M9", 372.260, 175.000], ["M9", 372.260, 180.333], ["M9", 384.760, 169.667],
-    ["M9", 384.760, 175.000], ["M9", 384.760, 180.333], ["M9", 397.260, 169.667],
-    ["M9", 397.260, 175.000], ["M9", 397.260, 180.333], ["M9", 409.760, 169.667],
-    ["M9", 409.760, 175.000], ["M9", 409.760, 180.333], ["M9", 22.260, 219.667],
-    ["M9", 22.260, 225.000], ["M9", 22.260, 230.333], ["M9", 34.760, 219.667],
-    ["M9", 34.760, 225.000], ["M9", 34.760, 230.333], ["M9", 72.260, 219.667],
-    ["M9", 72.260, 225.000], ["M9", 72.260, 230.333], ["M9", 84.760, 219.667],
-    ["M9", 84.760, 225.000], ["M9", 84.760, 230.333], ["M9", 122.260, 219.667],
-    ["M9", 122.260, 225.000], ["M9", 122.260, 230.333], ["M9", 134.760, 219.667],
-    ["M9", 134.760, 225.000], ["M9", 134.760, 230.333], ["M9", 172.260, 219.667],
-    ["M9", 172.260, 225.000], ["M9", 172.260, 230.333], ["M9", 184.760, 219.667],
-    ["M9", 184.760, 225.000], ["M9", 184.760, 230.333], ["M9", 222.260, 219.667],
-    ["M9", 222.260, 225.000], ["M9", 222.260, 230.333], ["M9", 234.760, 219.667],
-    ["M9", 234.760, 225.000], ["M9", 234.760, 230.333], ["M9", 272.260, 219.667],
-    ["M9", 272.260, 225.000], ["M9", 272.260, 230.333], ["M9", 284.760, 219.667],
-    ["M9", 284.760, 225.000], ["M9", 284.760, 230.333], ["M9", 322.260, 219.667],
-    ["M9", 322.260, 225.000], ["M9", 322.260, 230.333], ["M9", 334.760, 219.667],
-    ["M9", 334.760, 225.000], ["M9", 334.760, 230.333], ["M9", 372.260, 219.667],
-    ["M9", 372.260, 225.000], ["M9", 372.260, 230.333], ["M9", 384.760, 219.667],
-    ["M9", 384.760, 225.000], ["M9", 384.760, 230.333], ["M9", 397.260, 219.667],
-    ["M9", 397.260, 225.000], ["M9", 397.260, 230.333], ["M9", 409.760, 219.667],
-    ["M9", 409.760, 225.000], ["M9", 409.760, 230.333], ["M9", 22.260, 259.797],
-    ["M9", 22.260, 265.130], ["M9", 22.260, 270.463], ["M9", 34.760, 259.797],
-    ["M9", 34.760, 265.130], ["M9", 34.760, 270.463], ["M9", 72.260, 259.797],
-    ["M9", 72.260, 265.130], ["M9", 72.260, 270.463], ["M9", 84.760, 259.797],
-    ["M9", 84.760, 265.130], ["M9", 84.760, 270.463], ["M9", 122.260, 259.797],
-    ["M9", 122.260, 265.130], ["M9", 122.260, 270.463], ["M9", 134.760, 259.797],
-    ["M9", 134.760, 265.130], ["M9", 134.760, 270.463], ["M9", 172.260, 259.797],
-    ["M9", 172.260, 265.130], ["M9", 172.260, 270.463], ["M9", 184.760, 259.797],
-    ["M9", 184.760, 265.130], ["M9", 184.760, 270.463], ["M9", 222.260, 259.797],
-    ["M9", 222.260, 265.130], ["M9", 222.260, 270.463], ["M9", 234.760, 259.797],
-    ["M9", 234.760, 265.130], ["M9", 234.760, 270.463], ["M9", 272.260, 259.797],
-    ["M9", 272.260, 265.130], ["M9", 272.260, 270.463], ["M9", 284.760, 259.797],
-    ["M9", 284.760, 265.130], ["M9", 284.760, 270.463], ["M9", 322.260, 259.797],
-    ["M9", 322.260, 265.130], ["M9", 322.260, 270.463], ["M9", 334.760, 259.797],
-    ["M9", 334.760, 265.130], ["M9", 334.760, 270.463], ["M9", 372.260, 259.797],
-    ["M9", 372.260, 265.130], ["M9", 372.260, 270.463], ["M9", 384.760, 259.797],
-    ["M9", 384.760, 265.130], ["M9", 384.760, 270.463], ["M9", 397.260, 259.797],
-    ["M9", 397.260, 265.130], ["M9", 397.260, 270.463], ["M9", 409.760, 259.797],
-    ["M9", 409.760, 265.130], ["M9", 409.760, 270.463],
+    ["M9", 34.760, 31.500], ["M9", 34.760, 35.500], ["M9", 34.760, 39.500],
+    ["M9", 34.760, 43.500], ["M9", 84.760, 31.500], ["M9", 84.760, 35.500],
+    ["M9", 84.760, 39.500], ["M9", 84.760, 43.500], ["M9", 134.760, 31.500],
+    ["M9", 134.760, 35.500], ["M9", 134.760, 39.500], ["M9", 134.760, 43.500],
+    ["M9", 184.760, 31.500], ["M9", 184.760, 35.500], ["M9", 184.760, 39.500],
+    ["M9", 184.760, 43.500], ["M9", 234.760, 31.500], ["M9", 234.760, 35.500],
+    ["M9", 234.760, 39.500], ["M9", 234.760, 43.500], ["M9", 284.760, 31.500],
+    ["M9", 284.760, 35.500], ["M9", 284.760, 39.500], ["M9", 284.760, 43.500],
+    ["M9", 334.760, 31.500], ["M9", 334.760, 35.500], ["M9", 334.760, 39.500],
+    ["M9", 334.760, 43.500], ["M9", 384.760, 31.500], ["M9", 384.760, 35.500],
+    ["M9", 384.760, 39.500], ["M9", 384.760, 43.500], ["M9", 34.760, 81.500],
+    ["M9", 34.760, 85.500], ["M9", 34.760, 89.500], ["M9", 34.760, 93.500],
+    ["M9", 84.760, 81.500], ["M9", 84.760, 85.500], ["M9", 84.760, 89.500],
+    ["M9", 84.760, 93.500], ["M9", 134.760, 81.500], ["M9", 134.760, 85.500],
+    ["M9", 134.760, 89.500], ["M9", 134.760, 93.500], ["M9", 184.760, 81.500],
+    ["M9", 184.760, 85.500], ["M9", 184.760, 89.500], ["M9", 184.760, 93.500],
+    ["M9", 234.760, 81.500], ["M9", 234.760, 85.500], ["M9", 234.760, 89.500],
+    ["M9", 234.760, 93.500], ["M9", 284.760, 81.500], ["M9", 284.760, 85.500],
+    ["M9", 284.760, 89.500], ["M9", 284.760, 93.500], ["M9", 334.760, 81.500],
+    ["M9", 334.760, 85.500], ["M9", 334.760, 89.500], ["M9", 334.760, 93.500],
+    ["M9", 384.760, 81.500], ["M9", 384.760, 85.500], ["M9", 384.760, 89.500],
+    ["M9", 384.760, 93.500], ["M9", 34.760, 131.500], ["M9", 34.760, 135.500],
+    ["M9", 34.760, 139.500], ["M9", 34.760, 143.500], ["M9", 84.760, 131.500],
+    ["M9", 84.760, 135.500], ["M9", 84.760, 139.500], ["M9", 84.760, 143.500],
+    ["M9", 134.760, 131.500], ["M9", 134.760, 135.500], ["M9", 134.760, 139.500],
+    ["M9", 134.760, 143.500], ["M9", 234.760, 131.500], ["M9", 234.760, 135.500],
+    ["M9", 234.760, 139.500], ["M9", 234.760, 143.500], ["M9", 284.760, 131.500],
+    ["M9", 284.760, 135.500], ["M9", 284.760, 139.500], ["M9", 284.760, 143.500],
+    ["M9", 334.760, 131.500], ["M9", 334.760, 135.500], ["M9", 334.760, 139.500],
+    ["M9", 334.760, 143.500], ["M9", 384.760, 131.500], ["M9", 384.760, 135.500],
+    ["M9", 384.760, 139.500], ["M9", 384.760, 143.500], ["M9", 34.760, 181.500],
+    ["M9", 34.760, 185.500], ["M9", 34.760, 189.500], ["M9", 34.760, 193.500],
+    ["M9", 84.760, 181.500], ["M9", 84.760, 185.500], ["M9", 84.760, 189.500],
+    ["M9", 84.760, 193.500], ["M9", 134.760, 181.500], ["M9", 134.760, 185.500],
+    ["M9", 134.760, 189.500], ["M9", 134.760, 193.500], ["M9", 184.760, 181.500],
+    ["M9", 184.760, 185.500], ["M9", 184.760, 189.500], ["M9", 184.760, 193.500],
+    ["M9", 234.760, 181.500], ["M9", 234.760, 185.500], ["M9", 234.760, 189.500],
+    ["M9", 234.760, 193.500], ["M9", 284.760, 181.500], ["M9", 284.760, 185.500],
+    ["M9", 284.760, 189.500], ["M9", 284.760, 193.500], ["M9", 334.760, 181.500],
+    ["M9", 334.760, 185.500], ["M9", 334.760, 189.500], ["M9", 334.760, 193.500],
+    ["M9", 384.760, 181.500], ["M9", 384.760, 185.500], ["M9", 384.760, 189.500],
+    ["M9", 384.760, 193.500], ["M9", 34.760, 231.500], ["M9", 34.760, 235.500],
+    ["M9", 34.760, 239.500], ["M9", 34.760, 243.500], ["M9", 84.760, 231.500],
+    ["M9", 84.760, 235.500], ["M9", 84.760, 239.500], ["M9", 84.760, 243.500],
+    ["M9", 134.760, 231.500], ["M9", 134.760, 235.500], ["M9", 134.760, 239.500],
+    ["M9", 134.760, 243.500], ["M9", 184.760, 231.500], ["M9", 184.760, 235.500],
+    ["M9", 184.760, 239.500], ["M9", 184.760, 243.500], ["M9", 234.760, 231.500],
+    ["M9", 234.760, 235.500], ["M9", 234.760, 239.500], ["M9", 234.760, 243.500],
+    ["M9", 284.760, 231.500], ["M9", 284.760, 235.500], ["M9", 284.760, 239.500],
+    ["M9", 284.760, 243.500], ["M9", 334.760, 231.500], ["M9", 334.760, 235.500],
+    ["M9", 334.760, 239.500], ["M9", 334.760, 243.500], ["M9", 384.760, 231.500],
+    ["M9", 384.760, 235.500], ["M9", 384.760, 239.500], ["M9", 384.760, 243.500],
 ]
