@@ -57,12 +57,14 @@ add_pdn_connect -grid buffers -layers {M4 M5}
 add_pdn_connect -grid buffers -layers {M5 M6}
 
 # pdngen trims straps at the keep-out's obstructions but leaves their ends 67 nm from it, under the 72 nm that
-# M5 straps need, so the grid is built against obstructions grown by a clearance, which are removed after it
+# M5 straps need, so the straps are built against obstructions grown by a clearance, which are removed after
+# it; the rails stay as they are, since the rows beside the keep-out hold cells
 set block [ord::get_db_block]
 set clearance [expr {round($grid_clearance * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set grown {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ni $grid_clearance_layers} continue
     lappend grown [odb::dbObstruction_create $block [$box getTechLayer] \
         [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
         [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]

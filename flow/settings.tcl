@@ -48,6 +48,7 @@ set m8_pitch 6.25
 set m8_spacing 1.525
 set m8_offset 2.0
 set grid_clearance 0.1
+set grid_clearance_layers {M3 M4 M5 M6 M7 M8 M9}
 set bump_pitch 50.0
 set bump_sites {VDD 12.5 VSS 37.5}
 set bump_straps {-6.0 -2.0 2.0 6.0}
