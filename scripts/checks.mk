@@ -243,3 +243,15 @@ clock-report-selftest: $(CLOCK_SELFTEST_DB)
 	    echo "clock-report-selftest: a database without a clock tree was accepted"; exit 1; \
 	else grep '^clock report: FAIL .*no clock-tree database' $(CHECKS_DIR)/selftest/no_tree.log && \
 	    echo "clock-report-selftest: rejected as it should be"; fi
+
+# the five worst paths of each mode at each corner, with where their ends sit
+WORST_PATHS ?= 5
+FINAL_SPEF ?= $(BUILD)/final/belay_harq.spef
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(CHECKS_DIR)
+	@for mode in func shift; do for corner in slow fast; do \
+	    IN_DB=$(BUILD)/final/belay_harq.odb SPEF=$(FINAL_SPEF) SDC=constraints/$$mode.sdc MODE=$$mode \
+	    CORNER=$$corner PATHS=$(WORST_PATHS) $(PNR) flow/worst_paths.tcl > $(CHECKS_DIR)/worst_paths_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/worst_paths_$${mode}_$$corner.log; exit 1; }; \
+	    grep '^worst paths:' $(CHECKS_DIR)/worst_paths_$${mode}_$$corner.log; done; done

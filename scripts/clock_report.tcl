@@ -1,13 +1,3 @@
-# Clock insertion delay and skew at the port registers of each interface, on the routed database at one corner
-# (CORNER: slow or fast; one session a corner, as flow/views.tcl loads one). A port register is a flip-flop whose D
-# input the interface's input ports reach through logic, or whose output reaches one of its output ports. The
-# insertion delay is the arrival of the clock's rising edge at the register's clock pin, midway between the early and
-# the late arrival, as the SDC's at_mean_arrival counts it (the 5% derates cancel); the skew is the largest minus the
-# smallest across the interface's registers. A row "all sinks" for each clock gives the mean from which the port
-# budgets count. Stops with an error, printing no figure, where an interface has no port register of its clock, where
-# a register's clock pin is not behind a clock tree, or where an arrival is missing.
-# Environment: IN_DB, SPEF (none: wires estimated from placement, for the self-test only), SDC, CORNER,
-# OUT (table rows written as TSV), INTERFACES (optional: name, clock and ports of each interface, replacing the list).
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set corner $::env(CORNER)
