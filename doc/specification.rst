@@ -359,10 +359,16 @@ One core clock tree is rooted at the south-centre pin. The bank and register-fil
 pins are hung on the register tree rather than a separate macro tree, and every clock
 pin, macros included, is held to 60 ps of slew at the typical corner. Integrated clock
 gates sit on the encoder engines, the segmenter, the rate matcher and the station groups,
-and scan_mode forces each gate's test enable. The APB logic has its own small tree.
+and scan_mode forces each gate's test enable. The APB logic has its own small tree. A clock gate or register that the tree builder leaves more than 40 um from its leaf
+buffer gets a repeater halfway along a path that misses the keep-out, because the router
+takes such a wire round the keep-out and its slew then passes the limit.
 
-The grid has M1 and M2 rails, straps on M3, M5, M6 and M7 sized by the drop budget, wide
-straps on M8 and M9, and M5 straps over every macro to its M4 supply pins. The static drop
+The grid has M1 and M2 rails, straps on M3 (10.8 um pitch), M5, M6 (5.4 um) and M7
+(8.1 um), straps of 1.6 um on M8 at 6.25 um pitch, and M9 straps in groups of four under
+the bump pads of their own net with one more strap of each net between the groups. M5
+straps over every macro reach its M4 supply pins, at 2.7 um pitch over the SRAMs and with
+0.312 um straps at 1.344 um pitch over the register files, which draw about 6 mW each at
+the workload in a row on the south edge. The static drop
 is held to 3% of each rail at the SS corner, with 4 mW on each page-store bank and 1.5 mW
 on each other macro. The block is flat, so the whole 3% belongs to it, and the drop is
 the whole on-die drop because the bumps land on the block's own M9 straps.
