@@ -7,6 +7,13 @@ foreach macro {fakeram7_2048x39 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
     read_lef $platform/lef/$macro.lef
 }
 read_def $::env(DEF)
+
+# macros, the keep-out and the cell density, without wires or fill, so that the floorplan reads at a small size
+gui::set_heatmap Placement GridX 4
+gui::set_heatmap Placement GridY 4
+gui::set_heatmap Placement rebuild
 set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.4}]
 save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {{Heat Maps/Placement Density} true} $::env(PNG)
+    -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+    -display_option {{Instances/Physical/Fill cell} false} -display_option {{Heat Maps/Placement Density} true} \
+    $::env(PNG)

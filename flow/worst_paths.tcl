@@ -26,7 +26,11 @@ proc place_of {pin} {
 # the worst paths to distinct endpoints, setup at the slow corner and hold at the fast one
 set delay [expr {$corner eq "fast" ? "min" : "max"}]
 puts "worst paths: $::env(MODE) mode, $corner corner, [expr {$delay eq "max" ? "setup" : "hold"}]"
-foreach path [find_timing_paths -path_delay $delay -group_path_count $::env(PATHS) -endpoint_path_count 1 -sort_by_slack] {
+set paths [find_timing_paths -path_delay $delay -group_path_count $::env(PATHS) -endpoint_path_count 1 -sort_by_slack]
+set paths [lsort -command {apply {{a b} {
+    expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}
+}}} $paths]
+foreach path [lrange $paths 0 $::env(PATHS)-1] {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
     puts [format "worst paths: %8.1f ps  %s  %s  ->  %s  %s" [expr {[get_property $path slack] * 1.0}] \
