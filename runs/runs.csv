@@ -10,3 +10,6 @@ s01,e36d919,signoff,76581,13444 cells + macros,21.2,0.0,10.1,0,0 (deck: stock-bl
 f01,17ec085,signoff,78180,13537 cells + macros,17.0,0.0,9.0,0 (free tracks at 18 edges),0 (deck); 12 grid markers at the keep-out in the router's check,2026-12-22-f01-signoff.rst
 p07,c7904cc with port buffers held through repair,place,76838,56199,23.7,0.0,23.4,not routed,not routed,2026-12-22-f01-signoff.rst
 f02,c7904cc + 11ff0e0 (frozen RTL),GDS; sign-off structure and crossings only,76838,not counted,18.9 (layout),0.0,10.2 (layout),0,12 grid markers at the keep-out in the router's check,2026-12-22-f02-frozen-rtl.rst
+f03,f9b4808 (frozen RTL) rebuilt,GDS; views check,76838,not counted,18.9 (layout),0.0,10.2 (layout),0,12 grid markers at the keep-out in the router's check,2026-12-22-views-check.rst
+i01,f03 layout with the bump map's sources,sign-off power and drop only,76838,not counted,not timed,not timed,not timed,not routed again,not run,2026-12-22-bump-map-drop.rst
+f04,cba6ab8 (frozen RTL; fixed outline; grid for the bump map; clock repeaters),SIGNOFF PASS,76818,13641 cells + macros,35.9,0.0,8.9,0 (free tracks at 34 edges),0 (deck and router),2026-12-22-f04-signoff.rst
