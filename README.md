@@ -7,74 +7,68 @@ for both base graphs at every lifting size, and bit selection of the requested r
 version with limited-buffer rate matching (TS 38.212). The block is one flat ASAP7 level,
 `belay_harq`, at 1.125 GHz, with 20 SRAM macros and one LDPC engine (E = 1).
 
-<img src="doc/images/layout.png" alt="routed layout of belay_harq" width="420">
+<img src="doc/images/layout.png" alt="final layout of belay_harq" width="420">
 
-The picture is the routed block of run f01: twelve page-store banks against the north
-edge around the keep-out, the logic band along the south edge, ingest, commands and events
-on the west edge and the output stream on the east edge.
+The picture is the final layout of run f04, drawn as cell density: twelve page-store banks
+against the north edge around the keep-out (the grey square), the logic band along the
+south edge with the process and link tables at its west end and the six code-block register
+files at its east end, ingest, commands and events on the west edge and the output stream
+on the east edge.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit named; `runs/` holds the run table and a record
-of each run. f01 is the last complete sign-off run. Its layout was built from commit 17ec085;
-the RTL was frozen afterwards at c7904cc with two fixes that f01 called for.
+Figures come from the runs named, on the commit named; `runs/` holds the run table and a
+record of each run. f04 is the complete sign-off run of the frozen RTL (c7904cc), made with
+the flow, constraints and sign-off configuration of commit cba6ab8.
 
 | Target (specification) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV, 27 ps uncertainty, both modes | 1.125 GHz (0.8888 ns), slack >= 0 | +17.0 ps (sign-off, extracted) | f01, 17ec085 |
-| Hold at FF and SS, 8 ps uncertainty, both modes | slack >= 0 | +9.0 ps | f01, 17ec085 |
-| APB clock, scan shift clocks | 100 MHz each | met (within the slack above) | f01, 17ec085 |
-| Port budgets and skew at port registers | per interface | pass (sign-off constrained, sdc and clocks checks) | f01, 17ec085 |
-| Clock pin slew at TT, macros included | at most 60 ps | 35.9 ps worst of 16,517 pins | f01 chain, 17ec085 |
-| Static IR drop at SS, bumps as 16 um pads | at most 3% a rail | VDD 3.04%, VSS 3.66% (open) | f01, 17ec085 |
-| Utilization at the floorplan | 48% | 47.6% | f01 chain, 17ec085 |
-| SLVT share | at most 25% of cells | 5.6% of 91,181 routed cells | f01, 17ec085 |
-| Page-store read latency, farthest bank included | at most 6 cycles | 5 | bus-latency bench, c7904cc |
-| Ingest write latency | at most 4 cycles | 3, or 4 when a read displaces the beat | bus-latency bench, c7904cc |
-| Planned buses on their layers | at least 80% of each bus | 96.4% to 99.9% (10 of 10) | f01, 17ec085 |
-| Encode rate, full BG1 code block at Zc = 384 | 320/E + 40 = 360 cycles (E = 1), ratio at most 1.05 | 246 cycles, ratio 0.683 | f01 bench, 17ec085 |
-| Cells | about 50,000 (size bar 1.5 x 100,000) | 78,180 after synthesis; 76,838 at c7904cc | f01, 17ec085 |
-| Testbench | twelve runs pass | 12 of 12 | f01, 17ec085; `make bench` at c7904cc |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.3% branches | f01, 17ec085 |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 17 of 20 | f01, 17ec085 |
-| DRC, LVS, routing, equivalence, gate-level simulation | no error | pass | f01, 17ec085 |
-| Crossings | every crossing listed and of its scheme | fail at f01 (reset bypass); pass on the frozen RTL | f01, 17ec085; f02, c7904cc |
-| Port buffers | every port buffered | fail at f01 (event_tready), fixed in the flow at 11ff0e0, not yet signed off | f01, 17ec085 |
-| Power at the workload, SS | (reported) | 162.7 mW | f01, 17ec085 |
+| Core clock, setup at SS with 5% OCV, 27 ps uncertainty, both modes | 1.125 GHz (0.8888 ns), slack >= 0 | +35.9 ps (sign-off, extracted) | f04, cba6ab8 |
+| Hold at SS, TT and FF, 8 ps uncertainty, both modes | slack >= 0 | +8.9 ps (shift, FF) | f04, cba6ab8 |
+| APB clock, scan shift clocks | 100 MHz each | met (slack check, 39 of 39) | f04, cba6ab8 |
+| Port budgets and skew at port registers | per interface | pass; core_clk port skew 13.7 ps at SS against 44.4 | f04, cba6ab8 |
+| Clock pin slew at TT, macros included | at most 60 ps | 34.0 ps worst of 16,465 pins | f04, cba6ab8 |
+| Static IR drop at SS, on the SoC's bump map | at most 3% a rail | VDD 1.67%, VSS 2.50% | f04, cba6ab8 |
+| Outline fixed at RTL freeze | die 418.446 x 280.260 um, at most 117,300 um2 | 117,274 um2, held exactly by the floorplan check | f04, cba6ab8 |
+| Utilization at the floorplan | 48% | 48.0% (floorplan log), 47.6% (floorplan check's count) | f04, cba6ab8 |
+| SLVT share | at most 25% of cells | 4.86% | f04, cba6ab8 |
+| Page-store read latency, farthest bank included | at most 6 cycles | 5 | bus-latency bench, f04, cba6ab8 |
+| Ingest write latency | at most 4 cycles | 3, or 4 when a read displaces the beat | bus-latency bench, f04, cba6ab8 |
+| Planned buses on their layers | at least 80% of each bus | 97.5% to 99.8% (10 of 10) | f04, cba6ab8 |
+| Encode rate, full BG1 code block at Zc = 384 | 320/E + 40 = 360 cycles (E = 1), ratio at most 1.05 | 246 cycles, ratio 0.683 | f04, cba6ab8 |
+| Cells | about 50,000 (size bar 1.5 x 100,000) | 76,818 after synthesis | f04, cba6ab8 |
+| Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12; bars met; 5 survivors (see below) | f04, cba6ab8 |
+| DRC, LVS, routing, equivalence, gate-level simulation, crossings | no error | pass; 0 router markers | f04, cba6ab8 |
+| Project checks: scan flush, four-state netlist check, floorplan, sources | pass | pass on the final layout | f04, cba6ab8 |
+| Power at the workload, SS | (reported) | 163.1 mW | f04, cba6ab8 |
 
 ## Status
 
-The block is **not signed off**. The last complete sign-off run (f01) ended SIGNOFF FAIL
-with 25 checks passed and three failed. The crossing miss is closed on the frozen RTL (f02);
-the other two stand in `signoff/pending`.
+The block is **signed off**: run f04 ended `SIGNOFF PASS belay_harq: 29 passed` (not
+applicable: frozen, antenna, rebuilt, levels, record) and every project check passed on
+the final layout (`runs/2026-12-22-f04-signoff.rst`). The pending list is empty.
 
 Closed:
 
 * the specification, interface specification, bus plan and the review table, with every
-  finding of the three plan reviews and of the second review's five cases in the RTL;
-* the full-size RTL of every unit, the top-level testbench (twelve runs), unit benches, the
-  bus-latency bench, the reference model and its py3gpp cross-check, and both Murphi models;
-* the layout flow from synthesis to GDS and hand-off views (`make gds views`), meeting timing
-  at every corner in both modes, with clean routing, DRC, LVS and equivalence;
-* RTL freeze at c7904cc (see the specification's RTL freeze section);
-* CI (`.ci/run`): the test command, the sign-off function checks with coverage and mutants, the flow to
-  global placement with its checks, equivalence and the early run.
+  finding of the plan reviews, the second review's five cases and the bump-map review
+  (BM-1 to BM-5);
+* the full-size RTL of every unit, frozen at c7904cc; the top-level testbench, unit benches
+  (the scheduler's two-cycle window of model finding D1 among them), the bus-latency bench,
+  the reference model and both Murphi models;
+* the layout flow from synthesis to GDS and the hand-off views (`make gds views`), the
+  outline fixed in the floorplan settings, the grid designed to the SoC's bump map, and the
+  sign-off run with the project's checks (`make signoff`);
+* CI (`.ci/run`).
 
 Open:
 
-* Static IR drop: 3.04% on VDD and 3.66% on VSS against 3%, at the supply pins of the
-  code-block register files. The power grid over the register files needs more M5 straps.
-* The reset crossing passes on the layout of the frozen RTL (run f02, structure and crossings
-  only). The port buffer of event_tready is fixed in the flow; the electrical check has not
-  been run on f02. In f02 one clock pin reads 60.2 ps of slew at the typical corner against
-  60 ps, so its views were not written and no complete sign-off run exists for the frozen RTL.
-* The four-state check on a netlist failed on f01's netlist (out_tlast and out_tuser) and
-  passes on the placed netlist of c7904cc.
-* Mutant survivors 0, 90, 102 and 106 are explained in `tb/README.rst`; the bars are met.
-* `signoff run --release` and the hand-off package have not been run. The integration notes
-  (`doc/integration.rst`) and the pin order (`doc/pin_order.csv`) are written from run f03
-  (f9b4808 rebuilt); `make clock-report` measures the insertion delay and skew at the port
-  registers on the routed database, beside the sign-off command's clocks check.
+* The release run (`signoff run --release`) and the release notes of 1.0.
+* Mutant survivors 0, 90, 102 and 106 are explained in `tb/README.rst`. Survivor 7, the
+  scan-mode enable of the reset bypass, appeared with the kit-cell bypass of the frozen RTL
+  and has no test yet.
+* A complete `make signoff` from a clean clone has not been run; f04 reused the synthesis of
+  an earlier build of the same inputs.
 
 Figures that rest on the SRAM macros' typical-only timing and power views are estimates.
 
