@@ -7,11 +7,9 @@ boundary: orientation, clocks, port budgets, resets, scan, the bump map and supp
 keep-out, the layers and the pin order. What is seen at the ports and registers is given in
 the interface specification, and the implementation plan in the specification.
 
-Every figure names the run that it comes from. Run f03 is the committed flow of commit
-f9b4808 rebuilt from synthesis to the final database (``make gds``); f01 is the last
-complete sign-off run (commit 17ec085). The block is not yet signed off (see the README),
-so the figures of f03 are layout figures, and the hand-off views will be those of the
-released layout.
+Every figure names the run that it comes from. Run f04 is the sign-off run of the frozen
+RTL, made with the flow of commit cba6ab8 (``make gds views`` and ``make signoff``); it
+ended in SIGNOFF PASS, and the hand-off views are built from its final database.
 
 .. contents::
    :local:
@@ -26,16 +24,16 @@ Outline
    * - Item
      - Value
    * - Die
-     - 418.446 x 280.260 um, origin at its lower-left corner (f03)
+     - 418.446 x 280.260 um, origin at its lower-left corner (f04)
    * - Core
-     - 414.126 x 275.940 um, 2.16 um inside each die edge (f03)
+     - 414.126 x 275.940 um, 2.16 um inside each die edge (f04)
    * - Macros
      - 20 SRAM macros; twelve page-store banks stand against the north edge
    * - Pins
      - west, south and east edges only; none on the north edge
    * - Keep-out
      - 36 x 36 um for the process and temperature monitor, x 170.301 to 206.301 um,
-       y 122.130 to 158.130 um (f03)
+       y 122.130 to 158.130 um (f04)
 
 Orientation
 -----------
@@ -47,9 +45,8 @@ The pins are placed for their neighbours. The west edge faces the L2 block and c
 ingest, commands and events; the east edge faces the interleaver and carries the output
 stream; the south edge faces the south of the SoC and carries APB, scan, clk and rst_n.
 The bump map (below) is drawn on the die from its origin, with sites at 12.5 um (VDD) and
-37.5 um (VSS) from the lower-left corner of each 50 um square; the power grid is being
-redone for these sites, and the static drop will be measured on them. The abstract LEF of
-f03 states no SYMMETRY, so a placer that reads it keeps the instance at R0.
+37.5 um (VSS) from the lower-left corner of each 50 um square, and the power grid is
+designed to these sites. The abstract LEF of f04 states no SYMMETRY, so a placer that reads it keeps the instance at R0.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +112,7 @@ balance the clock of its boundary registers to that mean, taking the block's clo
 sink with the mean insertion delay below. The skew across an interface's port registers is
 the spread that the block's own paths see around it.
 
-.. list-table:: Insertion delay and skew at the port registers, run f03 (``make clock-report``)
+.. list-table:: Insertion delay and skew at the port registers, run f04 (``make clock-report``)
    :header-rows: 1
    :widths: 16 10 10 20 9 20 9
 
@@ -129,55 +126,55 @@ the spread that the block's own paths see around it.
    * - ingest
      - core_clk
      - 149
-     - 288.4 / 308.1 / 319.5
-     - 31.1
-     - 176.0 / 186.2 / 192.6
-     - 16.6
+     - 315.1 / 334.7 / 337.1
+     - 22.0
+     - 192.6 / 202.5 / 204.7
+     - 12.0
    * - commands
      - core_clk
      - 108
-     - 288.4 / 296.1 / 302.0
-     - 13.6
-     - 176.0 / 181.1 / 184.0
-     - 8.0
+     - 315.1 / 324.6 / 326.6
+     - 11.6
+     - 192.6 / 196.9 / 197.9
+     - 5.3
    * - events
      - core_clk
      - 43
-     - 288.4 / 304.9 / 307.9
-     - 19.5
-     - 176.0 / 186.1 / 188.5
-     - 12.5
+     - 315.1 / 327.0 / 328.5
+     - 13.4
+     - 192.6 / 199.7 / 201.1
+     - 8.5
    * - output stream
      - core_clk
      - 178
-     - 288.4 / 315.4 / 330.9
-     - 42.5
-     - 176.0 / 188.4 / 200.6
-     - 24.6
+     - 315.1 / 327.4 / 339.9
+     - 24.8
+     - 190.1 / 198.6 / 204.3
+     - 14.2
    * - APB
      - apb_clk
      - 81
-     - 65.9 / 66.5 / 66.7
-     - 0.8
-     - 38.7 / 39.3 / 39.7
-     - 1.1
+     - 64.7 / 65.1 / 65.6
+     - 0.9
+     - 37.9 / 38.5 / 38.8
+     - 0.9
    * - all sinks (budget reference)
      - core_clk
      - 16,397
-     - 286.7 / 303.3 / 346.7
-     - 60.0
-     - 173.6 / 185.8 / 211.3
-     - 37.8
+     - 308.5 / 325.4 / 355.3
+     - 46.8
+     - 187.4 / 198.9 / 216.4
+     - 29.0
    * - all sinks (budget reference)
      - apb_clk
      - 88
-     - 65.9 / 66.5 / 66.7
-     - 0.8
-     - 38.7 / 39.3 / 39.7
-     - 1.1
+     - 64.7 / 65.1 / 65.6
+     - 0.9
+     - 37.9 / 38.5 / 38.8
+     - 0.9
 
 The figures are the arrival of the rising edge at each register's clock pin, measured from
-the edge at the block's clock pin, on the final database of f03 and its SPEF, one timing
+the edge at the block's clock pin, on the final database of f04 and its SPEF, one timing
 session a corner (SS: 0.63 V, 100 C; FF: 0.77 V, 0 C). Each is taken midway between the
 early and the late arrival, as the constraints' ``at_mean_arrival`` takes it, so the 5%
 derates cancel. A port register is a flip-flop whose D input an input of the interface
@@ -186,18 +183,17 @@ minus the least across them. The rows "all sinks" are every register and SRAM cl
 the clock as ``at_mean_arrival`` counts them: their mean is the point from which the port
 budgets count.
 
-* The SoC balances its boundary registers on core_clk to 303.3 ps (SS) and 185.8 ps (FF)
-  after the edge at clk, and those on apb_clk to 66.5 ps and 39.3 ps after the edge at
+* The SoC balances its boundary registers on core_clk to 325.4 ps (SS) and 198.9 ps (FF)
+  after the edge at clk, and those on apb_clk to 65.1 ps and 38.5 ps after the edge at
   pclk, taking each clock pin as a sink of that insertion delay.
 * In each core interface the earliest port register is the core reset synchronizer's second
-  flop (u_core_rst.stage2_q, 288.4 ps at SS), which gates the handshake outputs; the
-  latest are data registers, u_rm.out_tkeep[12] at 330.9 ps for the output stream.
-* The port register farthest from its clock's mean lies 27.6 ps from it at SS (output
-  stream) and 14.8 ps at FF; for the other interfaces it is 16.2 ps or less at SS.
+  flop (u_core_rst.stage2_q, 315.1 ps at SS), which gates the handshake outputs.
+* The port register farthest from its clock's mean lies 14.5 ps from it at SS (output
+  stream) and 8.8 ps at FF; for the other interfaces it is 11.7 ps or less at SS. The
+  sign-off clocks check reads 13.7 ps at SS against a limit of 44.4 ps.
 
-The layout of f03 closes at its final stage with +18.9 ps of setup slack at SS and
-+10.2 ps of hold slack at FF (``flow/final.tcl``, layout figures; the sign-off run will
-restate them).
+Run f04 is signed off with +35.9 ps of setup slack (func, SS) and +8.9 ps of hold slack
+(shift, FF), extracted, in both modes at SS, TT and FF.
 
 Port budgets
 ------------
@@ -359,7 +355,7 @@ flop has only an inverted output, and each stage takes the last one's QN, so a c
 length inverts: the bit shifted in comes out inverted after as many shift clocks as the
 chain has flops.
 
-.. list-table:: Chains of run f03 (placement log)
+.. list-table:: Chains of run f04 (placement log)
    :header-rows: 1
 
    * - Chains
@@ -401,7 +397,7 @@ VDD and one VSS site:
 * a site is kept when its centre lies on the die and its pad, grown by 2 um of spacing,
   stays clear of the keep-out.
 
-On the die of f03 (418.446 x 280.260 um) and its keep-out (x 170.301 to 206.301 um,
+On the die of f04 (418.446 x 280.260 um) and its keep-out (x 170.301 to 206.301 um,
 y 122.130 to 158.130 um) this gives:
 
 .. list-table::
@@ -449,25 +445,22 @@ Supply:
      - one pin, M9 straps over the die
      - 39
 
-At the workload, SS, the block draws 162.7 mW (f01), about 258 mA on each rail at 0.63 V,
+At the workload, SS, the block draws 163.1 mW (f04), about 259 mA on each rail at 0.63 V,
 or on average 5.2 mA a VDD site and 6.6 mA a VSS site of this map.
 
 The static drop is held to 3% of each rail at SS (18.9 mV). Because the bumps land on the
 block's own M9 straps, with no SoC grid between, the block's measured drop is the whole
-on-die drop, and the SoC's budget ends at the bump. The last measured figures are those of
-f01: VDD 3.043% (19.2 mV) and VSS 3.663% (23.1 mV), worst at the supply pins of the
-code-block register files (u_cbbuf.g_slice[1].u_rf.u_ram, at 258.904, 16.08 um), against
-3%. They were measured on the old bump model (one 16 um pad of each net near each square's
-centre over two straps of its net), not on this map. The power grid is being redone for
-this map by another engineer, and the drop will be restated from the first run on the new
-grid.
+on-die drop, and the SoC's budget ends at the bump. In f04 the drop is 1.67% on VDD
+(10.5 mV) and 2.50% on VSS (15.7 mV), worst at the supply pins of the code-block register
+files on the south edge (u_cbbuf.g_slice[2] and g_slice[3]), which draw about 6 mW each.
+The worst standard cell reads 4.8 mV on VDD and 7.3 mV on VSS.
 
 Keep-out
 --------
 
 The keep-out of the process and temperature monitor is 36 x 36 um, centred at 45% of the
 die's width and half its height: x 170.301 to 206.301 um and y 122.130 to 158.130 um in
-f03. Inside the block it is blocked for placement and for routing on every layer from M1 to
+f04. Inside the block it is blocked for placement and for routing on every layer from M1 to
 M9, the M8 and M9 straps stop around it, no bump pad comes within 2 um of it, and the two
 banks beside it face it across gaps of at least 8 um. A mirrored instance would move it
 (Orientation).
@@ -504,10 +497,10 @@ Pin order
 
 ``doc/pin_order.csv`` lists every signal pin with its direction, edge, layer and position,
 sorted by edge and by position along it (``make pin-order`` writes it from the routed DEF;
-the committed copy is from f03 and will be written anew from the released layout). Positions
+the committed copy is from f04). Positions
 run from the die's lower-left corner: y on the west and east edges, x on the south edge.
 
-.. list-table:: Pins by interface, run f03 (``doc/pin_order.csv``)
+.. list-table:: Pins by interface, run f04 (``doc/pin_order.csv``)
    :header-rows: 1
    :widths: 16 16 9 14 22 23
 
