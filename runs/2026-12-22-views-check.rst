@@ -144,3 +144,17 @@ for inspection from a copy of the views script without that stop, outside the re
 not a hand-off view until the clock tree is mended. The check covers SS and FF only. Sign-off was
 not run on f03. The abstract and models were not read into an SoC, the power netlist was not
 compared with the layout, and the copied GDS was not opened.
+
+Run f04
+-------
+
+The views of f04, the signed-off layout, were built by the same ``make views`` in the chain
+of that run, and ``make views-check`` was repeated on them::
+
+    views check: slow func, 28 arcs, 0 over 3.0 ps, 0 not modelled
+    views check: slow shift, 8 arcs, 0 over 3.0 ps, 2 not modelled
+    views check: fast func, 28 arcs, 0 over 3.0 ps, 0 not modelled
+    views check: fast shift, 8 arcs, 0 over 3.0 ps, 2 not modelled
+
+The largest difference between a model and the block's own timing was 0.5 ps. The two arcs
+not modelled are the hold of scan_in[0] and scan_in[15] in the shift mode, as in f03.

@@ -1,0 +1,68 @@
+Belay-HARQ 1.0 release notes
+============================
+
+Release 1.0 is the signed-off ``belay_harq`` block for chip integration: the downlink HARQ
+retransmission engine, flat in ASAP7 at 1.125 GHz, with the frozen RTL of commit c7904cc
+and the layout flow of commit cba6ab8. The released commit on main is tagged ``v1.0``.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL, macro wrappers and behavioural macro models
+     - ``rtl/``
+   * - Specification, interface specification, bus plan, design review, integration notes
+     - ``doc/``
+   * - Pin order, generated from the final layout of run f04
+     - ``doc/pin_order.csv``
+   * - Constraints of the modes func and shift
+     - ``constraints/``
+   * - Testbenches, reference model and Murphi models
+     - ``tb/``, ``model/``
+   * - Layout flow, sign-off configuration and the project's checks
+     - ``flow/``, ``signoff/``, ``scripts/``
+   * - Run table and run records
+     - ``runs/``
+
+The hand-off views are built, not committed: ``make gds views`` writes the merged GDS, the
+final netlist with and without supply pins, the LEF abstract (M1 to M7 closed, the M8 and
+M9 straps and the keep-out drawn), a Liberty model and a SPEF for each of the slow, typical
+and fast corners, each written in a session of its own corner, and the SDC of each mode.
+
+Figures
+-------
+
+All figures are those of run f04, the sign-off run made with the flow of commit cba6ab8,
+which ended in ``SIGNOFF PASS belay_harq: 29 passed`` with the project's checks passing on
+the final layout.
+
+=================================================  ==================================
+Setup slack, both modes, SS, TT and FF             +35.9 ps (func, SS)
+Hold slack, both modes, SS, TT and FF              +8.9 ps (shift, FF)
+Static drop at SS on the SoC's bump map            VDD 1.67%, VSS 2.50% (limit 3%)
+Worst clock pin slew at TT                         34.0 ps (limit 60 ps)
+Power at the workload, SS                          163.1 mW
+Cells after synthesis                              76,818
+Die                                                418.446 x 280.260 um (117,274 um2)
+SLVT share                                         4.86% (limit 25%)
+Encode rate, full BG1 code block at Zc = 384       246 cycles (ratio 0.683 to 320/E + 40)
+Page-store read and ingest write latency           5 and 3 (4 when displaced) cycles
+Planned buses on their layers                      97.5% to 99.8%
+=================================================  ==================================
+
+Not run or open
+---------------
+
+* A complete ``make signoff`` from a clean clone was not run for the release. Run f04
+  rebuilt every stage from the floorplan on and reused the synthesis of an earlier build
+  whose inputs were the same.
+* The timing and power of the SRAM macros rest on typical-only views, so their figures are
+  estimates.
+* The mutant draw leaves five survivors (0, 7, 90, 102 and 106), within the bars; survivor 7
+  is the scan-mode enable of the reset bypass.
+* No SoC-level read of the views, no LVS of the netlist with supply pins and no flat timing
+  with the SoC were run.
