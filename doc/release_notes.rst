@@ -3,7 +3,10 @@ Belay-HARQ 1.0 release notes
 
 Release 1.0 is the signed-off ``belay_harq`` block for chip integration: the downlink HARQ
 retransmission engine, flat in ASAP7 at 1.125 GHz, with the frozen RTL of commit c7904cc
-and the layout flow of commit cba6ab8. The released commit on main is tagged ``v1.0``.
+and the layout flow of commit cba6ab8. The release run (``signoff run --release``, run r01)
+passed on commit f224e42 with the layout of run f04. The released commit on main, tagged
+``v1.0``, is f224e42 with these notes and the release run's record added; no file that a
+check reads differs between the two.
 
 Contents
 --------

@@ -46,7 +46,7 @@ the flow, constraints and sign-off configuration of commit cba6ab8.
 
 The block is **signed off**: run f04 ended `SIGNOFF PASS belay_harq: 29 passed` (not
 applicable: frozen, antenna, rebuilt, levels, record) and every project check passed on
-the final layout (`runs/2026-12-22-f04-signoff.rst`). The pending list is empty.
+the final layout (the record of run f04 in `runs/`). The pending list is empty.
 
 Closed:
 
@@ -64,7 +64,7 @@ Closed:
 Open:
 
 * The release run (`signoff run --release`) and the release notes of 1.0.
-* Mutant survivors 0, 90, 102 and 106 are explained in `tb/README.rst`. Survivor 7, the
+* Mutant survivors 0, 90, 102 and 106 are explained in the testbench manual (Mutants and coverage). Survivor 7, the
   scan-mode enable of the reset bypass, appeared with the kit-cell bypass of the frozen RTL
   and has no test yet.
 * A complete `make signoff` from a clean clone has not been run; f04 reused the synthesis of
@@ -91,7 +91,7 @@ Figures that rest on the SRAM macros' typical-only timing and power views are es
 ## Building and testing
 
 The project needs the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD, KLayout's Python module, Verilator, Python 3 with the
+the tools' own page in `tools/`, OpenROAD, KLayout's Python module, Verilator, Python 3 with the
 packages that `.ci/run` installs, Debian's rumur for `make model`, the ASAP7 platform under
 `$FLOW_HOME/platforms/asap7`, and the installed sign-off command `signoff`, which is the
 project's sign-off: only its SIGNOFF PASS signs the block off.
