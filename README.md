@@ -59,16 +59,19 @@ Closed:
 * the layout flow from synthesis to GDS and the hand-off views (`make gds views`), the
   outline fixed in the floorplan settings, the grid designed to the SoC's bump map, and the
   sign-off run with the project's checks (`make signoff`);
-* CI (`.ci/run`).
+* release 1.0: the release run (`signoff run --release`, run r01) passed on commit
+  f224e42 with f04's layout, and the tag `v1.0` marks the released commit (see the release
+  notes in `doc/`);
+* CI (`.ci/run`) passed on a clean clone of commit 5cd860d with an empty HOME in 775 s,
+  beside a sign-off run on the same machine.
 
 Open:
 
-* The release run (`signoff run --release`) and the release notes of 1.0.
-* Mutant survivors 0, 90, 102 and 106 are explained in the testbench manual (Mutants and coverage). Survivor 7, the
-  scan-mode enable of the reset bypass, appeared with the kit-cell bypass of the frozen RTL
-  and has no test yet.
-* A complete `make signoff` from a clean clone has not been run; f04 reused the synthesis of
-  an earlier build of the same inputs.
+* Mutant survivors 0, 90, 102 and 106 are explained in the testbench manual (Mutants and
+  coverage). Survivor 7, the scan-mode enable of the reset bypass, appeared with the
+  kit-cell bypass of the frozen RTL and has no test in the release.
+* f04 reused the synthesis of an earlier build of the same inputs; a complete
+  `make signoff` from a clean clone (run f05) had not ended when 1.0 was tagged.
 
 Figures that rest on the SRAM macros' typical-only timing and power views are estimates.
 
