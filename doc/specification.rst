@@ -359,7 +359,9 @@ One core clock tree is rooted at the south-centre pin. The bank and register-fil
 pins are hung on the register tree rather than a separate macro tree, and every clock
 pin, macros included, is held to 60 ps of slew at the typical corner. Integrated clock
 gates sit on the encoder engines, the segmenter, the rate matcher and the station groups,
-and scan_mode forces each gate's test enable. The APB logic has its own small tree. A clock gate or register that the tree builder leaves more than 40 um from its leaf
+and scan_mode forces each gate's test enable. scan_mode also bypasses both reset
+synchronizers, so in test mode each reset pin drives its domain's reset directly and a
+tester controls the reset without the two-edge delay. The APB logic has its own small tree. A clock gate or register that the tree builder leaves more than 40 um from its leaf
 buffer gets a repeater halfway along a path that misses the keep-out, because the router
 takes such a wire round the keep-out and its slew then passes the limit.
 
