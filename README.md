@@ -65,13 +65,17 @@ Closed:
 * CI (`.ci/run`) passed on a clean clone of commit 5cd860d with an empty HOME in 775 s,
   beside a sign-off run on the same machine.
 
+* `make signoff` from a clean clone of 16d88f2 (run f05) ended in SIGNOFF PASS with every
+  project check passing, with figures equal to f04's;
+* mutant survivor 7 (the scan-mode enable of the reset bypass) is killed by the reset_core
+  run since the commit after v1.0.
+
 Open:
 
 * Mutant survivors 0, 90, 102 and 106 are explained in the testbench manual (Mutants and
-  coverage). Survivor 7, the scan-mode enable of the reset bypass, appeared with the
-  kit-cell bypass of the frozen RTL and has no test in the release.
-* f04 reused the synthesis of an earlier build of the same inputs; a complete
-  `make signoff` from a clean clone (run f05) had not ended when 1.0 was tagged.
+  coverage); the bars are met.
+* The bench change after v1.0 passed sign-off's design, bench, gatesim and mutants checks
+  only; CI has not been rerun on it.
 
 Figures that rest on the SRAM macros' typical-only timing and power views are estimates.
 
