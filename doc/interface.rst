@@ -261,6 +261,30 @@ a 10-bit two's-complement number, so an expired block goes first, ties to the lo
 process number), one evicted event each, until
 the free pages cover the block. Busy blocks are never evicted.
 
+Page store
+----------
+
+The store holds 256 pages of eight 384-bit rows. A block's payload, a_0 ... a_(A-1)
+followed by p_0 ... p_(L-1), fills rows in order: bit k lies in row r = floor(k / 384) of
+the block, at bit k mod 384 of that row. Row r of the block is row r mod 8 of the block's
+page floor(r / 8), and the row address of a row is {page, row within the page}, 11 bits.
+Each row is split into twelve 32-bit lanes, and lane b (bits 32b to 32b + 31 of the row)
+is held in bank b, 0 to 11, with its seven check bits. So payload bit k lies in bank
+floor((k mod 384) / 32). The lanes of a block's last row beyond its payload are written as
+zeros.
+
+Pages are taken from a free list. After a core reset the list holds pages 0 to 255 in
+that order. An admitted block takes the next P pages from the head of the list, in list
+order, and these form its chain: page floor(r / 8) of the block is the (floor(r / 8) + 1)th
+page taken. A block that is freed (released, expired, evicted, or dropped on a CRC failure
+or as malformed) returns its whole chain to the tail of the list, in chain order, so pages
+are reused in the order in which they were freed. A block that is dropped as oversize takes
+no pages.
+
+A transmission reads every row of its block exactly once, in row order, including a row
+that holds the end of one code block and the start of the next. Each read decodes all
+twelve lanes.
+
 Events
 ------
 
@@ -377,23 +401,24 @@ without an error.
    * - 0x008
      - ECC_CORRECTED
      - RO, write clears
-     - 32-bit count of corrected lanes, saturating
+     - 32-bit count of corrected lanes over all reads (see Page store errors),
+       saturating
    * - 0x00C
      - ECC_UNCORRECTABLE
      - RO, write clears
-     - count of rows with an uncorrectable lane, saturating
+     - 32-bit count of row reads with an uncorrectable lane, saturating
    * - 0x010
      - CRC_FAIL
      - RO, write clears
-     - count of blocks dropped on CRC, saturating
+     - 32-bit count of blocks dropped on CRC, saturating
    * - 0x014
      - EVICTED
      - RO, write clears
-     - count of evicted blocks, saturating
+     - 32-bit count of evicted blocks, saturating
    * - 0x018
      - TRANSMITTED
      - RO, write clears
-     - count of transmit-done events, saturating
+     - 32-bit count of transmit-done events, saturating
    * - 0x020
      - ECC_INJECT
      - RW
@@ -406,13 +431,20 @@ without an error.
      - RW
      - 32 bits, no effect
 
-A write and a counter increment in the same cycle: the write wins and the increment is
-lost.
+The five counters are 32 bits wide. A counter that reaches 0xFFFF_FFFF stays there, and
+further increments are lost until a write clears it. A write of any value clears a counter.
+The core performs a write in one core cycle. An increment that falls in that cycle is lost
+and the counter reads zero after the write, so a clear can lose the increments of one
+cycle (up to twelve corrected lanes), never more.
 
 Page store errors. Each 32-bit lane is protected by a (39,32) SEC-DED code. A single error
-is corrected on read and counted. A row with an uncorrectable lane sends one ECC
-uncorrectable event for the first such lane, with the transmitting process, and the
-transmission goes on with the data as read.
+in a lane is corrected on every read of its row, and ECC_CORRECTED adds one for each
+corrected lane of each read: a row with single errors in k lanes adds k each time that it
+is read, so once for each transmission of its block. A read of a row with one or more
+uncorrectable lanes adds one to ECC_UNCORRECTABLE and sends one ECC uncorrectable event,
+with the transmitting process, the row address, and the lowest-numbered bank among those
+lanes. The transmission goes on with the data as read. An error stays in the stored
+codeword, so it is seen again by every later transmission of the block.
 
 Resets
 ------
