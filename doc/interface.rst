@@ -377,7 +377,7 @@ The APB3 slave (apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0], apb_pwdata[3
 apb_prdata[31:0], apb_pready, apb_pslverr) runs on pclk. Every access crosses to the core,
 so it takes several pclk cycles. An access to an unmapped address ends with PSLVERR and
 reads zero. While the core is in reset or clearing its tables, every access ends with
-PSLVERR and has no effect. The core's ready level reaches the APB side through a
+PSLVERR, reads zero and has no effect. The core's ready level reaches the APB side through a
 synchronizer, so for two or three pclk edges after a core reset is asserted, and after
 the clear ends, an access still takes wait states before it ends with PSLVERR; otherwise
 such an access ends in its first cycle. A write to a read-only register is ignored
@@ -433,7 +433,9 @@ without an error.
 
 The five counters are 32 bits wide. A counter that reaches 0xFFFF_FFFF stays there, and
 further increments are lost until a write clears it. A write of any value clears a counter.
-The core performs a write in one core cycle. An increment that falls in that cycle is lost
+The core performs a write in one core cycle. A counter takes each increment in the core cycle
+after the row read or event that causes it, and a read returns every increment taken before
+the cycle in which the core performs the read. An increment taken in the cycle of a write is lost
 and the counter reads zero after the write, so a clear can lose the increments of one
 cycle (up to twelve corrected lanes), never more.
 

@@ -36,7 +36,7 @@ the flow, constraints and sign-off configuration of commit cba6ab8.
 | Ingest write latency | at most 4 cycles | 3, or 4 when a read displaces the beat | bus-latency bench, f04, cba6ab8 |
 | Planned buses on their layers | at least 80% of each bus | 97.5% to 99.8% (10 of 10) | f04, cba6ab8 |
 | Encode rate, full BG1 code block at Zc = 384 | 320/E + 40 = 360 cycles (E = 1), ratio at most 1.05 | 246 cycles, ratio 0.683 | f04, cba6ab8 |
-| Cells | about 50,000 (size bar 1.5 x 100,000) | 76,818 after synthesis | f04, cba6ab8 |
+| Cells | Estimated at about 50,000 in the specification. Planned at about 77,000 with one engine (E = 1), the size of the first synthesis. The ceiling is 150,000, one and a half times the locked 100,000. | 76,818 after synthesis, 76,587 without buffers and ties as sign-off counts them | f04, cba6ab8 |
 | Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12; bars met; 5 survivors (see below) | f04, cba6ab8 |
 | DRC, LVS, routing, equivalence, gate-level simulation, crossings | no error | pass; 0 router markers | f04, cba6ab8 |
 | Project checks: scan flush, four-state netlist check, floorplan, sources | pass | pass on the final layout | f04, cba6ab8 |
