@@ -38,7 +38,7 @@ rate_match_throughput rate_match_tb throughput +throughput
 endef
 export UNIT_RUNS
 
-.PHONY: test-units bus-latency bus-latency-selftest bench bench-build
+.PHONY: test-units bus-latency bus-latency-selftest bench bench-build bench-deposit
 
 # a log passes when the run exited 0, printed no fail line and its last verdict line is the pass line
 # $(1) log, $(2) pass line, $(3) fail pattern
@@ -140,3 +140,46 @@ bench:
 	    done; \
 	    test $$failed -eq 0; \
 	}
+
+# the same bench with the counters preset by deposit. it reaches inside dut, so it is not in the
+# run list, and it runs once in Verilator and once in the simulator
+BENCH_DEPOSIT_DEFINE = BELAY_TB_DEPOSIT
+BENCH_DEPOSIT_RUN = +test=counters
+BENCH_DEPOSIT_DIR = $(BENCH_DIR)/deposit
+BENCH_DEPOSIT_BIN = $(BENCH_DEPOSIT_DIR)/verilator/V$(BENCH_TOP)
+
+$(BENCH_DEPOSIT_BIN): $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES)
+	@test -n "$(BENCH_TOP)" || { echo "bench-deposit: no bench in $(DESIGN)"; exit 1; }
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --timescale $(BENCH_TIMESCALE) --top-module $(BENCH_TOP) -Mdir $(@D) -j $(BENCH_THREADS) \
+	    -Wno-fatal -Wno-lint -Wno-style -D$(BENCH_DEPOSIT_DEFINE) $(BENCH_CELLS) $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	    > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; rm -f $@; exit 1; }
+
+$(BENCH_DEPOSIT_DIR)/simulator/sources.f: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) FORCE
+	@test -n "$(RTL_FILES)" || { echo "bench-deposit: no RTL files (from $(DESIGN) or RTL_FILES)"; exit 1; }
+	@mkdir -p $(@D)
+	@printf '%s\n' +define+$(BENCH_DEPOSIT_DEFINE) $(addprefix +incdir+,$(RTL_INCLUDE)) $(RTL_FILES) $(BENCH_MODELS) \
+	    $(BENCH_FILES) > $@
+
+bench-deposit: $(BENCH_DEPOSIT_DIR)/simulator/sources.f
+	@$(MAKE) -s --no-print-directory $(BENCH_DEPOSIT_BIN) || echo "bench-deposit: the Verilator build failed, so its run cannot pass"; \
+	failed=0; \
+	for simulator in verilator simulator; do \
+	    log=$(BENCH_DEPOSIT_DIR)/$$simulator/run.log; \
+	    rm -f $$log; \
+	    start=$$(date +%s); \
+	    if test $$simulator = simulator; then \
+	        CHECK_TOP=$(BENCH_TOP) CHECK_SOURCES=$< CHECK_DIR=$(BENCH_DEPOSIT_DIR)/simulator \
+	            timeout $(BENCH_TIMEOUT_S) $(CHECK_SIM_RTL) $(BENCH_DEPOSIT_RUN) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	    elif test -x $(BENCH_DEPOSIT_BIN); then \
+	        timeout $(BENCH_TIMEOUT_S) $(BENCH_DEPOSIT_BIN) $(BENCH_DEPOSIT_RUN) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	    else status=127; echo "bench binary missing" > $$log; fi; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    if test $$status -eq 0 && $(call bench_judge,$$log,BENCH PASS,BENCH FAIL); then \
+	        echo "PASS  bench-deposit $$simulator $(BENCH_DEPOSIT_RUN) ($$seconds s)"; \
+	    else \
+	        echo "FAIL  bench-deposit $$simulator $(BENCH_DEPOSIT_RUN) (exit $$status): $$(grep -m1 -E '^ERROR|%Error' $$log || tail -1 $$log)"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	test $$failed -eq 0
