@@ -147,6 +147,7 @@ BENCH_DEPOSIT_DEFINE = BELAY_TB_DEPOSIT
 BENCH_DEPOSIT_RUN = +test=counters
 BENCH_DEPOSIT_DIR = $(BENCH_DIR)/deposit
 BENCH_DEPOSIT_BIN = $(BENCH_DEPOSIT_DIR)/verilator/V$(BENCH_TOP)
+BENCH_DEPOSIT_SIMULATORS ?= verilator simulator
 
 $(BENCH_DEPOSIT_BIN): $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES)
 	@test -n "$(BENCH_TOP)" || { echo "bench-deposit: no bench in $(DESIGN)"; exit 1; }
@@ -162,9 +163,10 @@ $(BENCH_DEPOSIT_DIR)/simulator/sources.f: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_F
 	    $(BENCH_FILES) > $@
 
 bench-deposit: $(BENCH_DEPOSIT_DIR)/simulator/sources.f
-	@$(MAKE) -s --no-print-directory $(BENCH_DEPOSIT_BIN) || echo "bench-deposit: the Verilator build failed, so its run cannot pass"; \
+	@case " $(BENCH_DEPOSIT_SIMULATORS) " in *" verilator "*) $(MAKE) -s --no-print-directory $(BENCH_DEPOSIT_BIN) || \
+	    echo "bench-deposit: the Verilator build failed, so its run cannot pass";; esac; \
 	failed=0; \
-	for simulator in verilator simulator; do \
+	for simulator in $(BENCH_DEPOSIT_SIMULATORS); do \
 	    log=$(BENCH_DEPOSIT_DIR)/$$simulator/run.log; \
 	    rm -f $$log; \
 	    start=$$(date +%s); \
