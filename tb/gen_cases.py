@@ -162,6 +162,10 @@ def catalogue():
     transmit(640, tiny, 0, 2, 1, 40)
     transmit(641, tiny, 1, 2, 1, 200)
 
+    # double errors in lanes 3 and 9 of row 4, which also holds a corrected error in lane 6
+    row = 384 * 4
+    transmit(502, ecc, 0, 2, 1, 4200, flips=(row + 32 * 3 + 1, row + 32 * 3 + 30, row + 32 * 9, row + 32 * 9 + 31))
+
     return blocks, transmits
 
 
