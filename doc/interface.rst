@@ -425,7 +425,8 @@ without an error.
      - bit 0 arm, bits 4:1 bank (0 to 11), bits 10:5 first bit, bits 16:11 second bit,
        bit 17 double. The next codeword written to that bank has the first bit flipped,
        and the second bit too when double is set. Bit positions 0 to 31 are data bits and
-       32 to 38 check bits. Arm clears itself when the write is done.
+       32 to 38 check bits, and positions 39 to 63 flip nothing. Arm clears itself when
+       the write is done.
    * - 0x024
      - SCRATCH
      - RW
