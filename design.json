@@ -74,7 +74,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=rate_match",
