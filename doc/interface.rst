@@ -271,7 +271,9 @@ page floor(r / 8), and the row address of a row is {page, row within the page}, 
 Each row is split into twelve 32-bit lanes, and lane b (bits 32b to 32b + 31 of the row)
 is held in bank b, 0 to 11, with its seven check bits. So payload bit k lies in bank
 floor((k mod 384) / 32). The lanes of a block's last row beyond its payload are written as
-zeros.
+zeros. The codewords of an ingest beat are written within five core cycles of the clock
+edge at which the beat is taken, so an ECC_INJECT write that the core performs later
+applies to a later beat.
 
 Pages are taken from a free list. After a core reset the list holds pages 0 to 255 in
 that order. An admitted block takes the next P pages from the head of the list, in list
@@ -311,7 +313,7 @@ Bits 31:28 hold the code, 27:20 the process, and 19:0 a detail.
      - 0
    * - 5
      - ECC uncorrectable
-     - row address {page, row} in bits 10:0, bank in bits 19:16
+     - row address {page, row} in bits 10:0, bank in bits 19:16, bits 15:11 zero
    * - 6
      - empty process
      - opcode in bits 3:0
@@ -330,6 +332,9 @@ Bits 31:28 hold the code, 27:20 the process, and 19:0 a detail.
    * - 11
      - bad command
      - opcode in bits 3:0
+
+The slot counter in the detail of an expired or evicted event is its value when the
+expiry check or the eviction takes place.
 
 Events are queued in a 16-entry FIFO. While it is full the units that raise events wait,
 so no event is lost; back-pressure on the event stream can therefore stall ingest and

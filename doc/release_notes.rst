@@ -4,8 +4,8 @@ Belay-HARQ 1.0 release notes
 Release 1.0 is the signed-off ``belay_harq`` block for chip integration: the downlink HARQ
 retransmission engine, flat in ASAP7 at 1.125 GHz, with the frozen RTL of commit c7904cc
 and the layout flow of commit cba6ab8. The release run (``signoff run --release``, run r01)
-passed on commit f224e42 with the layout of run f04. The released commit on main, tagged
-``v1.0``, is f224e42 with these notes and the release run's record added; no file that a
+passed on commit f224e42 with the layout of run f04. The released commit of 1.0 is e9cc056
+on main, which is f224e42 with these notes and the release run's record added; no file that a
 check reads differs between the two.
 
 Contents

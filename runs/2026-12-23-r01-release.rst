@@ -17,8 +17,8 @@ limits. It took 46 minutes. ::
     SIGNOFF PASS belay_harq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The release bars allow nothing open: the pending list is empty, and the record check found
-every main figure equal to f04's in runs/signoff.csv. Between f224e42 and the commit tagged
-v1.0 only the release notes and run records changed, which no check reads.
+every main figure equal to f04's in runs/signoff.csv. Between f224e42 and e9cc056, the released
+commit of 1.0, only the release notes and run records changed, which no check reads.
 
 Not run: the project's own checks were not repeated in r01, since the layout is f04's and
 they passed on it in f04. A complete ``make signoff`` from a clean clone (run f05) was
