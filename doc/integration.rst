@@ -10,6 +10,9 @@ the interface specification, and the implementation plan in the specification.
 Every figure names the run that it comes from. Run f04 is the sign-off run of the frozen
 RTL, made with the flow of commit cba6ab8 (``make gds views`` and ``make signoff``); it
 ended in SIGNOFF PASS, and the hand-off views are built from its final database.
+Release 1.0.1 changes no RTL, constraint or layout script, and its layout, rebuilt from a
+clean checkout in run f06, has the same final DEF, netlist and SPEF as f04, byte for byte,
+so these figures hold for it. The layout to integrate is that of release 1.0.1.
 
 .. contents::
    :local:

@@ -1,5 +1,30 @@
-Belay-HARQ 1.0 release notes
-============================
+Belay-HARQ release notes
+========================
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 adds checks and specification text to release 1.0 and changes no RTL,
+constraint or layout script. Its layout is 1.0's, rebuilt from a clean checkout, and it is
+the layout to integrate.
+
+The interface specification now gives which payload bits each bank and row of the page
+store hold, the order of the free list, how often a row is read in a transmission, exactly
+what ECC_CORRECTED and ECC_UNCORRECTABLE count, the counters' saturation and the cycle in
+which they take an increment, and a few values that were unstated before (the read data of
+a refused APB access, the zero bits of the ECC event, the slot in expired and evicted
+events, and ECC_INJECT positions 39 to 63). The testbench checks the slot counter through
+its wrap, with deadlines 511, 512 and 513 slots away and one slot past, eviction and expiry
+across the wrap, the ECC event's page and bank, the exact ECC counts, the counters at
+saturation (in a deposit variant outside the sign-off runs), a write that meets an
+increment, writes that reach the core while it clears its tables, and three branches that
+no run reached before. Every new check passed on the RTL of 1.0 (run b01), so no 1.0
+behaviour was found wrong and no functional ECO was made.
+
+RELEASE_101_FIGURES
+
+Release 1.0
+-----------
 
 Release 1.0 is the signed-off ``belay_harq`` block for chip integration: the downlink HARQ
 retransmission engine, flat in ASAP7 at 1.125 GHz, with the frozen RTL of commit c7904cc
@@ -9,7 +34,7 @@ on main, which is f224e42 with these notes and the release run's record added; n
 check reads differs between the two.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +62,7 @@ M9 straps and the keep-out drawn), a Liberty model and a SPEF for each of the sl
 and fast corners, each written in a session of its own corner, and the SDC of each mode.
 
 Figures
--------
+~~~~~~~
 
 All figures are those of run f04, the sign-off run made with the flow of commit cba6ab8,
 which ended in ``SIGNOFF PASS belay_harq: 29 passed`` with the project's checks passing on
@@ -58,7 +83,7 @@ Planned buses on their layers                      97.5% to 99.8%
 =================================================  ==================================
 
 Not run or open
----------------
+~~~~~~~~~~~~~~~
 
 * A complete ``make signoff`` from a clean clone was not run for the release. Run f04
   rebuilt every stage from the floorplan on and reused the synthesis of an earlier build

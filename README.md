@@ -44,9 +44,14 @@ the flow, constraints and sign-off configuration of commit cba6ab8.
 
 ## Status
 
-The block is **signed off**: run f04 ended `SIGNOFF PASS belay_harq: 29 passed` (not
-applicable: frozen, antenna, rebuilt, levels, record) and every project check passed on
-the final layout (the record of run f04 in `runs/`). The pending list is empty.
+The block is **signed off**, and release 1.0.1 is its current release. Release 1.0.1
+changes no RTL, constraint or layout script of 1.0: it adds the interface specification's
+page-store layout and exact counter rules, and testbench checks of the slot counter's wrap,
+the ECC event and counts, the counters' saturation and three unreached branches. Every new
+check passed on the RTL of 1.0 (run b01), so no behaviour of 1.0 was found wrong and no
+functional ECO was made. The layout to integrate is 1.0.1's, which is 1.0's rebuilt.
+
+STATUS_101
 
 Closed:
 
@@ -55,27 +60,28 @@ Closed:
   (BM-1 to BM-5);
 * the full-size RTL of every unit, frozen at c7904cc; the top-level testbench, unit benches
   (the scheduler's two-cycle window of model finding D1 among them), the bus-latency bench,
-  the reference model and both Murphi models;
+  the counters' deposit bench (`make bench-deposit`), the reference model and both Murphi
+  models;
 * the layout flow from synthesis to GDS and the hand-off views (`make gds views`), the
   outline fixed in the floorplan settings, the grid designed to the SoC's bump map, and the
   sign-off run with the project's checks (`make signoff`);
-* release 1.0: the release run (`signoff run --release`, run r01) passed on commit
-  f224e42 with f04's layout, and the tag `v1.0` marks the released commit (see the release
-  notes in `doc/`);
-* CI (`.ci/run`) passed on a clean clone of commit 5cd860d with an empty HOME in 775 s,
-  beside a sign-off run on the same machine.
-
-* `make signoff` from a clean clone of 16d88f2 (run f05) ended in SIGNOFF PASS with every
-  project check passing, with figures equal to f04's;
-* mutant survivor 7 (the scan-mode enable of the reset bypass) is killed by the reset_core
-  run since the commit after v1.0.
+* release 1.0: the release run r01 (`signoff run --release`) passed on commit f224e42 with
+  f04's layout, and the released commit is e9cc056, which adds only the release notes and
+  r01's record (a clone of main holds no tag, so releases are named by commit);
+* release 1.0.1 (see the release notes in `doc/`);
+* CI: the landing of 06637b8 passed CI in 743 s. `.ci/run` also passed on a clean clone of
+  705e50a with an empty HOME in 791 s, beside a sign-off run on the same machine.
 
 Open:
 
 * Mutant survivors 0, 90, 102 and 106 are explained in the testbench manual (Mutants and
   coverage); the bars are met.
-* The bench change after v1.0 passed sign-off's design, bench, gatesim and mutants checks
-  only; CI has not been rerun on it.
+* The counters' saturation is checked only by the deposit variant, which reaches inside the
+  block and so runs outside sign-off's run list (in `make signoff`'s project checks, and in
+  CI in the simulator alone).
+* Three kinds of branch stay unreached, each with its reason in the testbench manual: the
+  rate matcher's packet-queue-full wait, the segmenter's CB_FINISH wait and six branches of
+  the process table, which no input of the assembled block reaches.
 
 Figures that rest on the SRAM macros' typical-only timing and power views are estimates.
 
@@ -107,6 +113,7 @@ project's sign-off: only its SIGNOFF PASS signs the block off.
 |---|---|
 | `make test` | reference-model cross-check, unit benches and the bus-latency simulation (the test command of CI) |
 | `make bench` | the top-level testbench's twelve runs in Verilator |
+| `make bench-deposit` | the testbench's counters run with deposits, in Verilator and in the simulator |
 | `make ci-flow` | synthesis, floorplan, scan swap, power grid and global placement, with the flow and floorplan checks and their self-tests |
 | `make equivalence` | equivalence of the placed netlist with the RTL |
 | `make early` | `signoff run --early` on the placed DEF |
