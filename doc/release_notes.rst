@@ -21,7 +21,8 @@ increment, writes that reach the core while it clears its tables, and three bran
 no run reached before. Every new check passed on the RTL of 1.0 (run b01), so no 1.0
 behaviour was found wrong and no functional ECO was made.
 
-RELEASE_101_FIGURES
+Run f06, ``make signoff`` from a clean clone of 705e50a, rebuilt the layout with the same
+final DEF, netlist and SPEF as run f04 of release 1.0, byte for byte.
 
 Release 1.0
 -----------

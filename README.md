@@ -51,7 +51,8 @@ the ECC event and counts, the counters' saturation and three unreached branches.
 check passed on the RTL of 1.0 (run b01), so no behaviour of 1.0 was found wrong and no
 functional ECO was made. The layout to integrate is 1.0.1's, which is 1.0's rebuilt.
 
-STATUS_101
+`make signoff` from a clean clone of 705e50a (run f06) rebuilt the layout with the same
+final DEF, netlist and SPEF as run f04, byte for byte.
 
 Closed:
 
