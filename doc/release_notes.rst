@@ -21,8 +21,21 @@ increment, writes that reach the core while it clears its tables, and three bran
 no run reached before. Every new check passed on the RTL of 1.0 (run b01), so no 1.0
 behaviour was found wrong and no functional ECO was made.
 
-Run f06, ``make signoff`` from a clean clone of 705e50a, rebuilt the layout with the same
-final DEF, netlist and SPEF as run f04 of release 1.0, byte for byte.
+Run f06, ``make signoff`` from a clean clone of 705e50a, ended in ``SIGNOFF PASS
+belay_harq: 30 passed``, and the project's eight checks passed on the final layout. It
+rebuilt the layout with the same final DEF, netlist and SPEF as run f04 of release 1.0,
+byte for byte, so every layout figure of 1.0 below holds for 1.0.1.
+
+=================================================  ==================================
+Setup and hold slack, static drop, power, cells    as 1.0 (f06, equal to f04)
+Top-level testbench runs                           12 of 12 (f06)
+Line and branch coverage                           99.7% and 98.7% (f06)
+Mutants caught                                     29 of 30 and 17 of 20 (f06)
+Counters at saturation, deposit variant            pass in Verilator and the simulator (f06)
+=================================================  ==================================
+
+The hand-off views are rebuilt by ``make gds views`` from the 1.0.1 database. The pin order
+in ``doc/pin_order.csv`` is unchanged, since the layout is.
 
 Release 1.0
 -----------

@@ -16,3 +16,4 @@ f04,cba6ab8 (frozen RTL; fixed outline; grid for the bump map; clock repeaters),
 r01,f224e42 (layout of f04),SIGNOFF PASS (--release),76818,13641 cells + macros,35.9,0.0,8.9,as f04,as f04,2026-12-23-r01-release.rst
 f05,16d88f2 (clean clone),SIGNOFF PASS (make signoff),76818,13641 cells + macros,35.9,0.0,8.9,as f04,0 (deck and router),2026-12-23-f05-clean.rst
 b01,c7904cc (frozen RTL) with the new checks,bench coverage and mutants only,not synthesized,not placed,not timed,not timed,not timed,not routed,not run,2026-12-23-b01-new-checks.rst
+f06,705e50a (clean clone; RTL and flow of 1.0),SIGNOFF PASS (make signoff),76818,13641 cells + macros,35.9,0.0,8.9,as f04,0 (deck and router),2026-12-23-f06-clean.rst

@@ -19,7 +19,9 @@ on the east edge.
 
 Figures come from the runs named, on the commit named; `runs/` holds the run table and a
 record of each run. f04 is the complete sign-off run of the frozen RTL (c7904cc), made with
-the flow, constraints and sign-off configuration of commit cba6ab8.
+the flow, constraints and sign-off configuration of commit cba6ab8. f06 is `make signoff`
+of release 1.0.1 from a clean clone of 705e50a: it rebuilt f04's layout byte for byte,
+every figure of f04 repeated, and the testbench rows come from it.
 
 | Target (specification) | Limit | Result | Run, commit |
 |---|---|---|---|
@@ -37,9 +39,9 @@ the flow, constraints and sign-off configuration of commit cba6ab8.
 | Planned buses on their layers | at least 80% of each bus | 97.5% to 99.8% (10 of 10) | f04, cba6ab8 |
 | Encode rate, full BG1 code block at Zc = 384 | 320/E + 40 = 360 cycles (E = 1), ratio at most 1.05 | 246 cycles, ratio 0.683 | f04, cba6ab8 |
 | Cells | Estimated at about 50,000 in the specification. Planned at about 77,000 with one engine (E = 1), the size of the first synthesis. The ceiling is 150,000, one and a half times the locked 100,000. | 76,818 after synthesis, 76,587 without buffers and ties as sign-off counts them | f04, cba6ab8 |
-| Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12; bars met; 5 survivors (see below) | f04, cba6ab8 |
+| Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12; 99.7% of lines, 98.7% of branches; 29 of 30 and 17 of 20 (4 survivors, see below) | f06, 705e50a |
 | DRC, LVS, routing, equivalence, gate-level simulation, crossings | no error | pass; 0 router markers | f04, cba6ab8 |
-| Project checks: scan flush, four-state netlist check, floorplan, sources | pass | pass on the final layout | f04, cba6ab8 |
+| Project checks: scan flush, four-state netlist check, floorplan, sources, counters at saturation | pass | pass on the final layout | f06, 705e50a |
 | Power at the workload, SS | (reported) | 163.1 mW | f04, cba6ab8 |
 
 ## Status
@@ -51,8 +53,10 @@ the ECC event and counts, the counters' saturation and three unreached branches.
 check passed on the RTL of 1.0 (run b01), so no behaviour of 1.0 was found wrong and no
 functional ECO was made. The layout to integrate is 1.0.1's, which is 1.0's rebuilt.
 
-`make signoff` from a clean clone of 705e50a (run f06) rebuilt the layout with the same
-final DEF, netlist and SPEF as run f04, byte for byte.
+`make signoff` from a clean clone of 705e50a (run f06) ended in `SIGNOFF PASS belay_harq:
+30 passed` (not applicable: frozen, antenna, rebuilt, levels), and all eight project checks
+passed on the final layout. It rebuilt the layout with the same final DEF, netlist and SPEF
+as run f04, byte for byte. The pending list is empty.
 
 Closed:
 
