@@ -34,8 +34,8 @@ Mutants caught                                     29 of 30 and 17 of 20 (f06)
 Counters at saturation, deposit variant            pass in Verilator and the simulator (f06)
 =================================================  ==================================
 
-The hand-off views are rebuilt by ``make gds views`` from the 1.0.1 database. The pin order
-in ``doc/pin_order.csv`` is unchanged, since the layout is.
+The hand-off views are rebuilt by ``make gds views`` from the 1.0.1 database. ``make pin-order``
+on the final layout of f06 found the same pins and positions as ``doc/pin_order.csv``.
 
 Release 1.0
 -----------
