@@ -9,8 +9,8 @@ constraint or layout script. Its layout is 1.0's, rebuilt from a clean checkout,
 the layout to integrate.
 The release run (``signoff run --release``, run r02) passed on commit 427c08c with the
 layout of run f06: ``SIGNOFF PASS belay_harq: 30 passed``. The released commit of 1.0.1 is
-the commit on main that adds these notes and r02's record to 427c08c, and the README names
-it; no file that a check reads differs between the two.
+the commit on main that adds r02's record, and the README names it. Between 427c08c and it
+only the README, these notes and the run records changed, which no check reads.
 
 The interface specification now gives which payload bits each bank and row of the page
 store hold, the order of the free list, how often a row is read in a transmission, exactly

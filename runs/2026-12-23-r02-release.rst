@@ -23,6 +23,6 @@ limits. It took 37 minutes (2227 s), for its first 25 minutes beside the end of 
 The release bars allow nothing open: the pending list is empty, and the record check found
 every main figure equal to those in runs/signoff.csv. Between 705e50a (f06) and 427c08c
 only documents and run records changed, and between 427c08c and the released commit only
-the release notes, this record and the run table, which no check reads.
+the README, the release notes and the run records and table, which no check reads.
 
 Not run in r02: the project's own checks, which passed on the same layout in f06.
