@@ -73,7 +73,9 @@ Closed:
 * release 1.0: the release run r01 (`signoff run --release`) passed on commit f224e42 with
   f04's layout, and the released commit is e9cc056, which adds only the release notes and
   r01's record (a clone of main holds no tag, so releases are named by commit);
-* release 1.0.1 (see the release notes in `doc/`);
+* release 1.0.1: the release run r02 (`signoff run --release`) passed on commit 427c08c
+  with f06's layout, and the released commit is ebf0b86, which adds only documents and run
+  records to it (see the release notes in `doc/`);
 * CI: the landing of 06637b8 passed CI in 743 s. `.ci/run` also passed on a clean clone of
   705e50a with an empty HOME in 791 s, beside a sign-off run on the same machine.
 
