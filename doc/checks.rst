@@ -7,7 +7,10 @@ equivalence of the final netlist, crossings, timing, the layout and the decks. T
 below cover the rest: targets of the specification that the command does not measure, and
 the equivalence proof that CI runs on the placed netlist. Each is run by make, fails when
 it cannot run (a missing input, a tool error or a missing result line), and has a
-self-test target that gives it a bad input and passes only when the check rejects it.
+self-test target that gives it a bad input and passes only when the check rejects it, but
+for the counters' deposit bench, which was seen to fail by hand. ``make signoff`` runs the
+sign-off command and then every check of ``SIGNOFF_CHECKS`` in ``scripts/checks.mk`` on the
+final layout.
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +45,15 @@ self-test target that gives it a bad input and passes only when the check reject
      - all 96 bits of every chain of the 16
      - ``scan-flush``
      - ``scan-flush-selftest``: the chain file with chain 0 one flop short
+   * - Counters at saturation
+     - The top-level testbench built with ``BELAY_TB_DEPOSIT`` and run with
+       ``+test=counters`` in Verilator and in the simulator: each APB counter preset by
+       deposit near 0xFFFF_FFFF, then counted past it by traffic and cleared, and clear
+       writes that meet an increment (testbench manual, Counters at saturation).
+     - each counter holds at 0xFFFF_FFFF, and reads zero after every write
+     - ``bench-deposit``
+     - by hand, with no self-test target: copies of ``apb_regs`` whose counters wrap or
+       whose increment wins over a write, and a run name that does not exist
    * - Bus layers
      - The routed wire length of each planned bus, by layer.
      - at least 80% on the planned layers, and no bus without routed nets
