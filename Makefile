@@ -17,10 +17,11 @@ SYNTH_DIR = $(BUILD)/synth
 FLOORPLAN_DIR = $(BUILD)/floorplan
 SCAN_DIR = $(BUILD)/scan
 PDN_DIR = $(BUILD)/pdn
+SPARES_DIR = $(BUILD)/spares
 PLACE_DIR = $(BUILD)/place
 ROUTED_DEF ?= $(BUILD)/final/belay_harq.def
 
-.PHONY: all synth floorplan scan pdn place ci-flow flow-check flow-check-selftest check-floorplan check-floorplan-selftest \
+.PHONY: all synth floorplan scan pdn spares place ci-flow flow-check flow-check-selftest check-floorplan check-floorplan-selftest \
     power-sources power-sources-check power-sources-selftest early picture clean FORCE
 .DELETE_ON_ERROR:
 
@@ -30,6 +31,7 @@ synth: $(SYNTH_DIR)/synth.v
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 scan: $(SCAN_DIR)/scan.odb
 pdn: $(PDN_DIR)/pdn.odb
+spares: $(SPARES_DIR)/spares.odb
 place: $(PLACE_DIR)/place.odb
 
 # a stage runs again only when the content of its inputs changes
@@ -75,11 +77,20 @@ $(PDN_DIR)/pdn.odb: $(PDN_DIR)/inputs.sha
 	IN_DB=$(SCAN_DIR)/scan.odb OUT_DIR=$(PDN_DIR) \
 	$(PNR) flow/pdn.tcl > $(PDN_DIR)/pdn.log 2>&1 || { tail -20 $(PDN_DIR)/pdn.log; exit 1; }
 
-$(PLACE_DIR)/inputs.sha: $(PDN_DIR)/pdn.odb FORCE
-	$(call stamp,$(PDN_DIR)/pdn.def constraints/func.sdc flow/place.tcl flow/bus_nets.tcl $(PLACE_HOOK) $(FLOW_COMMON))
+# spare cell groups, fixed before global placement
+$(SPARES_DIR)/inputs.sha: $(PDN_DIR)/pdn.odb FORCE
+	$(call stamp,$(PDN_DIR)/pdn.def flow/spares.tcl $(FLOW_COMMON))
+
+$(SPARES_DIR)/spares.odb: $(SPARES_DIR)/inputs.sha
+	IN_DB=$(PDN_DIR)/pdn.odb OUT_DIR=$(SPARES_DIR) \
+	$(PNR) flow/spares.tcl > $(SPARES_DIR)/spares.log 2>&1 || { tail -20 $(SPARES_DIR)/spares.log; exit 1; }
+	@grep -E '^spares: [0-9]' $(SPARES_DIR)/spares.log
+
+$(PLACE_DIR)/inputs.sha: $(SPARES_DIR)/spares.odb FORCE
+	$(call stamp,$(SPARES_DIR)/spares.def constraints/func.sdc flow/place.tcl flow/bus_nets.tcl $(PLACE_HOOK) $(FLOW_COMMON))
 
 $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha
-	IN_DB=$(PDN_DIR)/pdn.odb SDC=constraints/func.sdc OUT_DIR=$(PLACE_DIR) PLACE_HOOK=$(PLACE_HOOK) \
+	IN_DB=$(SPARES_DIR)/spares.odb SDC=constraints/func.sdc OUT_DIR=$(PLACE_DIR) PLACE_HOOK=$(PLACE_HOOK) \
 	$(PNR) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
 	@! grep -E '$(STA_UNMATCHED)' $(PLACE_DIR)/place.log
 	@grep -E '^scan:|^worst slack|^tns|^Design area' $(PLACE_DIR)/place.log
@@ -102,7 +113,7 @@ flow-check-selftest: $(PLACE_DIR)/place.odb
 	else grep 'flow check: .*unconstrained endpoints' $(BUILD)/selftest/checks.log && echo "flow-check-selftest: rejected as it should be"; fi
 
 check-floorplan: $(PLACE_DIR)/place.odb
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/floorplan.def \
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/floorplan.def --spares $(SPARES_DIR)/spares.def \
 	    --placed $(PLACE_DIR)/place.def --chains $(PLACE_DIR)/scan_chains.tsv --settings flow/settings.tcl
 
 check-floorplan-selftest: $(PLACE_DIR)/place.odb
@@ -150,7 +161,7 @@ picture: $(PLACE_DIR)/place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACE_DIR)/place.def PNG=$(PLACE_DIR)/place.png openroad -no_splash -exit flow/picture.tcl
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PDN_DIR) $(PLACE_DIR) $(BUILD)/selftest
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PDN_DIR) $(SPARES_DIR) $(PLACE_DIR) $(BUILD)/selftest
 
 # project checks, where they are present
 -include scripts/checks.mk

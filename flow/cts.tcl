@@ -160,6 +160,11 @@ foreach entry $far_sinks {
 }
 detailed_placement
 
+# spare flops are held from here on; held before the build, they would stop the tree builder
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

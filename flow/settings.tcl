@@ -62,6 +62,19 @@ set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4
                 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3 DFFLQx4 SDFLx4}
 set inverter_master INVx2_ASAP7_75t_R
 
+# spare cells
+# pitch: 30 um less room for a group to step round a tap, in whole sites and rows (550 x 0.054, 110 x 0.27)
+set spare_pitch_sites 550
+set spare_pitch_rows 110
+set spare_flavour ASAP7_75t_L
+set spare_cells {INVx1 4 NAND2x1 4 NOR2x1 4 AOI22x1 2 OAI22x1 2 XOR2x1 1 XNOR2x1 1 BUFx4 2 SDFHx1 4}
+set spare_tied_high {NAND2x1}
+set spare_tie_fanout 40
+set spare_group_rows 4
+set spare_flop SDFHx1
+set spare_apb_pins {apb_* pclk presetn}
+set spare_reach 30.0
+
 # placement
 set slvt_limit 25.0
 set place_density 0.62
