@@ -12,6 +12,27 @@ read_def $::env(DEF)
 gui::set_heatmap Placement GridX 4
 gui::set_heatmap Placement GridY 4
 gui::set_heatmap Placement rebuild
+# spare groups drawn as M5 obstructions of the picture alone, grown to 8 um so that they show at this size
+set block [ord::get_db_block]
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_(?:apb|\d+_\d+))_} [$inst getName] -> group]} continue
+    set box [$inst getBBox]
+    if {[dict exists $groups $group]} {
+        lassign [dict get $groups $group] x0 y0 x1 y1
+        dict set groups $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                                    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+        dict set groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set half [expr {4 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+dict for {group box} $groups {
+    lassign $box x0 y0 x1 y1
+    set cx [expr {($x0 + $x1) / 2}]
+    set cy [expr {($y0 + $y1) / 2}]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]
+}
 set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.4}]
 save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} \

@@ -114,7 +114,7 @@ SIGNOFF_CHECKS = scan-flush xcheck-netlist check-slvt bus-layers check-floorplan
 .PHONY: signoff-scripts check-floorplan-routed
 
 check-floorplan-routed: $(ROUTED_DEF) $(SCAN_CHAINS)
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/floorplan.def \
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/floorplan.def --spares $(SPARES_DIR)/spares.def \
 	    --placed $(ROUTED_DEF) --chains $(SCAN_CHAINS) --settings flow/settings.tcl
 
 signoff-scripts: SCAN_NETLIST = $(FINAL_NETLIST)
@@ -255,3 +255,13 @@ worst-paths:
 	    CORNER=$$corner PATHS=$(WORST_PATHS) $(PNR) flow/worst_paths.tcl > $(CHECKS_DIR)/worst_paths_$${mode}_$$corner.log 2>&1 \
 	    || { tail -5 $(CHECKS_DIR)/worst_paths_$${mode}_$$corner.log; exit 1; }; \
 	    grep '^worst paths:' $(CHECKS_DIR)/worst_paths_$${mode}_$$corner.log; done; done
+
+# worst setup slack of each band region in both modes, for planning a metal-only change
+.PHONY: region-slack
+region-slack:
+	@mkdir -p $(CHECKS_DIR)
+	@for mode in func shift; do \
+	    IN_DB=$(BUILD)/final/belay_harq.odb SPEF=$(FINAL_SPEF) SDC=constraints/$$mode.sdc MODE=$$mode CORNER=slow \
+	    $(PNR) flow/region_slack.tcl > $(CHECKS_DIR)/region_slack_$$mode.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/region_slack_$$mode.log; exit 1; }; \
+	    grep '^region slack:' $(CHECKS_DIR)/region_slack_$$mode.log; done

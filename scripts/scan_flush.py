@@ -65,8 +65,9 @@ def main():
         handle.write(f"localparam bit ON_PCLK [CHAINS] = {array(on_pclk)};\n")
 
     for chain in range(expected):
-        print(f"scan_flush: chain {chain:2d} on {'pclk' if on_pclk[chain] else 'clk'}, {lengths[chain]} flops, "
-              f"{'inverting' if inverting[chain] else 'not inverting'}")
+        spares = sum(1 for instance in chains[chain] if instance.startswith("spare_"))
+        print(f"scan_flush: chain {chain:2d} on {'pclk' if on_pclk[chain] else 'clk'}, {lengths[chain]} flops "
+              f"({spares} spare), {'inverting' if inverting[chain] else 'not inverting'}")
     return 0
 
 

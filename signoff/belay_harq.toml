@@ -117,6 +117,77 @@ command = "make -o build/place/place.odb check-floorplan"
 says = "has orientation N,"
 needs = ["build/floorplan/floorplan.def", "build/place/place.def", "build/place/scan_chains.tsv"]
 
+# spare groups: each rule of the placed-design check against a layout that breaks it
+[[fault]]
+name = "spare_group_dropped"
+build = "python3 scripts/check_floorplan.py --spoil drop build/place/place.def build/place/spoiled && mv build/place/spoiled build/place/place.def"
+command = "make -o build/place/place.odb check-floorplan"
+says = "grid cell 03_01 has room for a group but holds none"
+needs = ["build/floorplan/floorplan.def", "build/spares/spares.def", "build/place/place.def", "build/place/scan_chains.tsv"]
+
+[[fault]]
+name = "spare_corner_group_dropped"
+build = "python3 scripts/check_floorplan.py --spoil drop_corner build/place/place.def build/place/spoiled && mv build/place/spoiled build/place/place.def"
+command = "make -o build/place/place.odb check-floorplan"
+says = "um from every group centre"
+needs = ["build/floorplan/floorplan.def", "build/spares/spares.def", "build/place/place.def", "build/place/scan_chains.tsv"]
+
+[[fault]]
+name = "spare_group_wrong_cell"
+build = "python3 scripts/check_floorplan.py --spoil master build/place/place.def build/place/spoiled && mv build/place/spoiled build/place/place.def"
+command = "make -o build/place/place.odb check-floorplan"
+says = "group spare_03_01 holds 26 cells, differing from the plan"
+needs = ["build/floorplan/floorplan.def", "build/spares/spares.def", "build/place/place.def", "build/place/scan_chains.tsv"]
+
+[[fault]]
+name = "spare_input_untied"
+build = "python3 scripts/check_floorplan.py --spoil untie build/place/place.def build/place/spoiled && mv build/place/spoiled build/place/place.def"
+command = "make -o build/place/place.odb check-floorplan"
+says = "input spare_03_01_nand2_0/A is not tied"
+needs = ["build/floorplan/floorplan.def", "build/spares/spares.def", "build/place/place.def", "build/place/scan_chains.tsv"]
+
+[[fault]]
+name = "spare_output_used"
+build = "python3 scripts/check_floorplan.py --spoil drive build/place/place.def build/place/spoiled && mv build/place/spoiled build/place/place.def"
+command = "make -o build/place/place.odb check-floorplan"
+says = "output spare_03_01_inv_0/Y of a spare gate drives net"
+needs = ["build/floorplan/floorplan.def", "build/spares/spares.def", "build/place/place.def", "build/place/scan_chains.tsv"]
+
+[[fault]]
+name = "spare_misnamed"
+build = "python3 scripts/check_floorplan.py --spoil rename build/place/place.def build/place/spoiled && mv build/place/spoiled build/place/place.def"
+command = "make -o build/place/place.odb check-floorplan"
+says = "spare spare_3_1_inv_0 is not named"
+needs = ["build/floorplan/floorplan.def", "build/spares/spares.def", "build/place/place.def", "build/place/scan_chains.tsv"]
+
+[[fault]]
+name = "spare_flop_on_gated_clock"
+build = "python3 scripts/check_floorplan.py --spoil clock build/place/place.def build/place/spoiled && mv build/place/spoiled build/place/place.def"
+command = "make -o build/place/place.odb check-floorplan"
+says = "spare flop spare_03_01_sdfh_0 is clocked from"
+needs = ["build/floorplan/floorplan.def", "build/spares/spares.def", "build/place/place.def", "build/place/scan_chains.tsv"]
+
+[[fault]]
+name = "spare_flop_off_chain"
+build = "python3 scripts/check_floorplan.py --spoil chain build/place/scan_chains.tsv build/place/spoiled && mv build/place/spoiled build/place/scan_chains.tsv"
+command = "make -o build/place/place.odb check-floorplan"
+says = "spare flop spare_03_01_sdfh_0 is on no scan chain"
+needs = ["build/floorplan/floorplan.def", "build/spares/spares.def", "build/place/place.def", "build/place/scan_chains.tsv"]
+
+[[fault]]
+name = "spare_apb_group_far"
+build = "python3 scripts/check_floorplan.py --spoil apb build/place/place.def build/place/spoiled && mv build/place/spoiled build/place/place.def"
+command = "make -o build/place/place.odb check-floorplan"
+says = "APB-domain cells lie more than 30 um from the APB group"
+needs = ["build/floorplan/floorplan.def", "build/spares/spares.def", "build/place/place.def", "build/place/scan_chains.tsv"]
+
+[[fault]]
+name = "spare_moved"
+build = "python3 scripts/check_floorplan.py --spoil move build/place/place.def build/place/spoiled && mv build/place/spoiled build/place/place.def"
+command = "make -o build/place/place.odb check-floorplan"
+says = "spare cells were added, removed, resized or moved since insertion"
+needs = ["build/floorplan/floorplan.def", "build/spares/spares.def", "build/place/place.def", "build/place/scan_chains.tsv"]
+
 # bump map of the specification (Clock, power and test), written by scripts/power_sources.py
 # from the straps of M9; do not edit
 [power]
