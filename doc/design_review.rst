@@ -286,3 +286,102 @@ replaced by the SoC's bump map. A further reading of the changed plan found thes
        the die to them exactly, and the floorplan stops when the netlist is more than one
        point off 48% in the outline.
      - floorplan check in CI, seen to refuse a 450 x 260 um die
+
+Release 1.1 adds spare cells to the base layers. One reading of the spare-cell plan and the
+metal-only change, against the requirements and the whole plan, found these faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - The APB domain is the APB slave and the bridge's APB half, well under 100 um2, so a
+       30 um grid puts a group centre in it with a probability of 0.11 to 0.25. A new
+       APB-side state bit then finds no pclk flop, and rewiring a clk spare onto pclk puts
+       a pclk flop on a clk chain.
+     - high
+     - One extra group beside the APB pins, with its four flops on pclk and the APB chain.
+       Every grid group takes clk.
+     - placed-design check (the APB group within 30 um of every APB-domain cell, its flops
+       on pclk and the APB chain), with faults spare_apb_group_far and
+       spare_flop_on_gated_clock; scan flush in shift mode
+   * - SP-2
+     - Groups inserted before global placement re-place, re-stitch, re-clock and re-route
+       every cell, so only the floorplan of 1.0 survives, and every figure and view
+       changes.
+     - medium
+     - 1.1 is a fresh layout of the frozen netlist whose every figure and view is earned
+       again. Pins, pin order and outline are held by the pin-order comparison and the
+       floorplan check, and 1.0.1 is rebuilt from its own commit.
+     - make signoff of 1.1 from a clean checkout; make pin-order on the 1.1 layout; the
+       floorplan check
+   * - SP-3
+     - With unnamed drives one NOR2xp33 stage and 30 um of wire cost about 137 ps at SS,
+       so a gated enable added to a register grows its path by 140 to 200 ps and most
+       changes could not close.
+     - medium
+     - x1 LVT gates (about 50 to 65 ps a stage), and the worst setup slack of each band
+       region in both modes in the 1.1 run record.
+     - the 1.1 run record's slack by region; the change's own sign-off
+   * - SP-4
+     - The 30 um claim held only in the band. A repeater in the corridor round the
+       keep-out could be about 174 um from a group, and band macros cover grid points with
+       no rule for moving them.
+     - low
+     - The grid covers the bank field's open regions, a point on a macro or blocked
+       region moves to the nearest position in its own grid cell, and a placed-design
+       check fails any function cell over 30 um from a group centre.
+     - placed-design check in CI, with fault spare_corner_group_dropped
+   * - SP-5
+     - No clock leaf exists at insertion, a spare on a gated net cannot hold a sticky bit
+       while its gate is off, and SDFH has no Q to rewire.
+     - low
+     - Spare clock pins join the ungated clk or pclk net at insertion and clock tree
+       synthesis builds the leaf. A change rewires D and QN, and only gate outputs are
+       left open.
+     - placed-design check (clocks traced to the port through buffers only, every spare
+       flop on a chain of its domain), with faults spare_flop_on_gated_clock and
+       spare_flop_off_chain; scan flush
+
+Found while building 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-6
+     - The plan held that the 30 um rule finds a moved or dropped group. With Manhattan
+       distance the four neighbours of a missing interior centre stand one pitch from it
+       and cover its whole grid cell, so dropping group 03_01 leaves every cell within
+       30 um.
+     - medium
+     - A second rule: every grid cell with room for a group holds one, and every group
+       centre lies in its own grid cell. The insertion comparison finds a group moved
+       after insertion.
+     - faults spare_group_dropped and spare_moved of the placed-design check
+   * - SP-7
+     - At exactly 30 um pitch the points fall off the site and row grid, and a group must
+       also step round tap cells, so its centre sits up to a few tenths of a micron off
+       its point and the worst interior point passes 30 um.
+     - low
+     - The pitch is 550 sites and 110 rows (29.7 um), with points on site edges and row
+       boundaries, and each row of a group is centred within two sites.
+     - the 30 um rule of the placed-design check on the 1.1 layout
+   * - SP-8
+     - SDFHx1 and XOR2x1 have M2 shapes, and groups laid over the grid's M2 via pads
+       under the M3 straps failed the detailed placer's blocked-layer check (148 flops in
+       every second grid column).
+     - low
+     - The spare stage reads the via pads by query, and a row's cells may stand in any
+       rotation of their order so that those cells fall between the pads.
+     - the detailed placer's check in every later stage

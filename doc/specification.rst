@@ -433,6 +433,150 @@ Clock-domain crossings
 Each is bounded in the SDC by a maximum delay of one core period with the clock latency
 ignored.
 
+Spare cells
+-----------
+
+From release 1.1 the base layers carry groups of spare cells, so that a later functional
+change can be made in the metal and via layers alone. The spares are placed by the layout
+flow, not synthesized, and the netlist, constraints, outline, pins, macro places, grid and
+bus plan are those of release 1.0. Every figure of the block is given with the function's
+cells and the spare cells apart.
+
+Each group is a fixed cluster of LVT cells from the design's own library:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Cells
+     - In a group
+     - Use in a change
+   * - INVx1, NAND2x1, NOR2x1
+     - 4 each
+     - gating, inversion, small decodes
+   * - AOI22x1, OAI22x1
+     - 2 each
+     - selects and two-term functions
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - compares, parity
+   * - BUFx4
+     - 2
+     - repeaters for the change's own nets
+   * - SDFHx1
+     - 4
+     - state, clocked and on a scan chain
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - every spare input
+
+The gates are x1, because one xp33 or xp5 stage with 30 um of wire costs 80 to 140 ps at
+SS against about 50 to 65 ps for an x1 LVT stage, and a change must close on the path that
+it joins. The NAND2 inputs are tied high and every other input, flop D pins included, low,
+so that each group offers both constants to a change. Neither the library nor the
+constraints set a fanout limit, so sign-off holds none. The flow caps a tie cell at 40
+loads, which one TIELOx1 (38 inputs) and one TIEHIx1 (8 inputs) meet. A group is 26 cells
+and 3.56 um2, laid out in four rows of about 3.3 um with one SDFHx1 in each row.
+
+Gate outputs are left open. Each spare flop's clock pin joins its domain's ungated clock
+net (clk, or pclk for the APB group) at insertion, never a gated net, so that a change can
+use the flop whatever its neighbours' clock gates do, and clock tree synthesis builds and
+balances its leaf. Its scan enable is on scan_en, its D pin is tied low, and its scan input
+and QN are stitched into the chains by location with the function's flops, so the core
+chains stay within one flop of each other. SDFH has only the inverted output, which also
+drives the next scan input, so a change uses a flop by rewiring its D and QN and leaves
+the clock tree and the chain order as they are.
+
+Grid
+~~~~
+
+The groups stand on a grid over the whole core. A pitch of 30 um puts every point of a
+grid cell within 30 um (Manhattan) of one of the centres around it. The pitch is taken down
+to whole sites and rows, 550 x 0.054 um in x and 110 x 0.27 um in y, both 29.7 um, so
+that each grid point falls on a site edge and a row boundary. The 0.3 um left under
+30 um covers a group centre's offset from its point, which is at most two sites in any of
+its rows. The points lie at (14.85 + 29.7 i, 14.85 + 29.7 j) um from the core's lower-left
+corner, i = 0 to 13 and j = 0 to 9. The point of row j = 9 lies above the core, and only
+the top 6 um of its grid cell are in the core.
+
+A group is centred on its grid point when the rows there are free. Within a row its cells
+may stand in any rotation of their order and step over a tap cell, so that SDFHx1 and
+XOR2x1, which have M2 shapes, clear the grid's M2 via pads under the M3 straps. A point
+that falls on a macro, a blocked region, the keep-out or the open rows' edge moves to the
+nearest position inside its own grid cell where the group fits, searched in steps of ten
+sites and one row. The group is dropped when its grid cell has no such position. Closed
+channels and the narrow regions beside the macros hold no rows, so a point there is
+dropped unless the rest of its cell has room.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Region
+     - Groups
+     - Notes
+   * - band (j = 0 to 3)
+     - 51
+     - 01_00 dropped under the process and link tables, 08_00 to 11_00 under the
+       register-file row, whose gaps are closed
+   * - bank field (j = 4 to 9)
+     - 24
+     - all in the corridor round the keep-out (columns 4 to 7). 06_04 moves 13.3 um east
+       out of the keep-out, and 04_09 to 07_09 move 7 um down into the core
+   * - APB group
+     - 1
+     - beside the APB pins on the south edge
+   * - total
+     - 76
+     - 1,976 cells, 304 of them flops, 270.4 um2 (0.24 points of the core)
+
+The APB domain is the APB slave and the bridge's APB half, well under 100 um2, and no grid
+point is sure to fall on it. One extra group, with its four flops on pclk and on the APB
+chain, is centred at the mean x of the APB, pclk and presetn pins and on the boundary
+between the core's second and third rows, and every grid group takes clk.
+
+Instance names are ``spare_<column>_<row>_<cell>_<index>`` with two-digit grid
+indices, or ``spare_apb_<cell>_<index>``. The cell is one of inv, nand2, nor2, aoi22,
+oai22, xor2, xnor2, buf, sdfh, tielo and tiehi. A tie cell's net is named after it with
+``_net``, and a flop's QN net with ``_qn``, before the chains are stitched.
+
+Insertion and checks
+~~~~~~~~~~~~~~~~~~~~
+
+The spare stage (flow/spares.tcl) runs after the power grid and before global placement. It
+finds rows, taps, macros, blockages and the grid's via pads by query, inserts the groups
+with status FIRM, and writes the groups and their offsets from their points
+(spares.tsv). The placer works round the fixed groups, and scan stitching and clock tree
+synthesis take the spare flops in. The gates, the tie cells and the tie nets are held
+(dont-touch) from insertion, so no repair resizes, buffers or removes them. The flops are
+held from the end of clock tree synthesis on, because a held flop stops the tree
+builder.
+
+The placed-design check holds the spares on the placed block in CI and on the routed
+block in make signoff:
+
+* every name follows the pattern above, every group holds exactly the cells of the table,
+  and every spare is fixed;
+* every grid cell with room for a group (four rows with a common free span as wide as a
+  group's row, taps aside) holds one, and every group centre lies in its own grid cell;
+* every cell of the function lies within 30 um, Manhattan, of a group centre, measured
+  from the cell's centre;
+* every register of the APB domain (clocked from pclk) and every gate between those
+  registers and the APB outputs lies within 30 um of the APB group's centre;
+* every spare input is tied to its own group's tie cell of the right level, within the
+  cap of 40, and no spare gate output drives a net;
+* every spare flop is clocked from its domain's port through buffers and inverters only,
+  takes scan_en, and is on a chain of its own domain;
+* no spare was added, removed, resized or moved since insertion.
+
+Each rule has a fault of its own in the sign-off configuration, a copy of the placed
+layout that breaks it. Note that the 30 um rule alone does not find a dropped group inside
+the grid. With Manhattan distance the four neighbours of a missing centre are 29.7 um
+from it and cover its whole grid cell, so only a group missing at the edge of the
+covered area leaves cells out of reach (the fault that drops group 00_00 leaves 33 cells
+up to 40.2 um away, and the one that drops 03_01 leaves none). The grid-cell rule finds a
+dropped group wherever it lies.
+
 Verification
 ------------
 
