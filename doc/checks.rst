@@ -79,6 +79,24 @@ final layout.
      - ``clock-report``
      - ``clock-report-selftest``: an interface of scan_en alone, and the placed database,
        which has no clock tree
+   * - Floorplan and spare cells
+     - On the placed DEF (CI) and on the routed DEF (``make signoff``): the fixed outline,
+       utilization at the floorplan, the keep-out, pin sides and layers, bank
+       orientations, the scan chains traced from scan_in to scan_out, routing layers, and
+       the spare groups by the rules of the specification (Spare cells, Insertion and
+       checks), against the groups as the spare stage wrote them.
+     - every rule
+     - ``check-floorplan``, ``check-floorplan-routed``
+     - ``check-floorplan-selftest``: a bank turned R0, clk moved to M4 and a 450 x 260 um
+       die; and ten [[fault]] entries of the sign-off configuration, one for each spare
+       rule, built with ``scripts/check_floorplan.py --spoil``
+   * - Region slack
+     - The worst setup slack at SS of the registers of each band region (west, centre,
+       east and channel mouths, by register name), in each mode, on the final database
+       with its SPEF, for planning a metal-only change.
+     - reported; fails where a region has no timed path
+     - ``region-slack``
+     - by hand: a region of names that match no register stops the run
    * - Equivalence
      - The placed netlist against the RTL, with scan_en and scan_mode held low, scan_out
        taken off both sides, clk and pclk as clocks and the check for pulses on clocks

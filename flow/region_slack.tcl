@@ -33,6 +33,7 @@ dict for {region patterns} $regions {
             if {[$inst findITerm $pin] ne "NULL"} { lappend pins [get_pins -quiet "$name/$pin"] }
         }
     }
+    if {[llength [concat {*}$pins]] == 0} { error "region slack: no register in $region" }
     set paths [find_timing_paths -path_delay $delay -to [concat {*}$pins] -group_path_count 1 -sort_by_slack]
     if {[llength $paths] == 0} { error "region slack: no timed path ends in $region" }
     set path [lindex $paths 0]
