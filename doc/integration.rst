@@ -7,12 +7,13 @@ boundary: orientation, clocks, port budgets, resets, scan, the bump map and supp
 keep-out, the layers and the pin order. What is seen at the ports and registers is given in
 the interface specification, and the implementation plan in the specification.
 
-Every figure names the run that it comes from. Run f04 is the sign-off run of the frozen
-RTL, made with the flow of commit cba6ab8 (``make gds views`` and ``make signoff``); it
-ended in SIGNOFF PASS, and the hand-off views are built from its final database.
-Release 1.0.1 changes no RTL, constraint or layout script, and its layout, rebuilt from a
-clean checkout in run f06, has the same final DEF, netlist and SPEF as f04, byte for byte,
-so these figures hold for it. The layout to integrate is that of release 1.0.1.
+Every figure names the run that it comes from. Release 1.1 adds spare cells (Spare cells
+below) and is a fresh layout of the frozen netlist: the outline, pins, pin order, macro
+places, grid and bus plan are those of 1.0, while every cell's place, the clock tree and
+the routes are new. Run f08 is ``make signoff`` of 1.1 from a clean checkout; it ended in
+SIGNOFF PASS, and the hand-off views are built from its final database. The layout to
+integrate is that of release 1.1. Release 1.0.1 is rebuilt from its own commit, and its
+figures are in the notes of that commit.
 
 .. contents::
    :local:
@@ -27,16 +28,16 @@ Outline
    * - Item
      - Value
    * - Die
-     - 418.446 x 280.260 um, origin at its lower-left corner (f04)
+     - 418.446 x 280.260 um, origin at its lower-left corner (f08)
    * - Core
-     - 414.126 x 275.940 um, 2.16 um inside each die edge (f04)
+     - 414.126 x 275.940 um, 2.16 um inside each die edge (f08)
    * - Macros
      - 20 SRAM macros; twelve page-store banks stand against the north edge
    * - Pins
      - west, south and east edges only; none on the north edge
    * - Keep-out
      - 36 x 36 um for the process and temperature monitor, x 170.301 to 206.301 um,
-       y 122.130 to 158.130 um (f04)
+       y 122.130 to 158.130 um (f08)
 
 Orientation
 -----------
@@ -49,7 +50,7 @@ ingest, commands and events; the east edge faces the interleaver and carries the
 stream; the south edge faces the south of the SoC and carries APB, scan, clk and rst_n.
 The bump map (below) is drawn on the die from its origin, with sites at 12.5 um (VDD) and
 37.5 um (VSS) from the lower-left corner of each 50 um square, and the power grid is
-designed to these sites. The abstract LEF of f04 states no SYMMETRY, so a placer that reads it keeps the instance at R0.
+designed to these sites. The abstract LEF of f08 states no SYMMETRY, so a placer that reads it keeps the instance at R0.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +116,7 @@ balance the clock of its boundary registers to that mean, taking the block's clo
 sink with the mean insertion delay below. The skew across an interface's port registers is
 the spread that the block's own paths see around it.
 
-.. list-table:: Insertion delay and skew at the port registers, run f04 (``make clock-report``)
+.. list-table:: Insertion delay and skew at the port registers, run f08 (``make clock-report``)
    :header-rows: 1
    :widths: 16 10 10 20 9 20 9
 
@@ -129,55 +130,55 @@ the spread that the block's own paths see around it.
    * - ingest
      - core_clk
      - 149
-     - 315.1 / 334.7 / 337.1
-     - 22.0
-     - 192.6 / 202.5 / 204.7
-     - 12.0
+     - 289.4 / 308.3 / 310.5
+     - 21.1
+     - 178.0 / 189.1 / 191.2
+     - 13.2
    * - commands
      - core_clk
      - 108
-     - 315.1 / 324.6 / 326.6
-     - 11.6
-     - 192.6 / 196.9 / 197.9
-     - 5.3
+     - 289.4 / 299.2 / 301.6
+     - 12.3
+     - 178.0 / 183.4 / 185.5
+     - 7.6
    * - events
      - core_clk
      - 43
-     - 315.1 / 327.0 / 328.5
-     - 13.4
-     - 192.6 / 199.7 / 201.1
-     - 8.5
+     - 289.4 / 298.7 / 300.6
+     - 11.2
+     - 178.0 / 183.1 / 183.9
+     - 5.9
    * - output stream
      - core_clk
      - 178
-     - 315.1 / 327.4 / 339.9
-     - 24.8
-     - 190.1 / 198.6 / 204.3
-     - 14.2
+     - 289.4 / 312.5 / 328.0
+     - 38.6
+     - 178.0 / 194.0 / 201.6
+     - 23.6
    * - APB
      - apb_clk
      - 81
-     - 64.7 / 65.1 / 65.6
-     - 0.9
-     - 37.9 / 38.5 / 38.8
-     - 0.9
+     - 64.5 / 65.1 / 65.5
+     - 1.1
+     - 37.7 / 38.3 / 38.8
+     - 1.1
    * - all sinks (budget reference)
      - core_clk
-     - 16,397
-     - 308.5 / 325.4 / 355.3
-     - 46.8
-     - 187.4 / 198.9 / 216.4
-     - 29.0
+     - 16,697
+     - 289.4 / 309.8 / 344.9
+     - 55.5
+     - 175.9 / 190.5 / 211.1
+     - 35.2
    * - all sinks (budget reference)
      - apb_clk
-     - 88
-     - 64.7 / 65.1 / 65.6
-     - 0.9
-     - 37.9 / 38.5 / 38.8
-     - 0.9
+     - 92
+     - 64.5 / 65.1 / 65.5
+     - 1.1
+     - 37.7 / 38.3 / 38.8
+     - 1.1
 
 The figures are the arrival of the rising edge at each register's clock pin, measured from
-the edge at the block's clock pin, on the final database of f04 and its SPEF, one timing
+the edge at the block's clock pin, on the final database of f08 and its SPEF, one timing
 session a corner (SS: 0.63 V, 100 C; FF: 0.77 V, 0 C). Each is taken midway between the
 early and the late arrival, as the constraints' ``at_mean_arrival`` takes it, so the 5%
 derates cancel. A port register is a flip-flop whose D input an input of the interface
@@ -186,16 +187,17 @@ minus the least across them. The rows "all sinks" are every register and SRAM cl
 the clock as ``at_mean_arrival`` counts them: their mean is the point from which the port
 budgets count.
 
-* The SoC balances its boundary registers on core_clk to 325.4 ps (SS) and 198.9 ps (FF)
-  after the edge at clk, and those on apb_clk to 65.1 ps and 38.5 ps after the edge at
+* The SoC balances its boundary registers on core_clk to 309.8 ps (SS) and 190.5 ps (FF)
+  after the edge at clk, and those on apb_clk to 65.1 ps and 38.3 ps after the edge at
   pclk, taking each clock pin as a sink of that insertion delay.
 * In each core interface the earliest port register is the core reset synchronizer's second
-  flop (u_core_rst.stage2_q, 315.1 ps at SS), which gates the handshake outputs.
-* The port register farthest from its clock's mean lies 14.5 ps from it at SS (output
-  stream) and 8.8 ps at FF; for the other interfaces it is 11.7 ps or less at SS. The
-  sign-off clocks check reads 13.7 ps at SS against a limit of 44.4 ps.
+  flop (u_core_rst.stage2_q, 289.4 ps at SS), which gates the handshake outputs. It is also
+  the port register farthest from its clock's mean, 20.4 ps at SS and 12.5 ps at FF. The
+  sign-off clocks check reads 19.6 ps at SS against a limit of 44.4 ps.
+* The core clock's sinks include the 300 spare flops of the grid groups, and apb_clk's the
+  four of the APB group.
 
-Run f04 is signed off with +35.9 ps of setup slack (func, SS) and +8.9 ps of hold slack
+Run f08 is signed off with +39.8 ps of setup slack (func, SS) and +6.1 ps of hold slack
 (shift, FF), extracted, in both modes at SS, TT and FF.
 
 Port budgets
@@ -358,7 +360,7 @@ flop has only an inverted output, and each stage takes the last one's QN, so a c
 length inverts: the bit shifted in comes out inverted after as many shift clocks as the
 chain has flops.
 
-.. list-table:: Chains of run f04 (placement log)
+.. list-table:: Chains of run f08 (placement log), spare flops included
    :header-rows: 1
 
    * - Chains
@@ -367,15 +369,15 @@ chain has flops.
      - Inverts
    * - 0, 2, 4, 6, 8, 10, 12
      - clk
-     - 1,091
+     - 1,111
      - yes
    * - 1, 3, 5, 7, 9, 11, 13, 14
      - clk
-     - 1,092
+     - 1,112
      - no
    * - 15
      - pclk
-     - 82
+     - 86
      - no
 
 The chains shift in mode ``shift`` (``constraints/shift.sdc``): scan_en and scan_mode
@@ -386,6 +388,32 @@ budget of 4,000 ps maximum and 0 minimum against the mean arrival of its clock
 core_clk), and the functional ports are to be held quiet by the tester. Only the shift is constrained;
 capture (scan_mode high, scan_en low) has no constraints of its own. The project's scan
 flush check shifts a pattern through every chain of the placed netlist this way.
+
+The block's Liberty views are written in the functional mode. Chains 0 and 15 start at
+spare flops whose D is tied low, and in the shift mode their scan-input setup differs from
+the views' by 7.2 ps (scan_in[0]) and 3.9 ps (scan_in[15]) at SS, the views asking for the
+earlier arrival in both (run record of f08). Time the scan inputs in the shift mode from
+the shift SDC view or by flat timing.
+
+Spare cells
+-----------
+
+From release 1.1 the block carries 76 groups of spare cells in its base layers, 1,976
+cells and 270.4 um2 in all, for a later change in the metal and via layers alone. Each
+group holds four each of INVx1, NAND2x1 and NOR2x1, two each of AOI22x1, OAI22x1 and BUFx4,
+one XOR2x1, one XNOR2x1, four SDFHx1 flops, and a TIELOx1 and a TIEHIx1 that tie every
+spare input. Gate outputs are open. 75 groups stand on a 29.7 um grid over the core, so
+that every cell of the function is within 30 um of one, and their flops are on clk. One
+more group, beside the APB pins, has its flops on pclk. Every spare flop is on a scan
+chain of its own clock, which is why the chains above are longer than in 1.0, and its D
+is tied low, so it holds 0 in functional mode.
+
+The spares are part of the block's netlist, LEF, Liberty and GDS. They need nothing from
+the SoC: no port, constraint, clock or supply of their own. Their names start with
+``spare_`` and hold the group's grid position (specification, Spare cells). A
+metal-only change of the block keeps its ports, pins, pin order, outline and base layers
+(metal-only change procedure), so the SoC's floorplan and bump map stay valid through
+it, and only the block's routing layers and views are delivered again.
 
 Bump map and supply
 -------------------
@@ -400,7 +428,7 @@ VDD and one VSS site:
 * a site is kept when its centre lies on the die and its pad, grown by 2 um of spacing,
   stays clear of the keep-out.
 
-On the die of f04 (418.446 x 280.260 um) and its keep-out (x 170.301 to 206.301 um,
+On the die of f08 (418.446 x 280.260 um) and its keep-out (x 170.301 to 206.301 um,
 y 122.130 to 158.130 um) this gives:
 
 .. list-table::
@@ -448,22 +476,22 @@ Supply:
      - one pin, M9 straps over the die
      - 39
 
-At the workload, SS, the block draws 163.1 mW (f04), about 259 mA on each rail at 0.63 V,
+At the workload, SS, the block draws 163.1 mW (f08), about 259 mA on each rail at 0.63 V,
 or on average 5.2 mA a VDD site and 6.6 mA a VSS site of this map.
 
 The static drop is held to 3% of each rail at SS (18.9 mV). Because the bumps land on the
 block's own M9 straps, with no SoC grid between, the block's measured drop is the whole
-on-die drop, and the SoC's budget ends at the bump. In f04 the drop is 1.67% on VDD
-(10.5 mV) and 2.50% on VSS (15.7 mV), worst at the supply pins of the code-block register
+on-die drop, and the SoC's budget ends at the bump. In f08 the drop is 1.66% on VDD
+(10.5 mV) and 2.49% on VSS (15.7 mV), worst at the supply pins of the code-block register
 files on the south edge (u_cbbuf.g_slice[2] and g_slice[3]), which draw about 6 mW each.
-The worst standard cell reads 4.8 mV on VDD and 7.3 mV on VSS.
+The worst standard cell reads 4.9 mV on VDD and 5.5 mV on VSS.
 
 Keep-out
 --------
 
 The keep-out of the process and temperature monitor is 36 x 36 um, centred at 45% of the
 die's width and half its height: x 170.301 to 206.301 um and y 122.130 to 158.130 um in
-f04. Inside the block it is blocked for placement and for routing on every layer from M1 to
+f08. Inside the block it is blocked for placement and for routing on every layer from M1 to
 M9, the M8 and M9 straps stop around it, no bump pad comes within 2 um of it, and the two
 banks beside it face it across gaps of at least 8 um. A mirrored instance would move it
 (Orientation).
@@ -500,7 +528,8 @@ Pin order
 
 ``doc/pin_order.csv`` lists every signal pin with its direction, edge, layer and position,
 sorted by edge and by position along it (``make pin-order`` writes it from the routed DEF;
-the committed copy is from f04). Positions
+the committed copy is from f04, and ``make pin-order`` on f08's layout found the same pins
+and positions). Positions
 run from the die's lower-left corner: y on the west and east edges, x on the south edge.
 
 .. list-table:: Pins by interface, run f04 (``doc/pin_order.csv``)

@@ -1,6 +1,64 @@
 Belay-HARQ release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 adds spare cells to the base layers, so that a later functional change can be
+made in the metal and via layers alone, and it is the layout to integrate. The RTL (frozen
+at c7904cc), synthesized netlist, constraints, outline, pins, pin order, macro places, grid
+and bus plan are those of 1.0. The spare groups go in before global placement, so 1.1 is a
+fresh layout: every cell's place, the chains, the clock tree and the routes are new, and
+every figure and view below was earned again.
+
+Run f08, ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of c5be0cb, ended in
+``SIGNOFF PASS belay_harq: 28 passed`` (not applicable: lock, frozen, antenna, rebuilt,
+levels, record), and the project's eight checks passed on the final layout. It recorded
+1.1's figures in ``runs/signoff.csv``. Every figure below is f08's.
+
+What is new:
+
+* 76 groups of spare cells, 1,976 cells and 270.4 um2, placed and fixed by a layout stage of
+  their own (``make spares``) after the power grid. 75 groups stand on a 29.7 um grid over
+  the band and the corridor round the keep-out, and one beside the APB pins has its flops
+  on pclk (specification, Spare cells).
+* Spare flops on the ungated clk or pclk net and on the scan chains of their domain. The
+  chains are 1,111 or 1,112 flops long (86 on pclk), and the scan flush runs through every
+  spare flop.
+* The placed-design check holds the spares in CI and on the routed layout, and each of its
+  ten spare rules has a sign-off fault that breaks it.
+* ``make region-slack`` and the slack of each band region in the run record, for planning
+  a change, and the procedure for a metal-only change. No change has been made.
+* Review rows SP-1 to SP-8 in the review table.
+
+Sign-off's netlist check did not list the tied spare gates as constant outputs (f07 and
+f08, structure 7 of 7), so no [[allow]] entry was added for them. Equivalence, the rtl
+check and gate-level simulation needed no setting for the spares either.
+
+=================================================  ==================================
+Setup slack, SS, func and shift                    +39.8 ps, +662.6 ps (f08)
+Hold slack, FF, func and shift                     +9.8 ps, +6.1 ps (f08)
+Static drop, VDD and VSS                           1.66%, 2.49% (f08)
+Clock pin slew at TT                               35.6 ps (f08)
+Power at the workload, SS                          163.1 mW (f08)
+Cells, function and spare                          89,766 and 1,976 in the final layout (f08)
+SLVT share                                         2.58% (f08)
+Planned buses on their layers                      97.1% to 99.9%, 10 of 10 (f08)
+Bus latencies                                      as planned, 10 of 10 (f08)
+Encode rate, BG1 at Zc = 384                       246 cycles, ratio 0.683 (f08)
+Top-level testbench runs                           12 of 12 (f08)
+Line and branch coverage                           99.7% and 98.7% (f08)
+Mutants caught                                     29 of 30 and 17 of 20 (f08)
+=================================================  ==================================
+
+The hand-off views are rebuilt by ``make gds views`` from the 1.1 database (f08).
+``make pin-order`` on f08's routed DEF found the same pins and positions as
+``doc/pin_order.csv``. ``make views-check`` passed in the functional mode at SS and FF and
+in the shift mode at FF, and failed in the shift mode at SS on scan_in[0] and scan_in[15],
+by 7.2 and 3.9 ps over its 3 ps tolerance, with the model on the pessimistic side. Those
+chains start at spare flops whose D is tied, and the fix, no spare flop at the head of a
+chain, needs a new layout. It stays open (run record of f08).
+
 Release 1.0.1
 -------------
 

@@ -18,3 +18,5 @@ f05,16d88f2 (clean clone),SIGNOFF PASS (make signoff),76818,13641 cells + macros
 b01,c7904cc (frozen RTL) with the new checks,bench coverage and mutants only,not synthesized,not placed,not timed,not timed,not timed,not routed,not run,2026-12-23-b01-new-checks.rst
 f06,705e50a (clean clone; RTL and flow of 1.0),SIGNOFF PASS (make signoff),76818,13641 cells + macros,35.9,0.0,8.9,as f04,0 (deck and router),2026-12-23-f06-clean.rst
 r02,427c08c (layout of f06),SIGNOFF PASS (--release),76818,13641 cells + macros,35.9,0.0,8.9,as f04,as f04,2026-12-23-r02-release.rst
+f07,c7904cc with spare cells (flow of c5be0cb; working build),routed; sign-off without function checks,76818 synthesized (final: 89766 function + 1976 spare),13769 cells + macros,39.8,0.0,6.1,0 (free tracks at 24 edges),0 (deck and router),2026-12-23-f08-spares.rst
+f08,c5be0cb (clean clone; release 1.1),SIGNOFF PASS (make signoff --record),76818 synthesized (final: 89766 function + 1976 spare),13769 cells + macros,39.8,0.0,6.1,0 (free tracks at 24 edges),0 (deck and router),2026-12-23-f08-spares.rst
