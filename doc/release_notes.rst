@@ -14,7 +14,12 @@ every figure and view below was earned again.
 Run f08, ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of c5be0cb, ended in
 ``SIGNOFF PASS belay_harq: 28 passed`` (not applicable: lock, frozen, antenna, rebuilt,
 levels, record), and the project's eight checks passed on the final layout. It recorded
-1.1's figures in ``runs/signoff.csv``. Every figure below is f08's.
+1.1's figures in ``runs/signoff.csv``. Every figure below is f08's. The release run
+(``signoff run --release``, run r03) passed on commit 9734535 with f08's layout:
+``SIGNOFF PASS belay_harq: 30 passed``, with the lock and the recorded figures compared.
+The released commit of 1.1 is the commit on main that adds r03's record. Between 9734535
+and it only the README, one sentence of the specification, these notes and the run
+records changed, which no check reads.
 
 What is new:
 

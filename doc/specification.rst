@@ -497,7 +497,7 @@ that each grid point falls on a site edge and a row boundary. The 0.3 um left un
 30 um covers a group centre's offset from its point, which is at most two sites in any of
 its rows. The points lie at (14.85 + 29.7 i, 14.85 + 29.7 j) um from the core's lower-left
 corner, i = 0 to 13 and j = 0 to 9. The point of row j = 9 lies above the core, and only
-the top 6 um of its grid cell are in the core.
+the lowest 8.6 um of its grid cell lie in the core.
 
 A group is centred on its grid point when the rows there are free. Within a row its cells
 may stand in any rotation of their order and step over a tap cell, so that SDFHx1 and
