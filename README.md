@@ -61,8 +61,8 @@ levels, record), and all eight project checks passed on the final layout, the sc
 through every chain with the 304 spare flops in. It recorded 1.1's figures in
 `runs/signoff.csv`. The release run r03 (`signoff run --release`) then passed on commit
 9734535 with f08's layout (`SIGNOFF PASS belay_harq: 30 passed`), with the lock and the
-recorded figures compared. The released commit of 1.1 is the commit on main that adds
-r03's record, and it changes only documents and run records. The pending list is empty.
+recorded figures compared. The released commit of 1.1 is a556118, which adds r03's
+record and changes only documents and run records. The pending list is empty.
 
 Release 1.0.1 is rebuilt from its own commit: `git checkout ebf0b86` in a clean clone,
 then `make signoff`. Its layout (runs f04 and f06) has no spare cells.
@@ -82,7 +82,7 @@ Closed:
   spare stage (`make spares`) and the sign-off run with the project's checks (`make
   signoff`);
 * releases 1.0 (released commit e9cc056, release run r01), 1.0.1 (released commit
-  ebf0b86, release run r02) and 1.1 (release run r03 on 9734535); a clone of main holds
+  ebf0b86, release run r02) and 1.1 (released commit a556118, release run r03 on 9734535); a clone of main holds
   no tag, so releases are named by commit;
 * CI: `.ci/run` passed on a clean clone of 9734535 with an empty HOME in 915 s, beside
   the release run r03. The last landing passed CI in 793 s.
