@@ -570,7 +570,9 @@ block in make signoff:
 * no spare was added, removed, resized or moved since insertion.
 
 Each rule has a fault of its own in the sign-off configuration, a copy of the placed
-layout that breaks it. Note that the 30 um rule alone does not find a dropped group inside
+layout that breaks it. Sign-off's structure check does not list the tied spare gates as
+constant outputs (runs f07 and f08), so the configuration carries no [[allow]] entry for
+them, and equivalence needs no setting for the spare flops. Note that the 30 um rule alone does not find a dropped group inside
 the grid. With Manhattan distance the four neighbours of a missing centre are 29.7 um
 from it and cover its whole grid cell, so only a group missing at the edge of the
 covered area leaves cells out of reach (the fault that drops group 00_00 leaves 33 cells
