@@ -12,3 +12,11 @@ equiv_reference = $(SYNTH) ref --top belay_harq $(addprefix --lib ,$(CHECK_LIBER
 EQUIV_TEMPLATE = tools/checks/equivalence.yaml.in
 EQUIV_RUN = $(EQCHECK) --config
 EQUIV_VERDICT = Verdict:
+
+# registers whose next state differs, from a run that ended not equivalent; a point left undecided, or a list
+# shorter than the count found, fails the derivation
+EQUIV_DIFFERING = $(PYTHON) -c 'import json, sys; \
+    diagnosis = json.load(open(sys.argv[1]))["diagnosis"]; \
+    failing = diagnosis["failing"]; \
+    complete = diagnosis["undecided"] == 0 and diagnosis["failing_found"] == len(failing) and failing; \
+    print("\n".join(point["candidate"].rsplit(":", 1)[0] for point in failing)) if complete else sys.exit("equivalence: the differing registers are not all known")'
