@@ -173,3 +173,6 @@ test: model-test test-units bus-latency
 
 -include tb/bench.mk
 -include model/model.mk
+
+# metal-only changes on the routed base layout
+-include eco/eco.mk

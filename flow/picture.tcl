@@ -33,6 +33,21 @@ dict for {group box} $groups {
     set cy [expr {($y0 + $y1) / 2}]
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]
 }
+# spares that a metal-only change uses, drawn as 6 um M7 obstructions so that they stand apart from their groups
+if {[info exists ::env(USED_SPARES)]} {
+    set file [open $::env(USED_SPARES)]
+    gets $file
+    set half [expr {3 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    while {[gets $file line] >= 0} {
+        set inst [$block findInst [lindex [split $line "\t"] 0]]
+        if {$inst eq "NULL"} { error "picture: no used spare [lindex [split $line "\t"] 0]" }
+        set box [$inst getBBox]
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]
+    }
+    close $file
+}
 set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.4}]
 save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import glob
 import os
 import re
@@ -276,6 +277,14 @@ def check_spares(args, settings, placed, sizes, directions, members, pins_of, fa
     for chain, names in members.items():
         for name in names:
             chain_of[name.replace("\\", "")] = chain
+    used = set()
+    if args.used_spares:
+        with open(args.used_spares) as table:
+            rows = list(csv.DictReader(table, delimiter="\t"))
+        used = {row["instance"] for row in rows}
+        for name in sorted(used - set(placed.components)):
+            failures.append("used spare %s is not in the layout" % name)
+        print("%d spares used by the change" % len(used))
     for group, names in sorted(groups.items()):
         loads = {}
         for name in names:
@@ -284,6 +293,17 @@ def check_spares(args, settings, placed, sizes, directions, members, pins_of, fa
             if master in (tie_low, tie_high):
                 continue
             level = tie_high if master in tied_high else tie_low
+
+            # a used spare takes function nets on every input and drives loads from its output
+            if name in used:
+                for pin in inputs(master):
+                    driver = driver_of.get(pins.get(pin), (None, None))[0]
+                    if pins.get(pin) is None or (driver in names and placed.components[driver][0] in (tie_low, tie_high)):
+                        failures.append("used spare %s has input %s on no function net" % (name, pin))
+                for pin in outputs(master):
+                    if len(placed.nets.get(pins.get(pin), [])) < 2:
+                        failures.append("used spare %s drives nothing from %s" % (name, pin))
+                continue
             for pin in inputs(master):
                 net = pins.get(pin)
                 driver = driver_of.get(net, (None, None))[0]
@@ -617,6 +637,7 @@ def main():
     parser.add_argument("--chains")
     parser.add_argument("--settings")
     parser.add_argument("--spares", help="the DEF written when the spare groups were inserted")
+    parser.add_argument("--used-spares", help="the spares that a metal-only change joins to the function, one a row")
     parser.add_argument("--turn-bank", nargs=2, metavar=("SOURCE", "TARGET"))
     parser.add_argument("--move-pin", nargs=4, metavar=("SOURCE", "TARGET", "PORT", "LAYER"))
     parser.add_argument("--change-outline", nargs=4, metavar=("SOURCE", "TARGET", "WIDTH", "HEIGHT"))

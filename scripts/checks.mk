@@ -113,9 +113,11 @@ FINAL_NETLIST ?= $(BUILD)/final/belay_harq.v
 SIGNOFF_CHECKS = scan-flush xcheck-netlist check-slvt bus-layers check-floorplan-routed bus-latency power-sources-check bench-deposit
 .PHONY: signoff-scripts check-floorplan-routed
 
+# a metal-only change names the spares that it joins in SPARES_USED
+SPARES_USED ?=
 check-floorplan-routed: $(ROUTED_DEF) $(SCAN_CHAINS)
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/floorplan.def --spares $(SPARES_DIR)/spares.def \
-	    --placed $(ROUTED_DEF) --chains $(SCAN_CHAINS) --settings flow/settings.tcl
+	    --placed $(ROUTED_DEF) --chains $(SCAN_CHAINS) --settings flow/settings.tcl $(if $(SPARES_USED),--used-spares $(SPARES_USED))
 
 signoff-scripts: SCAN_NETLIST = $(FINAL_NETLIST)
 signoff-scripts: XCHECK_NETLIST = $(FINAL_NETLIST)
