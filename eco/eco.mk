@@ -5,7 +5,7 @@ ECO1_CONFIG = signoff/belay_harq_eco1.toml
 ECO1_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
 ECO1_SOURCES = $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/units/*.sv tb/units/*.f))
 ECO1_DIGESTS = eco/base_1.1.sha256
-ECO1_COMMON = eco/netlist_change.tcl flow/settings.tcl flow/corners.tcl flow/load.tcl tools/tools.mk eco/eco.mk
+ECO1_COMMON = eco/netlist_change.tcl flow/settings.tcl flow/corners.tcl flow/load.tcl tools/tools.mk
 ECO1_FINAL = $(ECO1_DIR)/final
 ECO1_VIEWS = $(ECO1_DIR)/views
 ECO1_BASE = $(SYNTH_DIR)/synth.v $(FINAL_DIR)/belay_harq.def $(FINAL_DIR)/belay_harq.v $(FINAL_DIR)/belay_harq.spef
@@ -54,7 +54,7 @@ $(ECO1_DIR)/base.sha: $(ECO1_BASE) $(ECO1_DIGESTS)
 
 # the registers whose next state changes: the frozen synthesized netlist against the patched RTL
 $(ECO1_DIR)/derive/inputs.sha: $(ECO1_DIR)/base.sha $(ECO1_DIR)/synth/synth.v FORCE
-	$(call stamp,$(SYNTH_DIR)/synth.v $(ECO1_DIR)/synth/synth.v $(ECO1_SRC)/rtl/*.sv eco/eco.mk tools/checks/checks.mk,)
+	$(call stamp,$(SYNTH_DIR)/synth.v $(ECO1_DIR)/synth/synth.v $(ECO1_SRC)/rtl/*.sv tools/checks/checks.mk,)
 
 $(ECO1_DIR)/derive/registers.txt: $(ECO1_DIR)/derive/inputs.sha
 	@$(ECO1_SUB) eco1-derive-job ECO1_BASE_NETLIST=$(abspath $(SYNTH_DIR)/synth.v)
@@ -96,7 +96,9 @@ $(ECO1_DIR)/route/route.odb: $(ECO1_DIR)/route/inputs.sha
 	    { echo "eco1: the route stage touched other nets than the connect stage"; exit 1; }
 	@grep -E '^route:|DRT-0199|ANT-' $(@D)/route.log | tail -4
 
-# extraction, the final database and views of the change
+# extraction, the final database and views of the change; the views are made by the 1.1 rules with FINAL_DIR
+# set to this folder, which leave this database to the rule below
+ifneq ($(FINAL_DIR),$(ECO1_FINAL))
 $(ECO1_FINAL)/inputs.sha: $(ECO1_DIR)/route/route.odb FORCE
 	$(call stamp,$(ECO1_DIR)/route/route.def eco/final.tcl constraints/func.sdc $(ECO1_COMMON),)
 
@@ -107,6 +109,7 @@ $(ECO1_FINAL)/belay_harq.odb: $(ECO1_FINAL)/inputs.sha
 	@! grep -E '$(STA_UNMATCHED)' $(ECO1_FINAL)/final.log
 	@grep -E '^slow:|^fast:|violations' $(ECO1_FINAL)/final.log
 	cp $(ECO1_DIR)/connect/scan_chains.tsv $(ECO1_DIR)/connect/used_spares.tsv $(ECO1_FINAL)/
+endif
 
 # both modes at SS, TT and FF, with the paths through the change
 $(ECO1_FINAL)/timing_%.log: $(ECO1_FINAL)/belay_harq.odb eco/timing.tcl constraints/%.sdc

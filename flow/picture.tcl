@@ -33,7 +33,7 @@ dict for {group box} $groups {
     set cy [expr {($y0 + $y1) / 2}]
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]
 }
-# spares that a metal-only change uses, drawn as 6 um M7 obstructions so that they stand apart from their groups
+# spares that a metal-only change uses, drawn as 6 um M6 obstructions, above their groups' marks
 if {[info exists ::env(USED_SPARES)]} {
     set file [open $::env(USED_SPARES)]
     gets $file
@@ -44,7 +44,7 @@ if {[info exists ::env(USED_SPARES)]} {
         set box [$inst getBBox]
         set cx [expr {([$box xMin] + [$box xMax]) / 2}]
         set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]
     }
     close $file
 }
