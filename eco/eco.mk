@@ -8,7 +8,6 @@ ECO1_DIGESTS = eco/base_1.1.sha256
 ECO1_COMMON = eco/netlist_change.tcl flow/settings.tcl flow/corners.tcl flow/load.tcl tools/tools.mk
 ECO1_FINAL = $(ECO1_DIR)/final
 ECO1_VIEWS = $(ECO1_DIR)/views
-ECO1_BASE = $(SYNTH_DIR)/synth.v $(FINAL_DIR)/belay_harq.def $(FINAL_DIR)/belay_harq.v $(FINAL_DIR)/belay_harq.spef
 ECO1_SUB = $(MAKE) --no-print-directory BUILD=$(ECO1_DIR) DESIGN=$(ECO1_DESIGN)
 ECO1_VIEWS_MAKE = $(MAKE) --no-print-directory -o $(ECO1_FINAL)/belay_harq.odb FINAL_DIR=$(ECO1_FINAL) VIEWS_DIR=$(ECO1_VIEWS)
 
@@ -47,7 +46,7 @@ eco1-base-check:
 	    { echo "eco1: the rebuilt base differs from release 1.1"; exit 1; }
 	@echo "eco1: the rebuilt base equals release 1.1"
 
-$(ECO1_DIR)/base.sha: $(ECO1_BASE) $(ECO1_DIGESTS)
+$(ECO1_DIR)/base.sha: $(SYNTH_DIR)/synth.v $(FINAL_DIR)/belay_harq.odb $(ECO1_DIGESTS)
 	@mkdir -p $(@D)
 	@$(MAKE) --no-print-directory -o $(FINAL_DIR)/belay_harq.odb eco1-base-check
 	cp $(ECO1_DIGESTS) $@
