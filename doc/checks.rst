@@ -2,7 +2,8 @@ Project checks
 ==============
 
 Belay-HARQ is signed off by the installed sign-off command with the configuration in
-``signoff/belay_harq.toml``. The command covers the testbench runs, coverage, mutants,
+``signoff/belay_harq.toml`` (release 1.1) and ``signoff/belay_harq_eco1.toml`` (release
+1.2, the metal-only change). The command covers the testbench runs, coverage, mutants,
 equivalence of the final netlist, crossings, timing, the layout and the decks. The checks
 below cover the rest: targets of the specification that the command does not measure, and
 the equivalence proof that CI runs on the placed netlist. Each is run by make, fails when
@@ -90,6 +91,21 @@ final layout.
      - ``check-floorplan-selftest``: a bank turned R0, clk moved to M4 and a 450 x 260 um
        die; and ten [[fault]] entries of the sign-off configuration, one for each spare
        rule, built with ``scripts/check_floorplan.py --spoil``
+   * - Used spares
+     - On a metal-only change's routed DEF, with the change's list of used spares
+       (``--used-spares``, ``SPARES_USED``): every used spare has each input on a function
+       net and its output driving loads, and every other spare keeps the rules above.
+     - every rule
+     - ``eco1-check-floorplan`` (in ``make signoff``)
+     - faults used_spare_unlisted (a used spare taken off the list) and
+       listed_spare_unconnected (an unused spare added to it) of the change's configuration
+   * - Rebuilt base
+     - The synthesized netlist, final DEF, final netlist and SPEF of the rebuilt 1.1 base
+       against the digests of the 1.1 release's rebuild (``eco/base_1.1.sha256``), before
+       any stage of the change.
+     - equal
+     - ``eco1-base-check``
+     - fault base_altered: one line added to the base's SPEF
    * - Region slack
      - The worst setup slack at SS of the registers of each band region (west, centre,
        east and channel mouths, by register name), in each mode, on the final database
@@ -104,6 +120,12 @@ final layout.
      - a proof (a difference or no answer fails)
      - ``equivalence``
      - ``equivalence-selftest``: the netlist with rst_n and presetn swapped, which must be found unequal
+
+For release 1.2, ``make signoff`` runs the checks of ``SIGNOFF_CHECKS`` on the changed
+layout, with its netlist, DEF, scan chains and used spares, the patched testbench and the
+change's design file, and then the bump sites against the change's configuration, the
+register unit bench on the patched RTL (``eco1-units``) and the views check on the
+change's views.
 
 ``make checks`` runs every check but the bus layers, the pin order and the clock report,
 which need a routed database, and

@@ -385,3 +385,73 @@ Found while building 1.1:
      - The spare stage reads the via pads by query, and a row's cells may stand in any
        rotation of their order so that those cells fall between the pads.
      - the detailed placer's check in every later stage
+
+Release 1.2 is the first metal-only change on the 1.1 layout. One reading of its plan,
+against the requirements, the whole plan, the 1.1 RTL of the APB registers, the metal-only
+change procedure, the 1.1 run record and sign-off's own help, found these faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MO-1
+     - A core reset asserted while the core performs a write to ECC_CORRECTED with an
+       increment of 12 present: the RTL's reset branch gives 0, but "old next state OR
+       (clear AND increment)" gives 12, because the old next state carries the reset and
+       the new term does not. Equivalence fails on all eight changed registers.
+     - high
+     - The new term is clear AND rst_n AND increment bit. In the netlist each counter's
+       term is a NAND2 of the synchronized reset and the net that is high while the
+       counter is cleared or reset.
+     - the deposit variant's one-cycle reset in the write cycle; sign-off's equiv and
+       rtl checks on the changed netlist
+   * - MO-2
+     - With rtl/ at 1.2, the design file, the Makefile and the 1.1 configuration would
+       synthesize 1.2 as the base, and the 1.1 rtl check and gate-level simulation would
+       fail.
+     - high
+     - rtl/, tb/, the design file, the flow and the 1.1 configuration stay 1.1's. The
+       RTL and testbench edits are patches in eco/, applied by make to a copy under the
+       build folder, and the change's configuration has its own design file.
+     - make signoff from a clean checkout, which rebuilds the 1.1 base and then the
+       change; equiv and rtl against the patched copy
+   * - MO-3
+     - The new OR sits after the counters' saturating sum, apb_regs' critical path, the
+       centre region's worst setup slack in 1.1 is +40.2 ps, and an OR from the spares
+       costs two x1 stages, 50 to 130 ps with wire. No slack at those D pins was shown.
+     - high
+     - The slack at each changed register's D pin is reported on the 1.1 database with
+       its SPEF, and a trial connection is timed before the change stage runs. An item
+       that cannot close is left out.
+     - the feasibility stage (make eco1-feasibility) and its table in the 1.2 run record;
+       the change's sign-off timing
+   * - MO-4
+     - Swapping the first two flops of chain 0 puts another spare flop at the head, so
+       the views check on scan_in[0] would still fail. The scan flush does not check
+       which flop is first.
+     - medium
+     - The first function flop of each chain that starts at a spare flop, found by query
+       in the chain order, moves to the head. The query finds four such chains (0, 5, 8
+       and 15), not two.
+     - the views check on 1.2's views; the scan flush through the new chain order
+   * - MO-5
+     - One row read corrects at most three lanes at the ports, so increment bits 2 and 3
+       of ECC_CORRECTED are reached only by deposit, and gate-level simulation never
+       drives the new gates on those bits.
+     - low
+     - Counts of 4 to 12 meeting a write are tested only in the deposit variant and the
+       unit bench on the patched RTL. The netlist's bits 2 and 3 rest on equivalence.
+     - the deposit variant and the APB unit bench on the patched RTL; sign-off's equiv
+   * - MO-6
+     - The digests of 1.1's synthesized netlist, final DEF, final netlist and SPEF that
+       the base comparison needs were recorded nowhere.
+     - low
+     - The digests are recorded from a rebuild of the released commit, committed in
+       eco/base_1.1.sha256, and make compares the rebuilt base with them before any
+       change stage.
+     - make eco1-base-check in make signoff, with fault base_altered

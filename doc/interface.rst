@@ -398,31 +398,32 @@ without an error.
    * - 0x000
      - CAPABILITY
      - RO
-     - bits 3:0 number of encoder engines E, bits 15:8 version (1), bits 31:16 0x4248
+     - bits 3:0 number of encoder engines E, bits 15:8 version (1 in release 1.1, 2 in
+       release 1.2), bits 31:16 0x4248
    * - 0x004
      - STATUS
      - RO
      - bit 0 core ready, bits 9:1 free pages (0 to 256), bits 19:10 slot counter
    * - 0x008
      - ECC_CORRECTED
-     - RO, write clears
+     - RO, write loads
      - 32-bit count of corrected lanes over all reads (see Page store errors),
        saturating
    * - 0x00C
      - ECC_UNCORRECTABLE
-     - RO, write clears
+     - RO, write loads
      - 32-bit count of row reads with an uncorrectable lane, saturating
    * - 0x010
      - CRC_FAIL
-     - RO, write clears
+     - RO, write loads
      - 32-bit count of blocks dropped on CRC, saturating
    * - 0x014
      - EVICTED
-     - RO, write clears
+     - RO, write loads
      - 32-bit count of evicted blocks, saturating
    * - 0x018
      - TRANSMITTED
-     - RO, write clears
+     - RO, write loads
      - 32-bit count of transmit-done events, saturating
    * - 0x020
      - ECC_INJECT
@@ -438,12 +439,19 @@ without an error.
      - 32 bits, no effect
 
 The five counters are 32 bits wide. A counter that reaches 0xFFFF_FFFF stays there, and
-further increments are lost until a write clears it. A write of any value clears a counter.
-The core performs a write in one core cycle. A counter takes each increment in the core cycle
-after the row read or event that causes it, and a read returns every increment taken before
-the cycle in which the core performs the read. An increment taken in the cycle of a write is lost
-and the counter reads zero after the write, so a clear can lose the increments of one
-cycle (up to twelve corrected lanes), never more.
+further increments are lost until a write loads it. The core performs a write in one core
+cycle. A counter takes each increment in the core cycle after the row read or event that
+causes it, and a read returns every increment taken before the cycle in which the core
+performs the read.
+
+A write of any value loads the counter with the increment taken in the write's own core
+cycle (0 to 12 for ECC_CORRECTED, 0 or 1 for the others), so no increment is lost to a
+clear. A read followed by a write therefore loses only the increments taken between the
+cycle of the read and the cycle of the write. A core reset wins over a write: a reset
+asserted while the core performs a counter write leaves the counter at zero. This is the
+behaviour of release 1.2, which CAPABILITY's version 2 identifies. In release 1.1 (version
+1) a write clears the counter to zero and an increment taken in the write's cycle is lost,
+up to twelve corrected lanes, never more.
 
 Page store errors. Each 32-bit lane is protected by a (39,32) SEC-DED code. A single error
 in a lane is corrected on every read of its row, and ECC_CORRECTED adds one for each

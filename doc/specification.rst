@@ -579,6 +579,86 @@ covered area leaves cells out of reach (the fault that drops group 00_00 leaves 
 up to 40.2 um away, and the one that drops 03_01 leaves none). The grid-cell rule finds a
 dropped group wherever it lies.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the function in the metal and via layers of the signed-off 1.1 layout,
+with spare cells, and touches no base layer. Its design of record is the frozen RTL in rtl/
+with the patch eco/rtl.patch applied. CAPABILITY's version field tells software which
+behaviour a block has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - counter write
+     - clears the counter, and an increment taken in the write's core cycle is lost (up to
+       twelve corrected lanes for ECC_CORRECTED)
+     - loads the counter with that cycle's increment (0 to 12 for ECC_CORRECTED, 0 or 1
+       for the others). A core reset in the cycle of the write still leaves zero
+   * - CAPABILITY bits 15:8
+     - 1
+     - 2
+   * - chain heads
+     - chains 0, 5, 8 and 15 start at spare flops, whose D is tied
+     - every chain starts at a function flop
+
+The frozen RTL, testbench, design file, flow and 1.1 sign-off configuration are left as
+they are, so that make rebuilds the 1.1 database. The RTL and testbench edits are patches
+in eco/ that make applies to a copy under the build folder, and the change has its own
+sign-off configuration (signoff/belay_harq_eco1.toml) and design file (eco/design.json),
+which include the same locked limits. The reference model covers the coding path only and
+needs no change. The patched RTL's synthesis is the reference of equivalence, never an
+input of the layout.
+
+In the netlist a counter's next state becomes the old next state OR (clear AND rst_n AND
+increment bit), on ECC_CORRECTED bits 3:0 and on bit 0 of the other four counters. The
+reset stays in the term because a reset asserted while the core performs a write has the
+clear high, and the counter must still end at zero. The read-data register's bit 8 loses,
+and bit 9 gains, the term of an accepted read of address 0x000. Each term is built from
+nets that the frozen netlist already holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Registers
+     - Spares
+     - Nets of the frozen netlist
+   * - each counter
+     - NAND2 of the synchronized reset and the counter's clear net (load_n)
+     - the D net of core_settle_q[0] (rst_n after the synchronizer); a net high while the
+       counter is cleared, or cleared or reset
+   * - each changed counter bit
+     - INV of the old next state, then OAI22 of (load_n, the increment register's QN) and
+       (the inverted old state, twice)
+     - the old D net and the increment register's QN
+   * - read data bit 9
+     - INV of the old next state, then OAI22 of (not accepted, not address 0x000) and (the
+       inverted old state, twice)
+     - net5494, low while the core takes an accepted access, and _022297_, low while the
+       held address is 0x000
+   * - read data bit 8
+     - NOR2 of those two nets (an accepted read of CAPABILITY), INV of the old next state,
+       then NOR2 of the two
+     - the same two nets
+
+The change takes 26 spares from six groups (04_00, 04_01, 05_00, 03_00 and the APB group)
+and touches 71 nets. A chain that starts at spare flops gets its first function flop, found
+by query in the chain order, moved to its head by rewiring three scan inputs, so that the
+spares follow it. Moving only the first two flops would not do, because a group's four
+flops are usually next to each other in a chain. The core chains keep their lengths.
+
+The change is made by the stages of the metal-only change procedure, each a script under
+eco/ with a database of its own, after the 1.1 final stage. Before any of them runs, make
+compares the rebuilt base with the digests in eco/base_1.1.sha256 (the synthesized netlist,
+final DEF, final netlist and SPEF of the released commit's rebuild), and stops on any
+difference.
+
+
 Verification
 ------------
 

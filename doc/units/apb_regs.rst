@@ -198,8 +198,10 @@ Each counter is two stages. The increment inputs are registered at the first edg
 at the second, so the increment logic is isolated from the units that drive it, which
 are placed away from the APB block. An increment is counted one cycle after it is
 presented. When a write to the counter is performed at the same edge, the counter is
-cleared and the increment in its input register is lost. The sum is {1'b0, count} plus a
-4-bit increment, and its carry selects all ones.
+loaded with the increment in its input register (release 1.2), or cleared and the
+increment lost (release 1.1). The sum is {1'b0, count} plus a 4-bit increment, and its
+carry selects all ones. Release 1.2 changes this unit only through the patch in eco/,
+applied to a copy of the frozen RTL: the counter write and CAPABILITY's version (2).
 
 Requests that meet
 ^^^^^^^^^^^^^^^^^^
@@ -210,7 +212,10 @@ Requests that meet
    * - Requests at the same clk edge
      - Outcome
    * - counter write and increment
-     - the write wins, the counter is zero and the increment is lost
+     - the counter takes the increment (1.2); in 1.1 the write wins and the increment is
+       lost
+   * - counter write, increment and core reset
+     - the reset wins, the counter is zero
    * - counter read and increment
      - the read returns the value before the edge
    * - ECC_INJECT write and inj_done
@@ -342,7 +347,8 @@ Hazards
    * - The read data or error of an access that is refused or aborted.
      - apb_rdata_q is cleared, so every PSLVERR reads zero.
    * - A counter write and an increment at the same edge.
-     - The write wins, as the interface specification states.
+     - The counter is loaded with the increment (1.2), as the interface specification
+       states.
 
 Verification
 ^^^^^^^^^^^^
