@@ -33,11 +33,11 @@ dict for {group box} $groups {
     set cy [expr {($y0 + $y1) / 2}]
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]
 }
-# spares that a metal-only change uses, drawn as 6 um M6 obstructions, above their groups' marks
+# spares that a metal-only change uses, drawn as 12 um M6 squares, larger than their groups' marks
 if {[info exists ::env(USED_SPARES)]} {
     set file [open $::env(USED_SPARES)]
     gets $file
-    set half [expr {3 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set half [expr {6 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
     while {[gets $file line] >= 0} {
         set inst [$block findInst [lindex [split $line "\t"] 0]]
         if {$inst eq "NULL"} { error "picture: no used spare [lindex [split $line "\t"] 0]" }
