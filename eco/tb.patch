@@ -57,8 +57,8 @@
  
 -The twelve runs take about 35 seconds together in Verilator, 20 of them in the store run,
 -after a build of about eight minutes.
-+The thirteen runs take about 35 seconds together in Verilator, 20 of them in the store
-+run and under 2 in the counter_clear run, after a build of about eight minutes.
++The twelve runs take about 30 seconds together in Verilator, 13 of them in the store run
++and 2 in the register run, after a build of about eight minutes.
  
  Running
  -------
@@ -134,18 +134,20 @@
  
  Mutants and coverage
  --------------------
-@@ -518,6 +578,10 @@
+@@ -518,6 +578,12 @@
  the overlap run catches an address bit of mouth 3's skid, a bit of the chain end that the
  link table keeps, and the page allocator leaving its wait phase a cycle early.
  
-+With the thirteen runs of release 1.2 the figures are the same: 29 of 30 and 17 of 20, with
-+the same four survivors, 99.7% of lines and 98.7% of branches, and the same thirteen
-+branches unreached. No mutant of that draw lies in the counters' write load.
++With the twelve runs of release 1.2, whose register run holds the counter writes under
++traffic, the figures are the same: 29 of 30 and 17 of 20, with the same four survivors,
++99.7% of lines and 98.7% of branches, and the same thirteen branches unreached. The only
++mutant of that draw in ``apb_regs`` lies in a counter's sum and is caught by the register
++run. None lies in the counters' write load.
 +
  No input that the interface specification allows tells the four survivors from the
  design.
  
-@@ -610,6 +674,8 @@
+@@ -610,6 +676,8 @@
  -----------
  
  * Accesses with paddr[1:0] not zero.
