@@ -15,3 +15,19 @@ belay_harq,setup_slack_ns,0.039777
 belay_harq,synth_cells,76818
 belay_harq,timed_endpoints,69226
 belay_harq,wire_length_um,904755
+belay_harq_eco1,bench_cb_cycles,246
+belay_harq_eco1,bench_engines,1
+belay_harq_eco1,cb_cycles_ratio,0.683333
+belay_harq_eco1,cell_area_um2,13768.7
+belay_harq_eco1,core_area_um2,114274
+belay_harq_eco1,die_area_um2,117274
+belay_harq_eco1,excepted_endpoints,400
+belay_harq_eco1,exceptions,20
+belay_harq_eco1,hold_slack_ns,0.007812
+belay_harq_eco1,max_delays_ns,0.8888
+belay_harq_eco1,period_ns,0.8888
+belay_harq_eco1,power_mw,163.075
+belay_harq_eco1,setup_slack_ns,0.029726
+belay_harq_eco1,synth_cells,77142
+belay_harq_eco1,timed_endpoints,69226
+belay_harq_eco1,wire_length_um,906112
