@@ -11,9 +11,13 @@ Every figure names the run that it comes from. Release 1.1 adds spare cells (Spa
 below) and is a fresh layout of the frozen netlist: the outline, pins, pin order, macro
 places, grid and bus plan are those of 1.0, while every cell's place, the clock tree and
 the routes are new. Run f08 is ``make signoff`` of 1.1 from a clean checkout; it ended in
-SIGNOFF PASS, and the hand-off views are built from its final database. The layout to
-integrate is that of release 1.1. Release 1.0.1 is rebuilt from its own commit, and its
-figures are in the notes of that commit.
+SIGNOFF PASS. Release 1.2 changes the function in the metal and via layers of that
+layout, with spare cells, and keeps every cell, place, pin, the pin order and the outline.
+Run e02 is ``make signoff`` of 1.2 from a clean checkout, which rebuilds the 1.1 layout
+and makes the change on it, and the hand-off views are built from its final database.
+The layout to integrate is that of release 1.2. A figure that the change does not touch
+(outline, pins, clock tree, bump map) is the same in both, and is given from f08. Release
+1.1 is rebuilt from its released commit (a556118), and 1.0.1 from its own.
 
 .. contents::
    :local:
@@ -197,8 +201,9 @@ budgets count.
 * The core clock's sinks include the 300 spare flops of the grid groups, and apb_clk's the
   four of the APB group.
 
-Run f08 is signed off with +39.8 ps of setup slack (func, SS) and +6.1 ps of hold slack
-(shift, FF), extracted, in both modes at SS, TT and FF.
+Run e02 (release 1.2) is signed off with +29.7 ps of setup slack (func, SS) and +7.8 ps of
+hold slack (shift, FF), extracted, in both modes at SS, TT and FF. Release 1.1 (f08) had
++39.8 and +6.1 ps. The change's worst path ends at a counter bit of the APB registers.
 
 Port budgets
 ------------
@@ -389,11 +394,15 @@ core_clk), and the functional ports are to be held quiet by the tester. Only the
 capture (scan_mode high, scan_en low) has no constraints of its own. The project's scan
 flush check shifts a pattern through every chain of the placed netlist this way.
 
-The block's Liberty views are written in the functional mode. Chains 0 and 15 start at
-spare flops whose D is tied low, and in the shift mode their scan-input setup differs from
-the views' by 7.2 ps (scan_in[0]) and 3.9 ps (scan_in[15]) at SS, the views asking for the
-earlier arrival in both (run record of f08). Time the scan inputs in the shift mode from
-the shift SDC view or by flat timing.
+The block's Liberty views are written in the functional mode. In release 1.1 chains 0, 5,
+8 and 15 started at spare flops whose D is tied low, and in the shift mode the scan-input
+setup of chains 0 and 15 differed from the views' by 7.2 and 3.9 ps at SS (run record of
+f08). Release 1.2 moves the first function flop of each of those chains to its head, and
+its views agree with the block's own timing within 3 ps on every arc checked, scan_in[0]
+and scan_in[15] included, at SS and FF in both modes (run e02). The views give no hold
+arc for the scan inputs, so hold at scan_in is to be timed from the shift SDC view or by
+flat timing. The chains keep their lengths; only the order of their first flops changed,
+and a tester's chain description must be taken from release 1.2's netlist.
 
 Spare cells
 -----------
@@ -414,6 +423,11 @@ the SoC: no port, constraint, clock or supply of their own. Their names start wi
 metal-only change of the block keeps its ports, pins, pin order, outline and base layers
 (metal-only change procedure), so the SoC's floorplan and bump map stay valid through
 it, and only the block's routing layers and views are delivered again.
+
+Release 1.2 is such a change. It uses 26 spares (INVx1, NAND2x1, NOR2x1 and OAI22x1 from
+groups 03_00, 04_00, 04_01, 05_00 and the APB group, all in the centre of the band), and
+leaves 1,950 free. Their names and the nets that each joins are in the change's build
+folder (eco1/final/used_spares.tsv) and in the run record of e01.
 
 Bump map and supply
 -------------------
@@ -476,12 +490,12 @@ Supply:
      - one pin, M9 straps over the die
      - 39
 
-At the workload, SS, the block draws 163.1 mW (f08), about 259 mA on each rail at 0.63 V,
+At the workload, SS, the block draws 163.1 mW (f08, and e02 for release 1.2), about 259 mA on each rail at 0.63 V,
 or on average 5.2 mA a VDD site and 6.6 mA a VSS site of this map.
 
 The static drop is held to 3% of each rail at SS (18.9 mV). Because the bumps land on the
 block's own M9 straps, with no SoC grid between, the block's measured drop is the whole
-on-die drop, and the SoC's budget ends at the bump. In f08 the drop is 1.66% on VDD
+on-die drop, and the SoC's budget ends at the bump. In f08 and e02 the drop is 1.66% on VDD
 (10.5 mV) and 2.49% on VSS (15.7 mV), worst at the supply pins of the code-block register
 files on the south edge (u_cbbuf.g_slice[2] and g_slice[3]), which draw about 6 mW each.
 The worst standard cell reads 4.9 mV on VDD and 5.5 mV on VSS.

@@ -1,6 +1,52 @@
 Belay-HARQ release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the first metal-only change of the 1.1 layout, and it is the layout to
+integrate. It changes the function in the metal and via layers alone, with 26 of the 1,976
+spare cells, and every cell, place, base layer, pin and the outline are those of 1.1. Its
+design of record is the frozen RTL (rtl/, c7904cc) with the patch eco/rtl.patch applied.
+
+What is new:
+
+* A counter write loads the counter with the increment taken in the write's own core
+  cycle, so no increment is lost to a clear. A core reset in the cycle of the write still
+  leaves zero (interface specification, APB registers).
+* CAPABILITY bits 15:8 read 2, so software can tell 1.2 from earlier releases.
+* Every scan chain starts at a function flop. The query found four chains that started at
+  spare flops (0, 5, 8 and 15), and each had its first function flop moved to its head.
+  The views check, which failed on scan_in[0] and scan_in[15] in 1.1, passes on 1.2's
+  views at SS and FF in both modes.
+* The change is a sequence of make stages on the rebuilt 1.1 database (metal-only change
+  procedure), with its own sign-off configuration (signoff/belay_harq_eco1.toml), design
+  file and patches in eco/. make compares the rebuilt base with the digests of the 1.1
+  release before any change stage.
+* The placed-design check takes the list of used spares, and sign-off faults show its new
+  rules and the base comparison failing.
+* Review rows MO-1 to MO-6.
+
+No item was left out: the feasibility stage expected every changed register to close
+(run record of e01), and the routed change did.
+
+=================================================  ==================================
+Setup slack, SS, func and shift                    +29.7 ps, +662.1 ps (e02)
+Hold slack, FF, func and shift                     +10.5 ps, +7.8 ps (e02)
+Worst path through the change (flow timing, SS)    +21.3 ps, into CRC_FAIL's bit 0 (e02)
+Static drop, VDD and VSS                           1.66%, 2.49% (e02)
+Power at the workload, SS                          163.1 mW (e02)
+Cells added, removed, moved and resized            0 (e02)
+Nets rerouted                                      95 (e02)
+Spares used and free                               26 and 1,950 (e02)
+=================================================  ==================================
+
+The figures of 1.1 that the change does not touch (clock pin slew, SLVT share, buses,
+bus latencies, encode rate) were measured again in e02 and are in the README.
+
+Release 1.1 is rebuilt from its released commit, a556118, with ``make signoff``, and make
+signoff-base runs its configuration on the base of any later commit.
+
 Release 1.1
 -----------
 

@@ -1,0 +1,96 @@
+Run e02: make signoff of release 1.2 from a clean checkout
+===========================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of a9cc6c7, beside the folder that
+holds the lock, with an empty build folder. It rebuilt the 1.1 layout from the frozen
+sources, compared it with the recorded digests, ran the change stages, wrote the GDS and
+views, ran sign-off with ``signoff/belay_harq_eco1.toml`` and then the project's checks on
+the changed layout. The only later change of the testbench patch (349464c) touches two
+paragraphs of the testbench manual, which no check reads.
+
+Base
+----
+
+::
+
+    synth/synth.v: OK
+    final/belay_harq.def: OK
+    final/belay_harq.v: OK
+    final/belay_harq.spef: OK
+    eco1: the rebuilt base equals release 1.1
+
+This is the third rebuild of 1.1 with these digests (the released commit in a clean clone,
+the working build, and this run).
+
+Change
+------
+
+The derivation again found the ten registers, the feasibility tables equal e01's, and the
+connect stage used the same 26 spares, moved the same four chain heads and touched the same
+71 nets. The changed layout's DEF equals e01's byte for byte, and the flow's timing of the
+change is e01's: worst path through the change +21.3 ps at SS (func, into CRC_FAIL's bit
+0), +69.6 ps of hold at SS and +31.9 ps at FF.
+
+Sign-off
+--------
+
+::
+
+    PASS  lock         1 of 1 items passed
+    PASS  design       14 of 14 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        6 of 6 items passed
+    PASS  faults       21 of 21 items passed
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS belay_harq_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The [frozen] table needed no except entry: ports, pins, pin order, outline, placement,
+clock tree and base layers showed no change, with 0 cells added, removed, moved or resized
+and 95 nets rerouted. The 21 faults are 1.1's eighteen and the change's three
+(base_altered, used_spare_unlisted, listed_spare_unconnected). Coverage is 99.7% of lines
+and 98.7% of branches, and the mutants 29 of 30 and 17 of 20, with the survivors of 1.1
+(0, 90, 102 and 106).
+
+Project checks on the changed layout, in the order that make signoff runs them::
+
+    SCAN FLUSH PASS: 16 chains
+    XCHECK PASS
+    check_slvt: SLVT share 2.58% (limit 25%) PASS
+    bus_layers: 10 of 10 buses at 80% or more on their planned layers PASS
+    26 spares used by the change
+    floorplan check passed
+    PASS  latency read gather: plan 5, measured 5 on 242 rows   (and the nine other buses)
+
+The counters' deposit bench on the patched RTL, the register unit bench, the bump sites and
+the views check follow. STATUS_LATER
+
+Before and after
+----------------
+
+======================================  ==================  ==================
+Figure (sign-off)                       f08 (1.1)           e02 (1.2)
+======================================  ==================  ==================
+setup slack, func, SS                   +39.8 ps            +29.7 ps
+setup slack, shift, SS                  +662.6 ps           +662.1 ps
+hold slack, func, FF                    +9.8 ps             +10.5 ps
+hold slack, shift, FF                   +6.1 ps             +7.8 ps
+DRC (deck and router)                   0                   0
+static drop, VDD and VSS                1.66%, 2.49%        1.66%, 2.49%
+power at the workload, SS               163.1 mW            163.1 mW
+placed cells (function and spare)       91,742              91,742
+spares used and free                    0 and 1,976         26 and 1,950
+views check                             fails on 2 arcs     passes (72 arcs)
+======================================  ==================  ==================
+
+The worst functional setup path is now the change's own (event_increment_q[1] to
+CRC_FAIL's bit 0), 10.1 ps below 1.1's worst. The worst shift hold path is the new one from
+scan_in[15] to the moved head of chain 15, 1.7 ps above 1.1's worst.
