@@ -70,8 +70,17 @@ Project checks on the changed layout, in the order that make signoff runs them::
     floorplan check passed
     PASS  latency read gather: plan 5, measured 5 on 242 rows   (and the nine other buses)
 
-The counters' deposit bench on the patched RTL, the register unit bench, the bump sites and
-the views check follow. STATUS_LATER
+    PASS  bench-deposit verilator +test=counters
+    PASS  bench-deposit simulator +test=counters
+    power_sources: 1400 feed points checked against build/eco1/final/belay_harq.def
+    PASS  unit apb on the patched RTL
+    views check: slow func, 28 arcs, 0 over 3.0 ps, 0 not modelled
+    views check: slow shift, 8 arcs, 0 over 3.0 ps, 2 not modelled
+    views check: fast func, 28 arcs, 0 over 3.0 ps, 0 not modelled
+    views check: fast shift, 8 arcs, 0 over 3.0 ps, 2 not modelled
+
+Every project check passed, and make signoff ended with status 0 after 143 minutes. The
+views give no hold arc for scan_in[0] and scan_in[15] (not modelled, as in 1.1).
 
 Before and after
 ----------------
