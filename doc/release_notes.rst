@@ -44,6 +44,15 @@ Spares used and free                               26 and 1,950 (e02)
 The figures of 1.1 that the change does not touch (clock pin slew, SLVT share, buses,
 bus latencies, encode rate) were measured again in e02 and are in the README.
 
+Run e02, ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of a9cc6c7, ended in
+``SIGNOFF PASS belay_harq_eco1: 30 passed`` (not applicable: antenna, rebuilt, levels,
+record), and every project check passed on the changed layout. The release run
+(``signoff run --release``, run r04) passed on commit 22ad549 with e02's layout:
+``SIGNOFF PASS belay_harq_eco1: 31 passed``, with the lock and the recorded figures
+compared. The released commit of 1.2 is the commit on main that adds r04's record.
+``make pin-order`` on the change's routed DEF found the same pins and positions as
+``doc/pin_order.csv`` (run e01, whose DEF equals e02's).
+
 Release 1.1 is rebuilt from its released commit, a556118, with ``make signoff``, and make
 signoff-base runs its configuration on the base of any later commit.
 

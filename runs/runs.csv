@@ -23,3 +23,4 @@ f08,c5be0cb (clean clone; release 1.1),SIGNOFF PASS (make signoff --record),7681
 r03,9734535 (layout of f08),SIGNOFF PASS (--release),76818 synthesized (final: 89766 function + 1976 spare),13769 cells + macros,39.8,0.0,6.1,as f08,as f08,2026-12-23-r03-release.rst
 e01,c7904cc + eco/rtl.patch (change stages of d70f4c0 and 26fb54d; working build),routed change; sign-off without function checks,76818 synthesized (final: 89766 function + 1976 spare; 26 spares used),13769 cells + macros,29.7,0.0,7.8,0 (incremental route of 71 nets),0 (deck and router),2026-12-23-e01-eco1.rst
 e02,a9cc6c7 (clean clone; release 1.2),SIGNOFF PASS (make signoff --record),76818 synthesized (final: 89766 function + 1976 spare; 26 spares used),13769 cells + macros,29.7,0.0,7.8,0 (incremental route of 71 nets),0 (deck and router),2026-12-23-e02-release-1.2.rst
+r04,22ad549 (layout of e02),SIGNOFF PASS (--release),76818 synthesized (final: 89766 function + 1976 spare; 26 spares used),13769 cells + macros,29.7,0.0,7.8,as e02,as e02,2026-12-23-r04-release.rst

@@ -68,8 +68,11 @@ record), with the lock compared, 21 of 21 faults and the frozen check 7 of 7. It
 flush through the new chain order, four-state netlist check, SLVT share, bus layers,
 floorplan check with the used spares, bus latencies, the counters' deposit bench and the
 register unit bench on the patched RTL, the bump sites and the views check, which failed
-in 1.1 and passes on 1.2's views. The release run (`signoff run --release`, r04) was
-started on 22ad549 with e02's layout. The pending list is empty.
+in 1.1 and passes on 1.2's views. The release run r04 (`signoff run --release`) then passed on
+commit 22ad549 with e02's layout (`SIGNOFF PASS belay_harq_eco1: 31 passed`), with the lock
+and the recorded figures compared. The released commit of 1.2 is the commit on main that
+adds r04's record, and it changes only documents and run records. The pending list is
+empty.
 
 Release 1.1 is rebuilt from its released commit: `git checkout a556118` in a clean clone,
 then `make signoff`. On any later commit, `make signoff-base` runs 1.1's configuration on
@@ -87,8 +90,9 @@ Closed:
 * the layout flow from synthesis to GDS and the hand-off views (`make gds views`), the
   spare stage, the metal-only change stages (`make eco1-final`, views by `make eco1-views`)
   and the sign-off run with the project's checks (`make signoff`);
-* releases 1.0 (e9cc056, release run r01), 1.0.1 (ebf0b86, r02) and 1.1 (a556118, r03);
-  a clone of main holds no tag, so releases are named by commit.
+* releases 1.0 (e9cc056, release run r01), 1.0.1 (ebf0b86, r02), 1.1 (a556118, r03) and
+  1.2 (release run r04 on 22ad549); a clone of main holds no tag, so releases are named by
+  commit.
 
 Open:
 
