@@ -31,6 +31,69 @@ connect stage used the same 26 spares, moved the same four chain heads and touch
 change is e01's: worst path through the change +21.3 ps at SS (func, into CRC_FAIL's bit
 0), +69.6 ps of hold at SS and +31.9 ps at FF.
 
+Spares used
+-----------
+
+From build/eco1/final/used_spares.tsv of e02 (equal to e01's). Places are the cells' lower-left
+corners in um::
+
+    spare_04_00_nand2_3  NAND2x1  134.730 17.280  counter 0: low when a write clears it out of reset
+                         A=net11239 B=_036147_ Y=eco1_count0_load_n
+    spare_04_00_inv_3    INVx1    135.378 17.280  counter 0 bit 0: old next state, inverted
+                         A=_049288_ Y=eco1_count0_0_next_n
+    spare_04_00_oai22_1  OAI22x1  134.190 17.280  counter 0 bit 0: old next state or the new term
+                         A1=eco1_count0_load_n A2=_006841_ B1=eco1_count0_0_next_n B2=eco1_count0_0_next_n Y=eco1_count0_0_next
+    spare_04_00_inv_2    INVx1    135.378 17.010  counter 0 bit 1: old next state, inverted
+                         A=_049289_ Y=eco1_count0_1_next_n
+    spare_04_00_oai22_0  OAI22x1  134.190 17.010  counter 0 bit 1: old next state or the new term
+                         A1=eco1_count0_load_n A2=_006842_ B1=eco1_count0_1_next_n B2=eco1_count0_1_next_n Y=eco1_count0_1_next
+    spare_04_00_inv_0    INVx1    134.784 16.470  counter 0 bit 2: old next state, inverted
+                         A=_049290_ Y=eco1_count0_2_next_n
+    spare_apb_oai22_1    OAI22x1  142.290  2.970  counter 0 bit 2: old next state or the new term
+                         A1=eco1_count0_load_n A2=_006843_ B1=eco1_count0_2_next_n B2=eco1_count0_2_next_n Y=eco1_count0_2_next
+    spare_04_00_inv_1    INVx1    134.784 16.740  counter 0 bit 3: old next state, inverted
+                         A=_049291_ Y=eco1_count0_3_next_n
+    spare_apb_oai22_0    OAI22x1  142.290  2.700  counter 0 bit 3: old next state or the new term
+                         A1=eco1_count0_load_n A2=_006844_ B1=eco1_count0_3_next_n B2=eco1_count0_3_next_n Y=eco1_count0_3_next
+    spare_04_00_nand2_2  NAND2x1  134.730 17.010  counter 1: low when a write clears it out of reset
+                         A=net11239 B=_048980_ Y=eco1_count1_load_n
+    spare_04_01_inv_2    INVx1    135.378 46.710  counter 1 bit 0: old next state, inverted
+                         A=_065978_ Y=eco1_count1_0_next_n
+    spare_04_01_oai22_0  OAI22x1  134.190 46.710  counter 1 bit 0: old next state or the new term
+                         A1=eco1_count1_load_n A2=_006837_ B1=eco1_count1_0_next_n B2=eco1_count1_0_next_n Y=eco1_count1_0_next
+    spare_04_00_nand2_1  NAND2x1  134.136 16.740  counter 2: low when a write clears it out of reset
+                         A=net11239 B=_061206_ Y=eco1_count2_load_n
+    spare_04_01_inv_0    INVx1    134.784 46.170  counter 2 bit 0: old next state, inverted
+                         A=_065959_ Y=eco1_count2_0_next_n
+    spare_04_01_oai22_1  OAI22x1  134.190 46.980  counter 2 bit 0: old next state or the new term
+                         A1=eco1_count2_load_n A2=_006838_ B1=eco1_count2_0_next_n B2=eco1_count2_0_next_n Y=eco1_count2_0_next
+    spare_04_00_nand2_0  NAND2x1  134.136 16.470  counter 3: low when a write clears it out of reset
+                         A=net11239 B=net5841 Y=eco1_count3_load_n
+    spare_05_00_inv_1    INVx1    164.484 16.740  counter 3 bit 0: old next state, inverted
+                         A=_065936_ Y=eco1_count3_0_next_n
+    spare_05_00_oai22_1  OAI22x1  163.890 17.280  counter 3 bit 0: old next state or the new term
+                         A1=eco1_count3_load_n A2=_006839_ B1=eco1_count3_0_next_n B2=eco1_count3_0_next_n Y=eco1_count3_0_next
+    spare_apb_nand2_3    NAND2x1  142.830  2.970  counter 4: low when a write clears it out of reset
+                         A=net11239 B=_036141_ Y=eco1_count4_load_n
+    spare_05_00_inv_0    INVx1    164.646 16.470  counter 4 bit 0: old next state, inverted
+                         A=_049236_ Y=eco1_count4_0_next_n
+    spare_05_00_oai22_0  OAI22x1  163.782 17.010  counter 4 bit 0: old next state or the new term
+                         A1=eco1_count4_load_n A2=_006840_ B1=eco1_count4_0_next_n B2=eco1_count4_0_next_n Y=eco1_count4_0_next
+    spare_03_00_inv_2    INVx1    105.678 17.010  read data bit 9: old next state, inverted
+                         A=_061193_ Y=eco1_rdata_9_next_n
+    spare_03_00_oai22_0  OAI22x1  104.490 17.010  read data bit 9: old next state or the new term
+                         A1=net5494 A2=_022297_ B1=eco1_rdata_9_next_n B2=eco1_rdata_9_next_n Y=eco1_rdata_9_next
+    spare_04_00_nor2_0   NOR2x1   134.460 16.470  read data: an accepted read of CAPABILITY
+                         A=net5494 B=_022297_ Y=eco1_capability_read
+    spare_apb_inv_3      INVx1    143.478  2.970  read data bit 8: old next state, inverted
+                         A=_036119_ Y=eco1_rdata_8_next_n
+    spare_04_00_nor2_2   NOR2x1   135.054 17.010  read data bit 8: old next state but for an accepted read of CAPABILITY
+                         A=eco1_rdata_8_next_n B=eco1_capability_read Y=eco1_rdata_8_next
+
+The change's worst hold path in the flow's timing is +31.9 ps at FF (func), from
+corr_increment_q[1] through an OAI22 to ECC_CORRECTED's bit 1; sign-off's worst hold figures are
+the block's own (table below).
+
 Sign-off
 --------
 
