@@ -49,7 +49,8 @@ Run e02, ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of a9cc6c7, 
 record), and every project check passed on the changed layout. The release run
 (``signoff run --release``, run r04) passed on commit 22ad549 with e02's layout:
 ``SIGNOFF PASS belay_harq_eco1: 31 passed``, with the lock and the recorded figures
-compared. The released commit of 1.2 is the commit on main that adds r04's record.
+compared. The released commit of 1.2 is 6a59566, the commit on main that adds r04's
+record.
 ``make pin-order`` on the change's routed DEF found the same pins and positions as
 ``doc/pin_order.csv`` (run e01, whose DEF equals e02's).
 

@@ -70,8 +70,10 @@ floorplan check with the used spares, bus latencies, the counters' deposit bench
 register unit bench on the patched RTL, the bump sites and the views check, which failed
 in 1.1 and passes on 1.2's views. The release run r04 (`signoff run --release`) then passed on
 commit 22ad549 with e02's layout (`SIGNOFF PASS belay_harq_eco1: 31 passed`), with the lock
-and the recorded figures compared. The released commit of 1.2 is the commit on main that
-adds r04's record, and it changes only documents and run records. The pending list is
+and the recorded figures compared. The released commit of 1.2 is 6a59566, which adds r04's
+record and changes only documents and run records. CI (`.ci/run`) passed on a clean clone of
+5d4a161 with an empty HOME in 928 s, the change's function checks included; the commits
+after it change only documents and run records. The pending list is
 empty.
 
 Release 1.1 is rebuilt from its released commit: `git checkout a556118` in a clean clone,
@@ -91,7 +93,7 @@ Closed:
   spare stage, the metal-only change stages (`make eco1-final`, views by `make eco1-views`)
   and the sign-off run with the project's checks (`make signoff`);
 * releases 1.0 (e9cc056, release run r01), 1.0.1 (ebf0b86, r02), 1.1 (a556118, r03) and
-  1.2 (release run r04 on 22ad549); a clone of main holds no tag, so releases are named by
+  1.2 (6a59566, r04 on 22ad549); a clone of main holds no tag, so releases are named by
   commit.
 
 Open:
