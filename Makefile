@@ -173,6 +173,3 @@ test: model-test test-units bus-latency
 
 -include tb/bench.mk
 -include model/model.mk
-
-# metal-only changes on the routed base layout
--include eco/eco.mk

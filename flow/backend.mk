@@ -22,7 +22,7 @@ GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 
-.PHONY: cts groute route eco final views views-check views-check-selftest gds gds-selftest signoff-base clean-back
+.PHONY: cts groute route eco final views views-check views-check-selftest gds gds-selftest signoff clean-back
 
 cts: $(CTS_DIR)/cts.odb
 groute: $(GROUTE_DIR)/groute.odb
@@ -145,10 +145,9 @@ gds-selftest: $(FINAL_DIR)/belay_harq.odb
 	    echo "gds-selftest: macros without a layout were accepted"; exit 1; \
 	else grep -c 'has no layout$$' $(BUILD)/selftest/gds.log; echo "gds-selftest: rejected as it should be"; fi
 
-# the sign-off command, then the project's own checks on the final layout; both run, and either can fail it.
-# this is release 1.1's configuration on the base layout; make signoff judges the metal-only change on it
+# the sign-off command, then the project's own checks on the final layout; both run, and either can fail it
 SIGNOFF_FLAGS ?=
-signoff-base: gds views
+signoff: gds views
 	@status=0; signoff run signoff/belay_harq.toml -D build=$(BUILD) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
 

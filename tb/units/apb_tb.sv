@@ -13,6 +13,9 @@ module apb_tb;
   localparam logic [11:0] ADDR_ECC_INJECT = 12'h020;
   localparam logic [11:0] ADDR_SCRATCH = 12'h024;
 
+  localparam logic [31:0] CAPABILITY = {16'h4248, 8'd2, 4'd0, 4'(ENGINES)};
+  localparam string COUNTER_NAME [5] = '{"ECC_CORRECTED", "ECC_UNCORRECTABLE", "CRC_FAIL", "EVICTED", "TRANSMITTED"};
+
   typedef enum {
     QUEUED,
     OPEN,
@@ -51,6 +54,8 @@ module apb_tb;
   // resets
   logic rst_n_pin = 1'b0;
   logic presetn_pin = 1'b0;
+  logic core_pulse_n = 1'b1;
+  logic core_sync_rst_n;
   logic core_rst_n;
   logic apb_rst_n;
 
@@ -58,8 +63,11 @@ module apb_tb;
     .clk(clk),
     .arst_n(rst_n_pin),
     .test_mode(1'b0),
-    .rst_n(core_rst_n)
+    .rst_n(core_sync_rst_n)
   );
+
+  // a core reset of a single edge, which the synchronizer cannot give
+  assign core_rst_n = core_sync_rst_n & core_pulse_n;
 
   reset_sync u_apb_rst (
     .clk(pclk),
@@ -166,6 +174,7 @@ module apb_tb;
 
   // core stimulus
   int increment_mode = 0;
+  logic [3:0] fixed_increment = 4'd0;
   bit inject_done_auto = 1'b0;
   bit inject_done_at_take = 1'b0;
 
@@ -184,6 +193,12 @@ module apb_tb;
       crc_fail_inc <= 1'($urandom);
       evicted_inc <= 1'($urandom);
       transmitted_inc <= 1'($urandom);
+    end else if (increment_mode == 3) begin
+      ecc_corr_inc <= fixed_increment;
+      ecc_uncorr_inc <= fixed_increment != 4'd0;
+      crc_fail_inc <= fixed_increment != 4'd0;
+      evicted_inc <= fixed_increment != 4'd0;
+      transmitted_inc <= fixed_increment != 4'd0;
     end else begin
       ecc_corr_inc <= 4'd12;
       ecc_uncorr_inc <= 1'b1;
@@ -216,7 +231,7 @@ module apb_tb;
 
   function automatic logic [31:0] model_read(logic [11:0] addr);
     case (addr)
-      ADDR_CAPABILITY: return {16'h4248, 8'd1, 4'd0, 4'(ENGINES)};
+      ADDR_CAPABILITY: return CAPABILITY;
       ADDR_STATUS: return {12'd0, slot, free_pages, 1'b1};
       12'h008: return model_counter[0];
       12'h00C: return model_counter[1];
@@ -285,7 +300,7 @@ module apb_tb;
       for (int i = 0; i < 5; i++) begin
         sum = model_counter[i] + 32'(model_increment[i]);
         if (accept && write && addr == ADDR_ECC_CORRECTED + 12'(4 * i)) begin
-          model_counter[i] = 32'd0;
+          model_counter[i] = 32'(model_increment[i]);
         end else if (sum < model_counter[i]) begin
           model_counter[i] = 32'hFFFF_FFFF;
         end else begin
@@ -318,6 +333,59 @@ module apb_tb;
       expect_true(u_dut.g_counter[4].count_q === model_counter[4], "TRANSMITTED differs from the reference");
       expect_true({inj_double, inj_bit_b, inj_bit_a, inj_bank, inj_arm} === model_inject,
                   "injection outputs differ from the reference");
+    end
+  end
+
+  // every counter write, the increment that met it and the count one cycle later
+  bit write_due [5];
+  bit write_in_reset [5];
+  logic [3:0] write_increment [5];
+  logic [31:0] write_start [5];
+  int writes_met [5][13];
+  int saturated_clears [5][2];
+  int resets_met [5];
+
+  function automatic logic [31:0] count_of(int index);
+    case (index)
+      0: return u_dut.g_counter[0].count_q;
+      1: return u_dut.g_counter[1].count_q;
+      2: return u_dut.g_counter[2].count_q;
+      3: return u_dut.g_counter[3].count_q;
+      default: return u_dut.g_counter[4].count_q;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] increment_of(int index);
+    return index == 0 ? u_dut.corr_increment_q : {3'd0, u_dut.event_increment_q[index - 1]};
+  endfunction
+
+  always @(posedge clk) begin
+    for (int i = 0; i < 5; i++) begin
+      write_due[i] = u_dut.counter_clear[i] === 1'b1;
+      write_in_reset[i] = !core_rst_n;
+      write_increment[i] = increment_of(i);
+      write_start[i] = count_of(i);
+    end
+  end
+
+  always @(negedge clk) begin
+    logic [31:0] expected;
+    for (int i = 0; i < 5; i++) begin
+      if (write_due[i]) begin
+        write_due[i] = 1'b0;
+        expected = write_in_reset[i] ? 32'd0 : 32'(write_increment[i]);
+        if (write_in_reset[i]) begin
+          resets_met[i] += int'(write_increment[i] != 4'd0);
+        end else if (write_increment[i] <= 4'd12) begin
+          writes_met[i][write_increment[i]]++;
+          if (write_start[i] === 32'hFFFF_FFFF) begin
+            saturated_clears[i][int'(write_increment[i] != 4'd0)]++;
+          end
+        end
+        expect_true(count_of(i) === expected,
+                    $sformatf("%s holds %h in the cycle after a write that met an increment of %0d%s", COUNTER_NAME[i],
+                              count_of(i), write_increment[i], write_in_reset[i] ? " and a core reset" : ""));
+      end
     end
   end
 
@@ -476,7 +544,7 @@ module apb_tb;
     logic [31:0] data;
     logic [31:0] value;
     apb_read(ADDR_CAPABILITY, data);
-    expect_true(data === {16'h4248, 8'd1, 4'd0, 4'(ENGINES)}, $sformatf("CAPABILITY reads %h", data));
+    expect_true(data === CAPABILITY, $sformatf("CAPABILITY reads %h, expected %h", data, CAPABILITY));
     apb_read(ADDR_STATUS, data);
     expect_true(data[0] === 1'b1, "STATUS shows the core not ready");
     for (int i = 0; i < 6; i++) begin
@@ -502,7 +570,7 @@ module apb_tb;
     apb_write(ADDR_CAPABILITY, 32'hFFFF_FFFF);
     apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
     apb_read(ADDR_CAPABILITY, data);
-    expect_true(data === {16'h4248, 8'd1, 4'd0, 4'(ENGINES)}, "CAPABILITY changed by a write");
+    expect_true(data === CAPABILITY, "CAPABILITY changed by a write");
     apb_read(ADDR_SCRATCH, data);
     expect_true(data === value, "SCRATCH changed by writes elsewhere");
   endtask
@@ -562,8 +630,43 @@ module apb_tb;
       expect_true(data != 32'd0 && data < 32'd2000, $sformatf("counter %0d reads %h after a clear", i, data));
     end
 
-    // saturation, from a preset just below the top held over one edge with no
-    // increment, so the preset stands whether or not a release keeps the forced value
+    // every increment value meets a write of each counter, 0 being a write with no increment
+    increment_mode = 3;
+    for (int value = 0; value <= 12; value++) begin
+      fixed_increment = 4'(value);
+      for (int i = 0; i < 5; i++) begin
+        apb_write(ADDR_ECC_CORRECTED + 12'(4 * i), $urandom);
+      end
+    end
+
+    // saturation, then a clear of each saturated counter, with an increment in the first
+    // round and with none in the second
+    for (int round = 0; round < 2; round++) begin
+      preset_near_top();
+      increment_mode = 2;
+      repeat (40) @(posedge clk);
+      for (int i = 0; i < 5; i++) begin
+        apb_read(ADDR_ECC_CORRECTED + 12'(4 * i), data);
+        expect_true(data === 32'hFFFF_FFFF, $sformatf("counter %0d reads %h, not saturated", i, data));
+      end
+      increment_mode = round == 0 ? 2 : 0;
+      repeat (3) @(posedge clk);
+      for (int i = 0; i < 5; i++) begin
+        apb_write(ADDR_ECC_CORRECTED + 12'(4 * i), 32'd0);
+        apb_read(ADDR_ECC_CORRECTED + 12'(4 * i), data);
+        if (round == 0) begin
+          expect_true(data != 32'd0 && data < 32'd2000, $sformatf("counter %0d reads %h after a clear from saturation", i, data));
+        end else begin
+          expect_true(data === 32'd0, $sformatf("counter %0d reads %h after a clear from saturation with no increment", i, data));
+        end
+      end
+    end
+    increment_mode = 0;
+  endtask
+
+  // preset just below the top, held over one edge with no increment, so the preset stands
+  // whether or not a release keeps the forced value
+  task automatic preset_near_top();
     increment_mode = 0;
     repeat (3) @(posedge clk);
     @(negedge clk);
@@ -583,16 +686,35 @@ module apb_tb;
     release u_dut.g_counter[2].count_q;
     release u_dut.g_counter[3].count_q;
     release u_dut.g_counter[4].count_q;
-    increment_mode = 2;
-    repeat (40) @(posedge clk);
-    for (int i = 0; i < 5; i++) begin
-      apb_read(ADDR_ECC_CORRECTED + 12'(4 * i), data);
-      expect_true(data === 32'hFFFF_FFFF, $sformatf("counter %0d reads %h, not saturated", i, data));
-    end
-    apb_write(ADDR_TRANSMITTED, 32'd0);
-    apb_read(ADDR_TRANSMITTED, data);
-    expect_true(data < 32'd2000, $sformatf("TRANSMITTED reads %h after a clear from saturation", data));
+  endtask
+
+  // a core reset of one edge, at the edge that performs a counter write with an increment present
+  task automatic counter_write_reset(int index);
+    logic [31:0] data;
+    Transfer t;
+    Transfer first;
+    int waited;
+    increment_mode = 3;
+    fixed_increment = 4'($urandom_range(1, 12));
+    t = queue_transfer(ADDR_ECC_CORRECTED + 12'(4 * index), 1'b1, $urandom);
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (u_dut.counter_clear[index] !== 1'b1 && waited < 20 * ACCESS_TIMEOUT);
+    expect_true(waited < 20 * ACCESS_TIMEOUT, $sformatf("write of %s never reached the core", COUNTER_NAME[index]));
+    core_pulse_n = 1'b0;
     increment_mode = 0;
+    @(negedge clk);
+    first = queue_transfer(ADDR_ECC_CORRECTED + 12'(4 * index), 1'b0, 32'd0);
+    core_pulse_n = 1'b1;
+    wait_transfer(t);
+    expect_true(t.fate == DONE_ERROR, $sformatf("write of %s at the edge of a core reset ended with %s", COUNTER_NAME[index], t.fate.name()));
+    wait_transfer(first);
+    expect_true(first.fate == DONE_ERROR, $sformatf("access in the first cycle after a core reset of one edge ended with %s", first.fate.name()));
+    wait_core_ready();
+    apb_read(ADDR_ECC_CORRECTED + 12'(4 * index), data);
+    expect_true(data === 32'd0, $sformatf("%s reads %h after a core reset at the edge of its write", COUNTER_NAME[index], data));
   endtask
 
   task automatic back_to_back(output int first_waits, output real pclk_per_access);
@@ -719,6 +841,9 @@ module apb_tb;
       apb_reset_alone(1, phase, 1'b0);
       apb_reset_alone(2, phase, 1'b0);
     end
+    for (int i = 0; i < 5; i++) begin
+      counter_write_reset(i);
+    end
     for (int phase = 0; phase < 8; phase++) begin
       core_reset_alone(phase, 1'b1, 2);
       core_reset_alone(phase, 1'b1, $urandom_range(3, 40));
@@ -753,6 +878,17 @@ module apb_tb;
     repeat (10) @(posedge pclk);
     foreach (history[k]) begin
       expect_true(history[k].fate != OPEN && history[k].fate != QUEUED, $sformatf("transfer %0d never closed", k));
+    end
+
+    // each counter met a write with every increment it can take, at saturation and at a reset
+    for (int i = 0; i < 5; i++) begin
+      for (int value = 0; value <= (i == 0 ? 12 : 1); value++) begin
+        expect_true(writes_met[i][value] > 0, $sformatf("no write of %s met an increment of %0d", COUNTER_NAME[i], value));
+      end
+      expect_true(saturated_clears[i][0] > 0 && saturated_clears[i][1] > 0,
+                  $sformatf("%s was cleared from saturation %0d times with no increment and %0d times with one", COUNTER_NAME[i],
+                            saturated_clears[i][0], saturated_clears[i][1]));
+      expect_true(resets_met[i] > 0, $sformatf("no core reset met a write of %s with an increment present", COUNTER_NAME[i]));
     end
     foreach (history[k]) begin
       case (history[k].fate)
