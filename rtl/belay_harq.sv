@@ -218,6 +218,7 @@ module belay_harq
   harq_ctrl u_ctrl (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_en(scan_mode),
     .core_ready(core_ready),
     .cmd_data(cmd_data),
     .cmd_valid(cmd_valid),
@@ -291,6 +292,7 @@ module belay_harq
 
   cb_buffer u_cbbuf (
     .clk(clk),
+    .test_en(scan_mode),
     .cbw_valid(cbw_valid),
     .cbw_addr(cbw_addr),
     .cbw_data(cbw_data),

@@ -1,5 +1,6 @@
 module cb_buffer (
   input logic clk,
+  input logic test_en,
 
   // segmenter writes, one row a cycle
   input logic cbw_valid,
@@ -16,6 +17,7 @@ module cb_buffer (
   for (genvar i = 0; i < 6; i++) begin : g_slice
     rf_64x64 u_rf (
       .clk(clk),
+      .test_en(test_en),
       .wen(cbw_valid),
       .waddr(cbw_addr),
       .wdata(cbw_data[64*i +: 64]),

@@ -3,6 +3,7 @@ module harq_ctrl
 (
   input logic clk,
   input logic rst_n,
+  input logic test_en,
   output logic core_ready,
 
   // commands and events
@@ -116,6 +117,7 @@ module harq_ctrl
   proc_table u_table (
     .clk(clk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .init_done(table_init_done),
     .slot(slot),
     .slot_tick(slot_tick),
@@ -164,6 +166,7 @@ module harq_ctrl
   page_alloc u_pages (
     .clk(clk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .init_done(link_init_done),
     .pg_valid(pg_valid),
     .pg_page(pg_page),

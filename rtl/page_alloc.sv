@@ -1,6 +1,7 @@
 module page_alloc (
   input logic clk,
   input logic rst_n,
+  input logic test_en,
   output logic init_done,
 
   // pages popped by the ingest port
@@ -49,6 +50,7 @@ module page_alloc (
 
   sram_256x32 u_ram (
     .clk(clk),
+    .test_en(test_en),
     .ce(ram_ce),
     .we(ram_we),
     .addr(ram_addr),

@@ -3,6 +3,7 @@ module proc_table
 (
   input logic clk,
   input logic rst_n,
+  input logic test_en,
   output logic init_done,
 
   // slot counter
@@ -130,6 +131,7 @@ module proc_table
 
   sram_256x64 u_ram (
     .clk(clk),
+    .test_en(test_en),
     .ce(ram_ce),
     .we(ram_we),
     .addr(ram_addr),

@@ -179,6 +179,7 @@ module pstore
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
     sram_2048x39 u_bank (
       .clk(clk),
+      .test_en(test_en),
       .ce(bank_ce[bank/2]),
       .we(bank_we[bank/2]),
       .addr(bank_addr[bank/2]),

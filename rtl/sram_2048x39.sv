@@ -1,5 +1,6 @@
 module sram_2048x39 (
   input logic clk,
+  input logic test_en,
   input logic ce,
   input logic we,
   input logic [10:0] addr,
@@ -7,13 +8,26 @@ module sram_2048x39 (
   output logic [38:0] rdata
 );
 
+  logic macro_clk;
+
+  // the macro is clocked only in a cycle that it samples an access; it keeps its read data between them
+  clock_gate u_gate (
+    .clk(clk),
+    .en(ce),
+    .test_en(test_en),
+    .gclk(macro_clk)
+  );
+
   fakeram7_2048x39 u_macro (
     .rd_out(rdata),
     .addr_in(addr),
     .we_in(we),
     .wd_in(wdata),
-    .clk(clk),
+    .clk(macro_clk),
     .ce_in(ce)
   );
+
+  // an access sampled at a rising edge of clk must find the gated clock high before the falling edge
+  a_access_clocked: assert property (@(edge clk) (!clk && ce) |=> macro_clk);
 
 endmodule

@@ -24,6 +24,7 @@ apb apb_tb -
 ctrl ctrl_tb -
 ingest ingest_tb -
 ldpc_enc ldpc_enc_tb -
+macro_gates macro_gates_tb -
 pstore pstore_tb -
 wrappers wrappers_tb -
 segmenter_seed1 segmenter_tb seed1 +seed=1 +latency=5
@@ -38,7 +39,7 @@ rate_match_throughput rate_match_tb throughput +throughput
 endef
 export UNIT_RUNS
 
-.PHONY: test-units bus-latency bus-latency-selftest bench bench-build bench-deposit
+.PHONY: test-units macro-gates-selftest bus-latency bus-latency-selftest bench bench-build bench-deposit
 
 # a log passes when the run exited 0, printed no fail line and its last verdict line is the pass line
 # $(1) log, $(2) pass line, $(3) fail pattern
@@ -80,6 +81,26 @@ test-units:
 	    done; \
 	    test $$failed -eq 0; \
 	}
+
+# the macro-gate bench must reject a register-file read clock held low in an access cycle and a
+# clock pulse at the 2048x39 macro in an idle cycle, both made by the define MACRO_GATES_STUCK
+MACRO_GATES_SELFTEST_DIR = $(UNIT_DIR)/macro_gates_selftest
+
+$(MACRO_GATES_SELFTEST_DIR)/sources.f: tb/units/macro_gates_tb.f FORCE
+	@mkdir -p $(@D)
+	@{ echo +define+MACRO_GATES_STUCK; cat tb/units/macro_gates_tb.f; } > $@
+
+macro-gates-selftest: $(MACRO_GATES_SELFTEST_DIR)/sources.f
+	@log=$(MACRO_GATES_SELFTEST_DIR)/run.log; \
+	rm -f $$log; \
+	if CHECK_TOP=macro_gates_tb CHECK_SOURCES=$< CHECK_DIR=$(MACRO_GATES_SELFTEST_DIR) \
+	    timeout $(BENCH_TIMEOUT_S) $(CHECK_SIM_RTL) > $$log 2>&1 && $(call bench_judge,$$log,UNIT PASS,UNIT FAIL); then \
+	    echo "macro-gates-selftest: a stuck read gate and an edge in an idle cycle were accepted"; exit 1; \
+	else grep -m1 'rf_64x64 read: no rising edge at the macro clock pin in an access cycle' $$log && \
+	    grep -m1 'sram_2048x39: 1 rising edge(s) at the macro clock pin in an idle cycle' $$log && \
+	    grep -q '^UNIT FAIL$$' $$log && \
+	    echo "macro-gates-selftest: rejected as it should be" || \
+	    { echo "macro-gates-selftest: the run did not fail on the broken gates: $$(tail -1 $$log)"; exit 1; }; fi
 
 # bus latency, with the design's RTL and the macro models
 $(BENCH_DIR)/bus_latency/sources.f: $(RTL_FILES) $(BENCH_MODELS) tb/belay_harq_tb_pkg.sv tb/bus_latency_tb.sv FORCE

@@ -1,3 +1,4 @@
+rtl/clock_gate.sv
 rtl/belay_pkg.sv
 rtl/models/fakeram_256x64.sv
 rtl/models/fakeram7_256x32.sv

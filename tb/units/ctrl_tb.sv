@@ -49,6 +49,7 @@ module ctrl_tb;
   harq_ctrl dut (
     .clk(clk),
     .rst_n(rst_n),
+    .test_en(1'b0),
     .core_ready(core_ready),
     .cmd_data(cmd_data),
     .cmd_valid(cmd_valid),

@@ -49,6 +49,7 @@ module ldpc_enc_tb;
 
   cb_buffer u_buffer (
     .clk(clk),
+    .test_en(1'b0),
     .cbw_valid(cbw_valid),
     .cbw_addr(cbw_addr),
     .cbw_data(cbw_data),
