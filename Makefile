@@ -20,6 +20,7 @@ PDN_DIR = $(BUILD)/pdn
 SPARES_DIR = $(BUILD)/spares
 PLACE_DIR = $(BUILD)/place
 ROUTED_DEF ?= $(BUILD)/final/belay_harq.def
+PIN_PLACES = doc/pin_places.csv
 
 .PHONY: all synth floorplan scan pdn spares place ci-flow flow-check flow-check-selftest check-floorplan check-floorplan-selftest \
     power-sources power-sources-check power-sources-selftest early picture clean FORCE
@@ -54,10 +55,10 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha
 	@grep -E 'FLOW-040' $(SYNTH_DIR)/synth.log || true
 
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/synth.v FORCE
-	$(call stamp,$(SYNTH_DIR)/synth.v $(SYNTH_DIR)/synth.sdc flow/floorplan.tcl $(FLOW_COMMON))
+	$(call stamp,$(SYNTH_DIR)/synth.v $(SYNTH_DIR)/synth.sdc flow/floorplan.tcl $(PIN_PLACES) $(FLOW_COMMON))
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha
-	NETLIST=$(SYNTH_DIR)/synth.v SDC=$(SYNTH_DIR)/synth.sdc OUT_DIR=$(FLOORPLAN_DIR) \
+	NETLIST=$(SYNTH_DIR)/synth.v SDC=$(SYNTH_DIR)/synth.sdc PIN_PLACES=$(PIN_PLACES) OUT_DIR=$(FLOORPLAN_DIR) \
 	$(PNR) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
 	@! grep -E '$(STA_UNMATCHED)' $(FLOORPLAN_DIR)/floorplan.log
 	@grep -E '^floorplan:' $(FLOORPLAN_DIR)/floorplan.log | grep -v 'narrow region'

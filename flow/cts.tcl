@@ -5,19 +5,27 @@ load_design $::env(IN_DB) $::env(SDC)
 set block [ord::get_db_block]
 set out $::env(OUT_DIR)
 
-# the tree builder would put the macros on a tree of their own, clocked well ahead of the registers,
-# so their clock pins are taken off for the build and joined to the register tree after it
-set macro_pins {}
+# each macro clock pin is driven alone by its own clock gate. The gates' clock pins are taken off for the build and
+# joined to the register tree after it, so that the tree balances the macro pins and not the gate inputs
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach name $macro_clock_pins {
         set iterm [$inst findITerm $name]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        lappend macro_pins $iterm
-        $iterm disconnect
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            error "clock tree: [$inst getName]/$name is not driven by a clock gate"
+        }
+        if {[llength [[$iterm getNet] getITerms]] != 2} {
+            error "clock tree: the gate of [$inst getName]/$name drives more than that pin"
+        }
+        set gate [$driver getInst]
+        lappend macro_gates [list $gate $iterm]
+        [$gate findITerm CLK] disconnect
     }
 }
-puts "clock tree: [llength $macro_pins] macro clock pins set aside"
+puts "clock tree: [llength $macro_gates] macro clock gates set aside"
 
 # scan_en is freed so that the shift paths get hold repair too
 unset_case_analysis [get_ports scan_en]
@@ -31,8 +39,8 @@ set clock_tree_options {}
 if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} { source $::env(CTS_HOOK) }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
 
-# each macro clock pin gets a buffer of its own beside it, fed from the net above the nearest ungated leaf,
-# so that the macro is clocked with the registers around it and its heavy pin loads no register leaf
+# each macro gate is fed from the net above the nearest ungated leaf, so that its macro is clocked with the
+# registers around it and its heavy pin loads no register leaf
 proc leaf_drivers {root} {
     set drivers {}
     set queue [list $root]
@@ -63,7 +71,8 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set leaves [leaf_drivers [[$block findBTerm clk] getNet]]
 puts "clock tree: [llength $leaves] ungated leaf buffers under clk"
 
-foreach iterm $macro_pins {
+foreach entry $macro_gates {
+    lassign $entry gate iterm
     set inst [$iterm getInst]
     lassign [$iterm getAvgXY] found px py
     set best ""
@@ -76,20 +85,21 @@ foreach iterm $macro_pins {
             set best_distance $distance
         }
     }
-    $iterm connect [[$best findITerm A] getNet]
+    [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+    $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
 
-    # the buffer stands just outside the macro edge nearest to the pin
+    # the gate stands just outside the macro edge nearest to the pin
     set box [$inst getBBox]
     set gaps [list [expr {$px - [$box xMin]}] [expr {[$box xMax] - $px}] [expr {$py - [$box yMin]}] [expr {[$box yMax] - $py}]]
     set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
     set step [expr {2 * $dbu}]
-    set x [lindex [list [expr {[$box xMin] - $step}] [expr {[$box xMax] + $step}] $px $px] $side]
-    set y [lindex [list $py $py [expr {[$box yMin] - $step}] [expr {[$box yMax] + $step}]] $side]
-    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pin_name] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name macro_clock -net_name macro_clock
-    puts [format "clock tree: %s fed beside leaf %s, %.1f um away" $pin_name [$best getName] [expr {double($best_distance) / $dbu}]]
+    set x [lindex [list [expr {[$box xMin] - $step - [[$gate getMaster] getWidth]}] [expr {[$box xMax] + $step}] $px $px] $side]
+    set y [lindex [list $py $py [expr {[$box yMin] - $step - [[$gate getMaster] getHeight]}] [expr {[$box yMax] + $step}]] $side]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    $gate setDoNotTouch 1
+    puts [format "clock tree: %s/%s gated by %s, fed beside leaf %s, %.1f um away" [$inst getName] \
+              [[$iterm getMTerm] getName] [$gate getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
 # a gate or register far from its leaf buffer gets a repeater halfway along the L-shaped path that misses the

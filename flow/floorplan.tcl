@@ -237,31 +237,40 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $nar
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins on the band's part of the west and east edges, and on the south edge clear of the south macros
-set band_top [expr {$bank_y - 1.0}]
-set band [expr {$band_top - $core_y0}]
-proc edge_range {edge from to} { return [format "%s:%.2f-%.2f" $edge $from $to] }
-set_io_pin_constraint -pin_names [get_ports {ingest_*}] \
-    -region [edge_range left [expr {$core_y0 + 0.45 * $band}] $band_top]
-set_io_pin_constraint -pin_names [get_ports {cmd_*}] \
-    -region [edge_range left [expr {$core_y0 + 0.22 * $band}] [expr {$core_y0 + 0.43 * $band}]]
-set_io_pin_constraint -pin_names [get_ports {event_*}] \
-    -region [edge_range left [expr {$core_y0 + 0.02 * $band}] [expr {$core_y0 + 0.20 * $band}]]
-set_io_pin_constraint -pin_names [get_ports {out_*}] \
-    -region [edge_range right [expr {$core_y0 + 0.05 * $band}] $band_top]
-set scan_from [expr {$table_end + 4.0}]
-set apb_from [expr {0.33 * $die_width}]
-set centre [expr {0.5 * $die_width}]
-if {$scan_from + 20.0 > $apb_from || $buffer_begin < $centre + 8.0} {
-    error "floorplan: the south pins do not fit between the south macros"
+# pins stand where every release since 1.0 has had them, from the committed table, so that an SoC takes this
+# layout's abstract unchanged. The pin placer would follow the netlist and move them
+set handle [open $::env(PIN_PLACES)]
+set placed 0
+foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string match #* $line] || [string match pin,* $line]} continue
+    lassign [split $line ,] name layer x0 y0 x1 y1
+    if {$name eq "UNITS"} {
+        set table_dbu $x0
+        continue
+    }
+    if {$name eq "DIEAREA"} {
+        set table_die [list $x0 $y0 $x1 $y1]
+        continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "floorplan: the pin table names $name, which is no port" }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    $pin setPlacementStatus PLACED
+    incr placed
 }
-set_io_pin_constraint -pin_names [get_ports {scan_*}] -region [edge_range bottom $scan_from [expr {$apb_from - 2.0}]]
-set_io_pin_constraint -pin_names [get_ports {apb_* pclk presetn}] \
-    -region [edge_range bottom $apb_from [expr {$centre - 4.0}]]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
-    -region [edge_range bottom [expr {$centre - 3.0}] [expr {$centre + 3.0}]]
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -min_distance 2 -min_distance_in_tracks \
-    -exclude top:* -exclude left:[format %.2f $band_top]-$die_height -exclude right:[format %.2f $band_top]-$die_height
+close $handle
+set die [$block getDieArea]
+if {$table_dbu != [[ord::get_db_tech] getDbUnitsPerMicron] || \
+    $table_die ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
+    error "floorplan: the pin table's die $table_die is not this outline's"
+}
+set unplaced [lmap bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getFirstPinPlacementStatus] ne "NONE"} continue
+    $bterm getName
+}]
+if {[llength $unplaced]} { error "floorplan: pins without a place in the table: $unplaced" }
+puts "floorplan: $placed pins placed from the table"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -54,15 +54,23 @@ proc snake {flops} {
     return [lmap entry [concat $left $right] { lindex $entry 2 }]
 }
 
+# a chain starts at a function flop, because a spare's tied D would give the scan input's timing arcs in the
+# views a flop that the block's own timing never reaches
+proc function_head {flops} {
+    set index [lsearch -not -glob [lmap inst $flops { $inst getName }] spare_*]
+    if {$index < 0} { error "scan: a chain holds spare flops only" }
+    return [linsert [lreplace $flops $index $index] 0 [lindex $flops $index]]
+}
+
 set core_chains [expr {$scan_chains - 1}]
 set core_flops [lsort -integer -index 0 $core_flops]
 set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * [llength $core_flops] / $core_chains}]
     set last [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
-    dict set chains $chain [snake [lrange $core_flops $first $last]]
+    dict set chains $chain [function_head [snake [lrange $core_flops $first $last]]]
 }
-dict set chains $apb_chain [snake $apb_flops]
+dict set chains $apb_chain [function_head [snake $apb_flops]]
 
 set report [open $out/scan_chains.tsv w]
 puts $report "chain\tposition\tinstance"

@@ -25,8 +25,6 @@ set tap_distance 25.0
 set table_offset 20.0
 set small_macro_gap 16.0
 set buffer_start 0.55
-set pin_hor_layers {M4 M6}
-set pin_ver_layers {M5 M7}
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -92,7 +90,7 @@ set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_ndr root_only
 set macro_clock_pins {clk wclk rclk}
-set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_gate ICGx2_ASAP7_75t_L
 set clock_sink_reach 40.0
 set clock_repeater BUFx8_ASAP7_75t_L
 set setup_margin 5

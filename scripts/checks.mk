@@ -110,7 +110,7 @@ bus-layers-selftest: $(ROUTED_DEF)
 
 # the checks above on the routed block, with the scan chains of placement since the last stages keep them
 FINAL_NETLIST ?= $(BUILD)/final/belay_harq.v
-SIGNOFF_CHECKS = scan-flush xcheck-netlist check-slvt bus-layers check-floorplan-routed bus-latency power-sources-check bench-deposit views-check
+SIGNOFF_CHECKS = scan-flush xcheck-netlist check-slvt bus-layers check-floorplan-routed bus-latency power-sources-check bench-deposit views-check pin-places
 .PHONY: signoff-scripts check-floorplan-routed
 
 # a metal-only change names the spares that it joins in SPARES_USED
@@ -176,7 +176,7 @@ equivalence-selftest: $(EQUIV_NETLIST) $(SYNTH_DIR)/synth.v
 PIN_ORDER_DEF ?= $(ROUTED_DEF)
 PIN_ORDER_LABEL ?=
 PIN_ORDER = $(PYTHON) scripts/pin_order.py
-.PHONY: pin-order pin-order-doc pin-order-selftest clock-report clock-report-selftest
+.PHONY: pin-order pin-order-doc pin-order-selftest pin-places pin-places-selftest clock-report clock-report-selftest
 
 pin-order: $(PIN_ORDER_DEF)
 	@mkdir -p $(CHECKS_DIR)
@@ -213,6 +213,20 @@ pin-order-selftest: $(PIN_ORDER_DEF)
 	    echo "pin-order-selftest: a pin entry that cannot be read was accepted"; exit 1; \
 	else grep "pin $(PIN_ORDER_VICTIM): cannot read" $(CHECKS_DIR)/selftest/unreadable_pin.log && \
 	    echo "pin-order-selftest: rejected as it should be"; fi
+
+# pins and die of the routed block against the table that the floorplan places them from, recorded from release 1.2
+pin-places: $(PIN_ORDER_DEF)
+	$(PYTHON) scripts/compare_pins.py $(PIN_ORDER_DEF) --reference $(PIN_PLACES)
+
+# the bad layout: out_tvalid one track (96 nm) further north
+pin-places-selftest: $(PIN_ORDER_DEF)
+	@mkdir -p $(CHECKS_DIR)/selftest
+	$(PYTHON) scripts/compare_pins.py $(PIN_ORDER_DEF) --move-pin out_tvalid 0 96 $(CHECKS_DIR)/selftest/moved_pin.def
+	@! cmp -s $(PIN_ORDER_DEF) $(CHECKS_DIR)/selftest/moved_pin.def || { echo "pin-places-selftest: the DEF was not changed"; exit 1; }
+	@if $(PYTHON) scripts/compare_pins.py $(CHECKS_DIR)/selftest/moved_pin.def --reference $(PIN_PLACES) \
+	    > $(CHECKS_DIR)/selftest/moved_pin.log 2>&1; then \
+	    echo "pin-places-selftest: a moved pin was accepted"; exit 1; \
+	else grep 'pin out_tvalid:' $(CHECKS_DIR)/selftest/moved_pin.log && echo "pin-places-selftest: rejected as it should be"; fi
 
 # clock insertion delay and skew at each interface's port registers, on the routed database, one session a corner
 CLOCK_REPORT_DB ?= $(BUILD)/final/belay_harq.odb
