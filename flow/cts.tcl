@@ -97,7 +97,6 @@ foreach entry $macro_gates {
     set y [lindex [list $py $py [expr {[$box yMin] - $step - [[$gate getMaster] getHeight]}] [expr {[$box yMax] + $step}]] $side]
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
-    $gate setDoNotTouch 1
     puts [format "clock tree: %s/%s gated by %s, fed beside leaf %s, %.1f um away" [$inst getName] \
               [[$iterm getMTerm] getName] [$gate getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
@@ -170,10 +169,12 @@ foreach entry $far_sinks {
 }
 detailed_placement
 
-# spare flops are held from here on; held before the build, they would stop the tree builder
+# spare flops are held from here on; held before the build, they would stop the tree builder. The macro gates are
+# held too, so that repair neither moves them from their pins nor buffers their outputs
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
+foreach entry $macro_gates { [lindex $entry 0] setDoNotTouch 1 }
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
