@@ -110,7 +110,7 @@ bus-layers-selftest: $(ROUTED_DEF)
 
 # the checks above on the routed block, with the scan chains of placement since the last stages keep them
 FINAL_NETLIST ?= $(BUILD)/final/belay_harq.v
-SIGNOFF_CHECKS = scan-flush xcheck-netlist check-slvt bus-layers check-floorplan-routed bus-latency power-sources-check bench-deposit views-check pin-places
+SIGNOFF_CHECKS = scan-flush xcheck-netlist check-slvt bus-layers check-floorplan-routed bus-latency power-sources-check bench-deposit views-check pin-places clock-report
 .PHONY: signoff-scripts check-floorplan-routed
 
 # a metal-only change names the spares that it joins in SPARES_USED
@@ -176,7 +176,8 @@ equivalence-selftest: $(EQUIV_NETLIST) $(SYNTH_DIR)/synth.v
 PIN_ORDER_DEF ?= $(ROUTED_DEF)
 PIN_ORDER_LABEL ?=
 PIN_ORDER = $(PYTHON) scripts/pin_order.py
-.PHONY: pin-order pin-order-doc pin-order-selftest pin-places pin-places-selftest clock-report clock-report-selftest
+.PHONY: pin-order pin-order-doc pin-order-selftest pin-places pin-places-selftest clock-report clock-report-selftest \
+    clock-table-selftest power-breakdown power-breakdown-selftest
 
 pin-order: $(PIN_ORDER_DEF)
 	@mkdir -p $(CHECKS_DIR)
@@ -228,14 +229,50 @@ pin-places-selftest: $(PIN_ORDER_DEF)
 	    echo "pin-places-selftest: a moved pin was accepted"; exit 1; \
 	else grep 'pin out_tvalid:' $(CHECKS_DIR)/selftest/moved_pin.log && echo "pin-places-selftest: rejected as it should be"; fi
 
+# power at the workload by kind of cell, by unit and by macro clock pin, from a finished sign-off run
+POWER_RUN ?= $(BUILD)/signoff/belay_harq
+power-breakdown:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) > $(CHECKS_DIR)/power_breakdown.txt; \
+	    status=$$?; cat $(CHECKS_DIR)/power_breakdown.txt; exit $$status
+
+# the bad input: a per-instance file with one field cut from a register's line
+power-breakdown-selftest:
+	@rm -rf $(CHECKS_DIR)/selftest/power_run
+	@mkdir -p $(CHECKS_DIR)/selftest/power_run/power $(CHECKS_DIR)/selftest/power_run/activity
+	cp $(POWER_RUN)/report.json $(CHECKS_DIR)/selftest/power_run/
+	cp $(POWER_RUN)/activity/activity.tcl $(CHECKS_DIR)/selftest/power_run/activity/
+	awk -F'\t' 'BEGIN { OFS = "\t" } !cut && $$2 ~ /^SDF/ { NF = 5; cut = 1 } { print }' $(POWER_RUN)/power/instances.tsv \
+	    > $(CHECKS_DIR)/selftest/power_run/power/instances.tsv
+	@! cmp -s $(POWER_RUN)/power/instances.tsv $(CHECKS_DIR)/selftest/power_run/power/instances.tsv || \
+	    { echo "power-breakdown-selftest: the file was not changed"; exit 1; }
+	@if $(PYTHON) scripts/power_breakdown.py $(CHECKS_DIR)/selftest/power_run > $(CHECKS_DIR)/selftest/power_breakdown.log 2>&1; then \
+	    echo "power-breakdown-selftest: a line with a field missing was accepted"; exit 1; \
+	else grep 'has 5 fields' $(CHECKS_DIR)/selftest/power_breakdown.log && echo "power-breakdown-selftest: rejected as it should be"; fi
+
 # clock insertion delay and skew at each interface's port registers, on the routed database, one session a corner
 CLOCK_REPORT_DB ?= $(BUILD)/final/belay_harq.odb
 CLOCK_REPORT_SPEF ?= $(BUILD)/final/belay_harq.spef
 CLOCK_REPORT_CORNERS = slow fast
 CLOCK_REPORT_DIR = $(CHECKS_DIR)/clock_report
 
+# mean insertion delays of release 1.2 (integration notes, Clocks), from which the SoC balances its boundary registers
+CLOCK_REFERENCE = core_clk:slow:309.8 core_clk:fast:190.5 apb_clk:slow:65.1 apb_clk:fast:38.3
+
 clock-report: $(foreach corner,$(CLOCK_REPORT_CORNERS),$(CLOCK_REPORT_DIR)/$(corner).tsv)
-	@$(PYTHON) scripts/clock_table.py $^ | tee $(CLOCK_REPORT_DIR)/clock_report.txt
+	@$(PYTHON) scripts/clock_table.py $^ $(addprefix --reference ,$(CLOCK_REFERENCE)) > $(CLOCK_REPORT_DIR)/clock_report.txt; \
+	    status=$$?; cat $(CLOCK_REPORT_DIR)/clock_report.txt; exit $$status
+
+# the bad reference: the core clock's mean at SS taken 10.5 ps from the layout's own
+clock-table-selftest: $(foreach corner,$(CLOCK_REPORT_CORNERS),$(CLOCK_REPORT_DIR)/$(corner).tsv)
+	@mkdir -p $(CHECKS_DIR)/selftest
+	@mean=$$(awk -F'\t' '$$1 == "all sinks" && $$2 == "core_clk" { print $$6 }' $(CLOCK_REPORT_DIR)/slow.tsv); \
+	test -n "$$mean" || { echo "clock-table-selftest: no mean of core_clk in slow.tsv"; exit 1; }; \
+	if $(PYTHON) scripts/clock_table.py $^ --reference core_clk:slow:$$($(PYTHON) -c "print($$mean + 10.5)") \
+	    > $(CHECKS_DIR)/selftest/clock_table.log 2>&1; then \
+	    echo "clock-table-selftest: a mean 10.5 ps off its reference was accepted"; exit 1; \
+	else grep 'core_clk SS mean insertion .*FAIL' $(CHECKS_DIR)/selftest/clock_table.log && \
+	    echo "clock-table-selftest: rejected as it should be"; fi
 
 $(CLOCK_REPORT_DIR)/%.tsv: $(CLOCK_REPORT_DB) $(CLOCK_REPORT_SPEF) scripts/clock_report.tcl constraints/func.sdc FORCE
 	@mkdir -p $(@D)

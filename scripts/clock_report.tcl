@@ -126,12 +126,38 @@ foreach clock [lsort -unique [lmap {interface clock ports} $interfaces { set clo
                       $low_pin $high_pin]
 }
 
+# the registers alone, and each macro clock pin, whose gate the tree does not balance
+set registers {}
+foreach {pin time} [dict get [::clock_arrival::sinks core_clk] $corner] {
+    if {![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend registers $time }
+}
+set macros {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+    foreach name $macro_clock_pins {
+        set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == $name"]
+        if {[llength $pin]} { lappend macros $pin }
+    }
+}
+if {[llength $macros] != 26} { fail "core_clk: [llength $macros] macro clock pins, not 26" }
+set registers [lsort -real $registers]
+lappend rows [list registers core_clk $corner [llength $registers] [lindex $registers 0] \
+                  [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] [lindex $registers end] \
+                  [expr {[lindex $registers end] - [lindex $registers 0]}] - -]
+set slews {}
+foreach pin $macros {
+    set name [get_full_name $pin]
+    set time [insertion $pin core_clk]
+    dict set slews $name [get_property $pin slew_max]
+    lappend rows [list "macro $name" core_clk $corner 1 $time $time $time 0.0 $name $name]
+}
+
 set handle [open $::env(OUT) w]
-puts $handle [join {interface clock corner registers min_ps mean_ps max_ps skew_ps earliest latest} \t]
+puts $handle [join {interface clock corner registers min_ps mean_ps max_ps skew_ps earliest latest slew_ps} \t]
 foreach row $rows {
     lassign $row interface group at count low mean high skew low_pin high_pin
+    set slew [expr {[dict exists $slews $low_pin] ? [format %.1f [dict get $slews $low_pin]] : "-"}]
     puts $handle [join [list $interface $group $at $count [format %.1f $low] [format %.1f $mean] [format %.1f $high] \
-                            [format %.1f $skew] $low_pin $high_pin] \t]
+                            [format %.1f $skew] $low_pin $high_pin $slew] \t]
     puts [format "clock report: %-14s %-8s %-5s %5d %s, insertion %6.1f to %6.1f ps (mean %6.1f), skew %5.1f ps" \
               $interface $group $at $count [expr {$interface eq "all sinks" ? "sinks" : "port registers"}] \
               $low $high $mean $skew]
