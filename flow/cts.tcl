@@ -39,7 +39,7 @@ set clock_tree_options {}
 if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} { source $::env(CTS_HOOK) }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
 
-# each macro gate is fed from the net above the nearest ungated leaf, so that its macro is clocked with the
+# each macro gate is fed from the net above an ungated leaf, so that its macro is clocked with the
 # registers around it and its heavy pin loads no register leaf
 proc leaf_drivers {root} {
     set drivers {}
@@ -75,10 +75,13 @@ foreach entry $macro_gates {
     lassign $entry gate iterm
     set inst [$iterm getInst]
     lassign [$iterm getAvgXY] found px py
+    # the feed whose driver is nearest, since the wire from that driver, and a repeater on a long one, come ahead of
+    # the gate's own delay
     set best ""
     set best_distance 1e18
     foreach leaf $leaves {
-        lassign [$leaf getLocation] x y
+        set feed [[$leaf findITerm A] getNet]
+        lassign [[$feed getFirstOutput] getAvgXY] found x y
         set distance [expr {abs($x - $px) + abs($y - $py)}]
         if {$distance < $best_distance} {
             set best $leaf
@@ -97,7 +100,7 @@ foreach entry $macro_gates {
     set y [lindex [list $py $py [expr {[$box yMin] - $step - [[$gate getMaster] getHeight]}] [expr {[$box yMax] + $step}]] $side]
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
-    puts [format "clock tree: %s/%s gated by %s, fed beside leaf %s, %.1f um away" [$inst getName] \
+    puts [format "clock tree: %s/%s gated by %s, fed from the net of leaf %s, whose driver is %.1f um away" [$inst getName] \
               [[$iterm getMTerm] getName] [$gate getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
@@ -184,7 +187,9 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_clock_skew
 
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -36,7 +36,10 @@ foreach inst [$block getInsts] {
 
 # repair on the extracted wires; global routing is left until after it, since it would put estimates in their place
 remove_fillers
+# scan_mode is freed for the electrical repair, so that its net keeps a buffer tree, and then takes the mode's value
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis [expr {$stage eq "shift" ? 1 : 0}] [get_ports scan_mode]
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement

@@ -17,7 +17,9 @@ report_stage $out 5
 
 # repair on the global routes, then route the touched nets again
 global_route -start_incremental
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

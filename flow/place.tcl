@@ -121,9 +121,11 @@ foreach port [get_ports -filter "direction == output"] {
         set_dont_touch [get_cells -of_objects $pin]
     }
 }
-unset_case_analysis [get_ports scan_en]
+# scan_mode reaches every clock gate's test enable and the reset bypasses across the block, so it is freed too,
+# since a net under case analysis gets no buffer tree
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 
 # setup repair, then a second electrical repair for the cells that legalization moved
@@ -131,7 +133,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 detailed_placement
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 check_placement -verbose
 optimize_mirroring

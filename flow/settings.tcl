@@ -90,7 +90,7 @@ set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_ndr root_only
 set macro_clock_pins {clk wclk rclk}
-set macro_clock_gate ICGx2_ASAP7_75t_L
+set macro_clock_gate ICGx8DC_ASAP7_75t_L
 set clock_sink_reach 40.0
 set clock_repeater BUFx8_ASAP7_75t_L
 set setup_margin 5
