@@ -1,6 +1,7 @@
 module event_port (
   input logic clk,
   input logic rst_n,
+  input logic test_en,
   input logic core_ready,
 
   // event stream
@@ -88,10 +89,40 @@ module event_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      mem[wptr] <= push_data;
+  // each entry, and the output data, is clocked only in a cycle that loads it
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic load;
+    logic entry_clk;
+    logic [31:0] data_q;
+
+    assign load = push && (wptr == 4'(entry));
+
+    clock_gate u_gate (
+      .clk(clk),
+      .en(load),
+      .test_en(test_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (load) begin
+        data_q <= push_data;
+      end
     end
+
+    assign mem[entry] = data_q;
+  end
+
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk(clk),
+    .en(pop),
+    .test_en(test_en),
+    .gclk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (pop) begin
       event_tdata <= mem[rptr];
     end

@@ -190,6 +190,7 @@ module harq_ctrl
   sched u_sched (
     .clk(clk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .slot_tick(slot_tick),
     .slot(slot),
     .push_valid(push_valid),
@@ -206,6 +207,7 @@ module harq_ctrl
   event_port u_events (
     .clk(clk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .core_ready(core_ready),
     .event_tdata(event_tdata),
     .event_tvalid(event_tvalid),

@@ -3,6 +3,7 @@ module sched
 (
   input logic clk,
   input logic rst_n,
+  input logic test_en,
 
   // slot counter
   input logic slot_tick,
@@ -71,14 +72,32 @@ module sched
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push_valid && (push_index == 6'(i))) begin
-        q_data[i] <= push_fields;
-      end else if (remove && (5'(i) >= win_index) && (i < DEPTH - 1)) begin
-        q_data[i] <= q_data[(i + 1) % DEPTH];
+  // each entry is clocked only in a cycle that loads it, since the queue stands still for most cycles
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic push_here;
+    logic shift;
+    logic entry_clk;
+    transmit_t data_q;
+
+    assign push_here = push_valid && (push_index == 6'(i));
+    assign shift = remove && (5'(i) >= win_index) && (i < DEPTH - 1);
+
+    clock_gate u_gate (
+      .clk(clk),
+      .en(push_here | shift),
+      .test_en(test_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (push_here) begin
+        data_q <= push_fields;
+      end else if (shift) begin
+        data_q <= q_data[(i + 1) % DEPTH];
       end
     end
+
+    assign q_data[i] = data_q;
   end
 
   // slot counter
