@@ -1,6 +1,7 @@
 CTS_DIR = $(BUILD)/cts
 GROUTE_DIR = $(BUILD)/groute
 ROUTE_DIR = $(BUILD)/route
+TRIM_DIR = $(BUILD)/trim
 ECO_DIR = $(BUILD)/eco
 FINAL_DIR = $(BUILD)/final
 VIEWS_DIR = $(BUILD)/views
@@ -22,11 +23,12 @@ GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 
-.PHONY: cts groute route eco final views views-check views-check-selftest gds gds-selftest signoff clean-back
+.PHONY: cts groute route trim eco final views views-check views-check-selftest gds gds-selftest signoff clean-back
 
 cts: $(CTS_DIR)/cts.odb
 groute: $(GROUTE_DIR)/groute.odb
 route: $(ROUTE_DIR)/route.odb
+trim: $(TRIM_DIR)/trim.odb
 eco: $(ECO_DIR)/eco.odb
 final: $(FINAL_DIR)/belay_harq.odb
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
@@ -59,12 +61,21 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha
 	$(PNR) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 	@grep -E 'DRT-0199|^slow:|^fast:' $(ROUTE_DIR)/route.log | tail -3
 
-$(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/route.odb FORCE
-	$(call stamp,$(ROUTE_DIR)/route.def constraints/func.sdc constraints/shift.sdc flow/eco.tcl $(BACK_COMMON))
+# the core clock's mean insertion delay held to release 1.2's by the root and trunk buffers' sizes, on the routed wires
+$(TRIM_DIR)/inputs.sha: $(ROUTE_DIR)/route.odb FORCE
+	$(call stamp,$(ROUTE_DIR)/route.def constraints/func.sdc flow/clock_trim.tcl $(BACK_COMMON))
+
+$(TRIM_DIR)/trim.odb: $(TRIM_DIR)/inputs.sha
+	IN_DB=$(ROUTE_DIR)/route.odb SDC=constraints/func.sdc OUT_DIR=$(TRIM_DIR) \
+	$(PNR) flow/clock_trim.tcl > $(TRIM_DIR)/trim.log 2>&1 || { tail -20 $(TRIM_DIR)/trim.log; exit 1; }
+	@grep -E '^clock trim: [0-9]|^clock trim: (chosen|routed)' $(TRIM_DIR)/trim.log
+
+$(ECO_DIR)/inputs.sha: $(TRIM_DIR)/trim.odb FORCE
+	$(call stamp,$(TRIM_DIR)/trim.def constraints/func.sdc constraints/shift.sdc flow/eco.tcl $(BACK_COMMON))
 
 # the shift mode first, since the functional constraints hold no hold check on the scan inputs
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha
-	IN_DB=$(ROUTE_DIR)/route.odb SDC=constraints/shift.sdc OUT_DIR=$(ECO_DIR) OUT_NAME=shift PLACE_HOOK=$(PLACE_HOOK) \
+	IN_DB=$(TRIM_DIR)/trim.odb SDC=constraints/shift.sdc OUT_DIR=$(ECO_DIR) OUT_NAME=shift PLACE_HOOK=$(PLACE_HOOK) \
 	$(PNR) flow/eco.tcl > $(ECO_DIR)/shift.log 2>&1 || { tail -20 $(ECO_DIR)/shift.log; exit 1; }
 	@grep -E '^eco:|^slow:|^fast:' $(ECO_DIR)/shift.log
 	IN_DB=$(ECO_DIR)/shift.odb SDC=constraints/func.sdc OUT_DIR=$(ECO_DIR) OUT_NAME=eco PLACE_HOOK=$(PLACE_HOOK) \
@@ -152,4 +163,4 @@ signoff: gds views
 	    $(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
 
 clean-back:
-	rm -rf $(CTS_DIR) $(GROUTE_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR)
+	rm -rf $(CTS_DIR) $(GROUTE_DIR) $(ROUTE_DIR) $(TRIM_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR)
