@@ -22,6 +22,7 @@ UNIT_VECTORS = seed1 seed2 seed5 throughput
 define UNIT_RUNS
 apb apb_tb -
 ctrl ctrl_tb -
+ctrl_reset ctrl_reset_tb -
 ingest ingest_tb -
 ldpc_enc ldpc_enc_tb -
 macro_gates macro_gates_tb -
@@ -39,7 +40,7 @@ rate_match_throughput rate_match_tb throughput +throughput
 endef
 export UNIT_RUNS
 
-.PHONY: test-units macro-gates-selftest bus-latency bus-latency-selftest bench bench-build bench-deposit
+.PHONY: test-units macro-gates-selftest ctrl-reset-selftest bus-latency bus-latency-selftest bench bench-build bench-deposit
 
 # a log passes when the run exited 0, printed no fail line and its last verdict line is the pass line
 # $(1) log, $(2) pass line, $(3) fail pattern
@@ -101,6 +102,26 @@ macro-gates-selftest: $(MACRO_GATES_SELFTEST_DIR)/sources.f
 	    grep -q '^UNIT FAIL$$' $$log && \
 	    echo "macro-gates-selftest: rejected as it should be" || \
 	    { echo "macro-gates-selftest: the run did not fail on the broken gates: $$(tail -1 $$log)"; exit 1; }; fi
+
+# the core-reset bench must reject a queue entry whose gate stays off through the first push after
+# a reset, made by the define CTRL_RESET_BROKEN
+CTRL_RESET_SELFTEST_DIR = $(UNIT_DIR)/ctrl_reset_selftest
+
+$(CTRL_RESET_SELFTEST_DIR)/sources.f: tb/units/ctrl_reset_tb.f FORCE
+	@mkdir -p $(@D)
+	@{ echo +define+CTRL_RESET_BROKEN; cat tb/units/ctrl_reset_tb.f; } > $@
+
+ctrl-reset-selftest: $(CTRL_RESET_SELFTEST_DIR)/sources.f
+	@log=$(CTRL_RESET_SELFTEST_DIR)/run.log; \
+	rm -f $$log; \
+	if CHECK_TOP=ctrl_reset_tb CHECK_SOURCES=$< CHECK_DIR=$(CTRL_RESET_SELFTEST_DIR) \
+	    timeout $(BENCH_TIMEOUT_S) $(CHECK_SIM_RTL) > $$log 2>&1 && $(call bench_judge,$$log,UNIT PASS,UNIT FAIL); then \
+	    echo "ctrl-reset-selftest: a queue entry gated off through the first push after a reset was accepted"; exit 1; \
+	else grep -m1 'queue granted pre-reset transmit' $$log && \
+	    grep -m1 'job of pre-reset transmit g=4101 taken after the reset' $$log && \
+	    grep -q '^UNIT FAIL' $$log && \
+	    echo "ctrl-reset-selftest: rejected as it should be" || \
+	    { echo "ctrl-reset-selftest: the run did not fail on the broken gate: $$(tail -1 $$log)"; exit 1; }; fi
 
 # bus latency, with the design's RTL and the macro models
 $(BENCH_DIR)/bus_latency/sources.f: $(RTL_FILES) $(BENCH_MODELS) tb/belay_harq_tb_pkg.sv tb/bus_latency_tb.sv FORCE
