@@ -2,8 +2,7 @@ Project checks
 ==============
 
 Belay-HARQ is signed off by the installed sign-off command with the configuration in
-``signoff/belay_harq.toml`` (release 1.1) and ``signoff/belay_harq_eco1.toml`` (release
-1.2, the metal-only change). The command covers the testbench runs, coverage, mutants,
+``signoff/belay_harq.toml``. The command covers the testbench runs, coverage, mutants,
 equivalence of the final netlist, crossings, timing, the layout and the decks. The checks
 below cover the rest: targets of the specification that the command does not measure, and
 the equivalence proof that CI runs on the placed netlist. Each is run by make, fails when
@@ -73,13 +72,51 @@ final layout.
      - The rising-edge arrival of core_clk and apb_clk at the port registers of each
        interface (ingest, commands, events, output stream, APB) on the routed database with
        its SPEF, at the slow and the fast corner, one session a corner; the insertion delay
-       (smallest, mean, largest) and the skew (largest minus smallest), and the mean of all
-       the clock's sinks, from which the port budgets count.
-     - reported; fails where an interface has no port register of its clock or a clock pin
-       has no tree
+       (smallest, mean, largest) and the skew (largest minus smallest), the mean of all
+       the clock's sinks, from which the port budgets count, the mean of the registers
+       alone, and each of the 26 macro clock pins' arrival against that mean and slew.
+     - each clock's mean within 10 ps of release 1.2's (``CLOCK_REFERENCE``); fails
+       where an interface has no port register of its clock or a clock pin has no tree
      - ``clock-report``
      - ``clock-report-selftest``: an interface of scan_en alone, and the placed database,
-       which has no clock tree
+       which has no clock tree; ``clock-table-selftest``: a reference 10.5 ps from the
+       layout's own mean
+   * - Pin places
+     - Every signal pin's layer and shape in database units, and the die box, of the
+       routed DEF against ``doc/pin_places.csv``, recorded from the floorplan of release
+       1.2 rebuilt from 6a59566, from which the floorplan creates the pins.
+     - equal
+     - ``pin-places``
+     - ``pin-places-selftest``: out_tvalid one track (96 nm) further north
+   * - Power breakdown
+     - From a finished sign-off run: its power figures, the per-instance power by kind of
+       cell and by unit, and each macro clock pin's share as its rising edges in the
+       workload's activity times 2.69 pJ, with the fraction of cycles in which its access
+       enable is high. The instances and the fixed macro figures must add up to the run's
+       power.
+     - reported; fails on any line or figure that it cannot read
+     - ``power-breakdown``
+     - ``power-breakdown-selftest``: the per-instance file with one field cut from a
+       register's line
+   * - Macro clock gates
+     - The unit bench of the four SRAM wrappers: the edges at every macro clock pin
+       against the access cycles, cycle by cycle, none in an idle cycle and one in every
+       cycle with test_en high, a read after a 1,500-cycle idle stretch, and a write and a
+       read of one register-file row in one cycle.
+     - every check
+     - ``test-units`` (run macro_gates)
+     - ``macro-gates-selftest``: the register file's read clock held low in an access
+       cycle and an edge at a bank in an idle cycle
+   * - Core reset with gated banks
+     - The unit bench of harq_ctrl with every gated bank loaded (32 queue entries, 16
+       event FIFO entries): a core reset alone in mid-traffic, with test_en high, and in
+       the cycle of a push and an event write; the sweep, the core-reset event first, no
+       pre-reset event or transmit afterwards, and a command in the first cycle after the
+       sweep.
+     - every check
+     - ``test-units`` (run ctrl_reset)
+     - ``ctrl-reset-selftest``: the gate of queue entry 0 held off through the first push
+       after a reset
    * - Floorplan and spare cells
      - On the placed DEF (CI) and on the routed DEF (``make signoff``): the fixed outline,
        utilization at the floorplan, the keep-out, pin sides and layers, bank
@@ -91,21 +128,6 @@ final layout.
      - ``check-floorplan-selftest``: a bank turned R0, clk moved to M4 and a 450 x 260 um
        die; and ten [[fault]] entries of the sign-off configuration, one for each spare
        rule, built with ``scripts/check_floorplan.py --spoil``
-   * - Used spares
-     - On a metal-only change's routed DEF, with the change's list of used spares
-       (``--used-spares``, ``SPARES_USED``): every used spare has each input on a function
-       net and its output driving loads, and every other spare keeps the rules above.
-     - every rule
-     - ``eco1-check-floorplan`` (in ``make signoff``)
-     - faults used_spare_unlisted (a used spare taken off the list) and
-       listed_spare_unconnected (an unused spare added to it) of the change's configuration
-   * - Rebuilt base
-     - The synthesized netlist, final DEF, final netlist and SPEF of the rebuilt 1.1 base
-       against the digests of the 1.1 release's rebuild (``eco/base_1.1.sha256``), before
-       any stage of the change.
-     - equal
-     - ``eco1-base-check``
-     - fault base_altered: one line added to the base's SPEF
    * - Region slack
      - The worst setup slack at SS of the registers of each band region (west, centre,
        east and channel mouths, by register name), in each mode, on the final database
@@ -121,13 +143,11 @@ final layout.
      - ``equivalence``
      - ``equivalence-selftest``: the netlist with rst_n and presetn swapped, which must be found unequal
 
-For release 1.2, ``make signoff`` runs the checks of ``SIGNOFF_CHECKS`` on the changed
-layout, with its netlist, DEF, scan chains and used spares, the patched testbench and the
-change's design file, and then the bump sites against the change's configuration, the
-register unit bench on the patched RTL (``eco1-units``) and the views check on the
-change's views.
+Release 1.2's checks of its metal-only change (used spares, rebuilt base) stand in its
+released commit 6a59566. The views check, the pin places and the clock report are among
+the sign-off checks from release 1.3 on.
 
-``make checks`` runs every check but the bus layers, the pin order and the clock report,
+``make checks`` runs every check but the bus layers, the pin order, the pin places and the clock report,
 which need a routed database, and
 ``make checks-selftest`` runs the matching self-tests. The commands and options of the
 simulator and the equivalence checker are in ``tools/checks/``.

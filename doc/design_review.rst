@@ -388,7 +388,9 @@ Found while building 1.1:
 
 Release 1.2 is the first metal-only change on the 1.1 layout. One reading of its plan,
 against the requirements, the whole plan, the 1.1 RTL of the APB registers, the metal-only
-change procedure, the 1.1 run record and sign-off's own help, found these faults:
+change procedure, the 1.1 run record and sign-off's own help, found these faults. The
+change stages and targets named in the last column stand in release 1.2's commit
+(6a59566); the main line has folded the change into its sources.
 
 .. list-table::
    :header-rows: 1
@@ -455,3 +457,78 @@ change procedure, the 1.1 run record and sign-off's own help, found these faults
        eco/base_1.1.sha256, and make compares the rebuilt base with them before any
        change stage.
      - make eco1-base-check in make signoff, with fault base_altered
+
+Release 1.3 lowers the power at the workload on a new layout of 1.2's function. One reading
+of its plan, against the requirements, the whole plan, the RTL and macro models as built,
+the macros' Liberty, the integration notes and sign-off's own help, found these faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - The SoC balances its boundary registers to the block's mean insertion delay (309.8
+       ps at SS and 190.5 ps at FF on the core clock), while the port budgets count from
+       the block's own mean, so a new tree whose mean moves goes unseen by the block's
+       sign-off. A mean 20 ps later at SS leaves the L2 block 380 ps of its 400 ps output
+       share.
+     - high
+     - The mean insertion delay of each clock stays within 10 ps of 1.2's at SS and FF. A
+       stage after routing sizes the root and leaf buffers to hold it, and the
+       integration notes and Liberty views give 1.3's figures.
+     - the clock report (make clock-report, among the project's sign-off checks, which
+       fails beyond 10 ps) and its self-test; the views check
+   * - PR-2
+     - A register bank gated by its load enable alone never sees an edge during a reset of
+       its domain, so a bank with a synchronous reset (SCRATCH written with 0xA5A5A5A5,
+       then a core reset alone) would keep its value.
+     - medium
+     - A gated bank with a synchronous reset is enabled by its load enable OR the
+       inverted reset. The banks gated in 1.3 (schedule queue and event FIFO entries)
+       have no reset, and their valid bits and pointers are not gated.
+     - the core-reset unit bench with every gated bank loaded beforehand (ctrl_reset);
+       the bench's reset runs; the four-state reset check on the final netlist
+   * - PR-3
+     - The power check's per-instance file gives a register file's two clocks as one
+       figure of about 6 mW, so the read and write gates cannot be judged pin by pin.
+     - low
+     - Each macro clock pin's share is derived from the workload's activity, as its
+       edges times 2.69 pJ.
+     - the power breakdown (make power-breakdown) and its self-test, in the 1.3 run
+       records
+
+Found while building 1.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-4
+     - The pin placer follows the netlist: laid out with the folded sources, the floorplan
+       moved 469 of 530 pins from 1.2's places (run b01).
+     - high
+     - The floorplan creates every pin from the committed table of 1.2's pins.
+     - the pin comparison (make pin-places) and its self-test on a moved pin
+   * - PR-5
+     - scan_mode stays under case analysis through every electrical repair and gets no
+       buffer tree, so nine clock-gate test enables saw 369 ps of slew against 320 (run
+       b01); the new gates made it worse.
+     - medium
+     - scan_mode is freed for each electrical repair.
+     - sign-off's electrical check
+   * - PR-6
+     - ICGx2 gates on the 25 fF macro clock pins gave 118 to 130 ps of slew at SS and
+       arrivals up to 89 ps after the registers' mean (trial t01).
+     - medium
+     - ICGx8DC gates, fed from the leaf-level net whose driver is nearest the pin.
+     - the clock report's macro pin rows; the views' slew limit at TT

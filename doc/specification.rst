@@ -582,10 +582,9 @@ dropped group wherever it lies.
 Release 1.2
 -----------
 
-Release 1.2 changes the function in the metal and via layers of the signed-off 1.1 layout,
-with spare cells, and touches no base layer. Its design of record is the frozen RTL in rtl/
-with the patch eco/rtl.patch applied. CAPABILITY's version field tells software which
-behaviour a block has.
+Release 1.2 changed the function in the metal and via layers of the signed-off 1.1 layout,
+with spare cells, and touched no base layer. CAPABILITY's version field tells software
+which behaviour a block has.
 
 .. list-table::
    :header-rows: 1
@@ -606,58 +605,74 @@ behaviour a block has.
      - chains 0, 5, 8 and 15 start at spare flops, whose D is tied
      - every chain starts at a function flop
 
-The frozen RTL, testbench, design file, flow and 1.1 sign-off configuration are left as
-they are, so that make rebuilds the 1.1 database. The RTL and testbench edits are patches
-in eco/ that make applies to a copy under the build folder, and the change has its own
-sign-off configuration (signoff/belay_harq_eco1.toml) and design file (eco/design.json),
-which include the same locked limits. The reference model covers the coding path only and
-needs no change. The patched RTL's synthesis is the reference of equivalence, never an
-input of the layout.
+The change was made as patches to a copy of the frozen sources and as a scripted stage on
+the rebuilt 1.1 database, by the metal-only change procedure, with its own sign-off
+configuration. Those patches now stand in rtl/ and tb/ themselves, and the change stages,
+the base digests and the change's configuration have left the main line. Release 1.2 is
+rebuilt from its released commit 6a59566 and release 1.1 from a556118. In 1.2's netlist
+a counter's next state was the old next state OR (clear AND rst_n AND increment bit), built
+from 26 spares of groups 04_00, 04_01, 05_00, 03_00 and the APB group, and the chain heads
+were moved by rewiring scan inputs. The reset stays in that term because a reset asserted
+while the core performs a write has the clear high, and the counter must still end at
+zero.
 
-In the netlist a counter's next state becomes the old next state OR (clear AND rst_n AND
-increment bit), on ECC_CORRECTED bits 3:0 and on bit 0 of the other four counters. The
-reset stays in the term because a reset asserted while the core performs a write has the
-clear high, and the counter must still end at zero. The read-data register's bit 8 loses,
-and bit 9 gains, the term of an accepted read of address 0x000. Each term is built from
-nets that the frozen netlist already holds:
+Release 1.3
+-----------
+
+Release 1.3 keeps 1.2's function, CAPABILITY version 2 included, and lowers the block's
+power at the sustained workload on a new layout. Its outline, ports, pin places, pin order
+and bump map are 1.2's, so that an SoC integrating 1.2 takes 1.3's abstract unchanged. The
+floorplan creates every pin from doc/pin_places.csv, which holds each pin's layer and
+shape as the floorplan of release 1.2 placed them (rebuilt from 6a59566), because the pin
+placer would follow the netlist and move them.
+
+Power is the sign-off power check's figure at the workload run of the sign-off bench, at
+the signed-off period, with the same power settings as 1.2. Those settings add a fixed
+figure to every macro (4 mW to each page-store bank and 1.5 mW to each other macro, 60 mW
+in all) whatever its activity, so that part of the figure cannot fall.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 22 48 30
 
-   * - Registers
-     - Spares
-     - Nets of the frozen netlist
-   * - each counter
-     - NAND2 of the synchronized reset and the counter's clear net (load_n)
-     - the D net of core_settle_q[0] (rst_n after the synchronizer); a net high while the
-       counter is cleared, or cleared or reset
-   * - each changed counter bit
-     - INV of the old next state, then OAI22 of (load_n, the increment register's QN) and
-       (the inverted old state, twice)
-     - the old D net and the increment register's QN
-   * - read data bit 9
-     - INV of the old next state, then OAI22 of (not accepted, not address 0x000) and (the
-       inverted old state, twice)
-     - net5494, low while the core takes an accepted access, and _022297_, low while the
-       held address is 0x000
-   * - read data bit 8
-     - NOR2 of those two nets (an accepted read of CAPABILITY), INV of the old next state,
-       then NOR2 of the two
-     - the same two nets
+   * - Measure
+     - What changes
+     - Function
+   * - macro clock gating
+     - every SRAM wrapper gates its macro's clock with the clock-gate wrapper, enabled by
+       that port's own access enable (ce for the twelve banks and the two tables, wen and
+       ren for each register file's write and read clock). scan_mode forces every gate on
+     - unchanged, since a macro samples its pins only in a cycle with an access and keeps
+       its read data while it is not clocked
+   * - register clock gating
+     - each of the schedule queue's 32 entries, each of the event FIFO's 16 entries and the
+       event output data take a clock gate enabled by their own load condition. The
+       registers keep their enables
+     - unchanged. Neither bank has a reset, so a reset of the core domain alone clears
+       their valid bits and pointers, which are not gated
+   * - clock tree
+     - each macro gate stands beside its clock pin and drives it alone, fed from the net
+       above an ungated leaf. After routing, the root and leaf buffer sizes are chosen to
+       hold the core clock's mean insertion delay to 1.2's
+     - none
+   * - chain heads
+     - the stitching puts the first function flop of every chain at its head
+     - none
 
-The change takes 26 spares from six groups (04_00, 04_01, 05_00, 03_00 and the APB group)
-and touches 71 nets. A chain that starts at spare flops gets its first function flop, found
-by query in the chain order, moved to its head by rewiring three scan inputs, so that the
-spares follow it. Moving only the first two flops would not do, because a group's four
-flops are usually next to each other in a chain. The core chains keep their lengths.
+Every access cycle of a macro port has an edge at the macro's clock pin (an assertion in
+each wrapper), and an idle cycle has none. A read after any idle stretch returns the
+stored word, and a write and a read of one register-file row in one cycle return the old
+row, as before. Because the tree balances the macro pins and not their gates, a gate's
+clock arrives about one gate delay before its macro's, so the enable that the mouth
+station or the table pipeline registers has that much less time at the gate than at the
+macro pin. The gates' enable paths are timed as clock-gating checks at SS, TT and FF in
+both modes.
 
-The change is made by the stages of the metal-only change procedure, each a script under
-eco/ with a database of its own, after the 1.1 final stage. Before any of them runs, make
-compares the rebuilt base with the digests in eco/base_1.1.sha256 (the synthesized netlist,
-final DEF, final netlist and SPEF of the released commit's rebuild), and stops on any
-difference.
-
+The SoC balances its boundary registers to the block's mean insertion delay, while the
+port budgets count from the block's own mean, so a change of that mean would go unseen by
+the block's sign-off. The core clock's mean must therefore stay within 10 ps of 1.2's
+(309.8 ps at SS and 190.5 ps at FF), and the APB clock's within 10 ps of 65.1 ps and
+38.3 ps. The clock report holds both, and gives each macro clock pin's arrival and slew.
 
 Verification
 ------------
