@@ -61,14 +61,14 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asserted asynchronously, released through the reset synchronizer of each domain"
 
-# project checks
-# make is given -o for the placed database, because a copy holds only the large built files listed under
-# needs, and make would otherwise run the flow again in it
 # release 1.3's own power target at the workload, 26% below release 1.2's 163.1 mW; it is not a locked limit
 [[goal]]
 figure = "power_mw"
 max = 120
 
+# project checks
+# make is given -o for the placed database, because a copy holds only the large built files listed under
+# needs, and make would otherwise run the flow again in it
 [[fault]]
 patch = "tests/faults/reset_sync_no_clear.patch"
 command = "make xcheck"
