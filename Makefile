@@ -23,7 +23,7 @@ ROUTED_DEF ?= $(BUILD)/final/belay_harq.def
 PIN_PLACES = doc/pin_places.csv
 
 .PHONY: all synth floorplan scan pdn spares place ci-flow flow-check flow-check-selftest check-floorplan check-floorplan-selftest \
-    power-sources power-sources-check power-sources-selftest early picture clean FORCE
+    power-sources power-sources-check power-sources-selftest early picture picture-final clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -160,6 +160,10 @@ early: $(PLACE_DIR)/place.odb
 
 picture: $(PLACE_DIR)/place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACE_DIR)/place.def PNG=$(PLACE_DIR)/place.png openroad -no_splash -exit flow/picture.tcl
+
+# the routed layout, as doc/images/layout.png shows it
+picture-final: $(ROUTED_DEF)
+	QT_QPA_PLATFORM=offscreen DEF=$(ROUTED_DEF) PNG=$(BUILD)/final/belay_harq.png openroad -no_splash -exit flow/picture.tcl
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PDN_DIR) $(SPARES_DIR) $(PLACE_DIR) $(BUILD)/selftest

@@ -33,21 +33,25 @@ dict for {group box} $groups {
     set cy [expr {($y0 + $y1) / 2}]
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]
 }
-# spares that a metal-only change uses, drawn as 12 um M6 squares, larger than their groups' marks
-if {[info exists ::env(USED_SPARES)]} {
-    set file [open $::env(USED_SPARES)]
-    gets $file
-    set half [expr {6 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-    while {[gets $file line] >= 0} {
-        set inst [$block findInst [lindex [split $line "\t"] 0]]
-        if {$inst eq "NULL"} { error "picture: no used spare [lindex [split $line "\t"] 0]" }
-        set box [$inst getBBox]
+# each macro's clock gate, found as the driver of the macro's clock pin, drawn as a 14 um square on M4 to M7, so that it shows above the density map
+set half [expr {7 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set gates 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+        set box [[$driver getInst] getBBox]
         set cx [expr {([$box xMin] + [$box xMax]) / 2}]
         set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]
+        foreach layer {M4 M5 M6 M7} {
+            odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]
+        }
+        incr gates
     }
-    close $file
 }
+puts "picture: $gates macro clock gates marked"
 set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.4}]
 save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
