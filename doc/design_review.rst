@@ -515,14 +515,14 @@ Found while building 1.3:
      - Covered by
    * - PR-4
      - The pin placer follows the netlist: laid out with the folded sources, the floorplan
-       moved 469 of 530 pins from 1.2's places (run b01).
+       moved 469 of 530 pins from 1.2's places (run b02).
      - high
      - The floorplan creates every pin from the committed table of 1.2's pins.
      - the pin comparison (make pin-places) and its self-test on a moved pin
    * - PR-5
      - scan_mode stays under case analysis through every electrical repair and gets no
        buffer tree, so nine clock-gate test enables saw 369 ps of slew against 320 (run
-       b01); the new gates made it worse.
+       b02); the new gates made it worse.
      - medium
      - scan_mode is freed for each electrical repair.
      - sign-off's electrical check
