@@ -163,6 +163,7 @@ picture: $(PLACE_DIR)/place.odb
 
 # the routed layout, as doc/images/layout.png shows it
 picture-final: $(ROUTED_DEF)
+	@mkdir -p $(BUILD)/final
 	QT_QPA_PLATFORM=offscreen DEF=$(ROUTED_DEF) PNG=$(BUILD)/final/belay_harq.png openroad -no_splash -exit flow/picture.tcl
 
 clean:

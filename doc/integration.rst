@@ -7,17 +7,15 @@ boundary: orientation, clocks, port budgets, resets, scan, the bump map and supp
 keep-out, the layers and the pin order. What is seen at the ports and registers is given in
 the interface specification, and the implementation plan in the specification.
 
-Every figure names the run that it comes from. Release 1.1 adds spare cells (Spare cells
-below) and is a fresh layout of the frozen netlist: the outline, pins, pin order, macro
-places, grid and bus plan are those of 1.0, while every cell's place, the clock tree and
-the routes are new. Run f08 is ``make signoff`` of 1.1 from a clean checkout; it ended in
-SIGNOFF PASS. Release 1.2 changes the function in the metal and via layers of that
-layout, with spare cells, and keeps every cell, place, pin, the pin order and the outline.
-Run e02 is ``make signoff`` of 1.2 from a clean checkout, which rebuilds the 1.1 layout
-and makes the change on it, and the hand-off views are built from its final database.
-The layout to integrate is that of release 1.2. A figure that the change does not touch
-(outline, pins, clock tree, bump map) is the same in both, and is given from f08. Release
-1.1 is rebuilt from its released commit (a556118), and 1.0.1 from its own.
+Every figure names the run that it comes from. The layout to integrate is that of release
+1.3, a new layout of release 1.2's function with gated macro and register clocks, which
+lowers the power at the workload from 163.1 to 95.2 mW. Its outline, ports, pin places,
+pin order and bump map are those of 1.2 (and of 1.0 and 1.1), so an SoC integrating 1.2
+takes 1.3's abstract unchanged. Every cell's place, the clock tree and the routes are new,
+and the views are delivered again. Run f09 is ``make signoff`` of 1.3 from a clean
+checkout; it ended in SIGNOFF PASS, and the hand-off views are built from its final
+database. Release 1.2 (run e02, a metal-only change of the 1.1 layout of run f08) is
+rebuilt from its released commit 6a59566, 1.1 from a556118, and 1.0.1 from its own.
 
 .. contents::
    :local:
@@ -110,7 +108,9 @@ Clocks
      - APB, and scan chain 15
 
 Both clock pins sit at the south edge (pin order below). Each clock has its own tree inside
-the block, rooted at its pin; the macro clock pins hang on the register tree. The block's
+the block, rooted at its pin. Each macro clock pin is driven by its own clock gate beside
+it (ICGx8DC), which the register tree feeds, and which passes an edge only in a cycle in
+which the macro port is accessed. The block's
 constraints carry 27 ps of setup and 8 ps of hold uncertainty on each clock and 5% on-chip
 variation, and every input, clocks included, is timed as driven by a BUFx2_ASAP7_75t_R.
 
@@ -120,7 +120,7 @@ balance the clock of its boundary registers to that mean, taking the block's clo
 sink with the mean insertion delay below. The skew across an interface's port registers is
 the spread that the block's own paths see around it.
 
-.. list-table:: Insertion delay and skew at the port registers, run f08 (``make clock-report``)
+.. list-table:: Insertion delay and skew at the port registers, run f09 (``make clock-report``)
    :header-rows: 1
    :widths: 16 10 10 20 9 20 9
 
@@ -134,55 +134,55 @@ the spread that the block's own paths see around it.
    * - ingest
      - core_clk
      - 149
-     - 289.4 / 308.3 / 310.5
-     - 21.1
-     - 178.0 / 189.1 / 191.2
-     - 13.2
+     - 304.8 / 311.6 / 320.8
+     - 16.0
+     - 190.5 / 195.3 / 200.8
+     - 10.3
    * - commands
      - core_clk
      - 108
-     - 289.4 / 299.2 / 301.6
-     - 12.3
-     - 178.0 / 183.4 / 185.5
-     - 7.6
+     - 299.5 / 305.8 / 308.9
+     - 9.4
+     - 189.1 / 192.2 / 194.8
+     - 5.7
    * - events
      - core_clk
      - 43
-     - 289.4 / 298.7 / 300.6
-     - 11.2
-     - 178.0 / 183.1 / 183.9
-     - 5.9
+     - 305.2 / 306.1 / 309.6
+     - 4.5
+     - 190.5 / 194.1 / 195.0
+     - 4.5
    * - output stream
      - core_clk
      - 178
-     - 289.4 / 312.5 / 328.0
-     - 38.6
-     - 178.0 / 194.0 / 201.6
-     - 23.6
+     - 302.4 / 312.7 / 340.6
+     - 38.2
+     - 185.8 / 190.9 / 203.0
+     - 17.1
    * - APB
      - apb_clk
      - 81
-     - 64.5 / 65.1 / 65.5
-     - 1.1
-     - 37.7 / 38.3 / 38.8
-     - 1.1
+     - 65.5 / 66.1 / 66.9
+     - 1.4
+     - 37.9 / 38.6 / 39.4
+     - 1.5
    * - all sinks (budget reference)
      - core_clk
      - 16,697
-     - 289.4 / 309.8 / 344.9
-     - 55.5
-     - 175.9 / 190.5 / 211.1
-     - 35.2
+     - 287.4 / 308.9 / 379.4
+     - 92.0
+     - 178.7 / 191.8 / 226.4
+     - 47.7
    * - all sinks (budget reference)
      - apb_clk
      - 92
-     - 64.5 / 65.1 / 65.5
-     - 1.1
-     - 37.7 / 38.3 / 38.8
-     - 1.1
+     - 65.5 / 66.1 / 66.9
+     - 1.4
+     - 37.9 / 38.6 / 39.4
+     - 1.5
 
 The figures are the arrival of the rising edge at each register's clock pin, measured from
-the edge at the block's clock pin, on the final database of f08 and its SPEF, one timing
+the edge at the block's clock pin, on the final database of f09 and its SPEF, one timing
 session a corner (SS: 0.63 V, 100 C; FF: 0.77 V, 0 C). Each is taken midway between the
 early and the late arrival, as the constraints' ``at_mean_arrival`` takes it, so the 5%
 derates cancel. A port register is a flip-flop whose D input an input of the interface
@@ -191,19 +191,25 @@ minus the least across them. The rows "all sinks" are every register and SRAM cl
 the clock as ``at_mean_arrival`` counts them: their mean is the point from which the port
 budgets count.
 
-* The SoC balances its boundary registers on core_clk to 309.8 ps (SS) and 190.5 ps (FF)
-  after the edge at clk, and those on apb_clk to 65.1 ps and 38.3 ps after the edge at
-  pclk, taking each clock pin as a sink of that insertion delay.
-* In each core interface the earliest port register is the core reset synchronizer's second
-  flop (u_core_rst.stage2_q, 289.4 ps at SS), which gates the handshake outputs. It is also
-  the port register farthest from its clock's mean, 20.4 ps at SS and 12.5 ps at FF. The
-  sign-off clocks check reads 19.6 ps at SS against a limit of 44.4 ps.
+* The SoC balances its boundary registers on core_clk to 308.9 ps (SS) and 191.8 ps (FF)
+  after the edge at clk, and those on apb_clk to 66.1 ps and 38.6 ps after the edge at
+  pclk, taking each clock pin as a sink of that insertion delay. An SoC balanced to 1.2's
+  figures (309.8 and 190.5 ps, 65.1 and 38.3 ps) stays within 1.3 ps of these, since the
+  layout holds each mean within 10 ps of 1.2's (a stage after routing sizes the root and
+  leaf buffers for it; specification, Release 1.3).
+* The sign-off clocks check reads 32.5 ps of port-register skew at SS against a limit of
+  44.4 ps; the port register farthest from the mean is in the output stream
+  (u_rm.skid_valid, 341.2 ps at SS).
+* The 26 macro clock pins arrive between 1.3 ps before and 70.6 ps after the registers'
+  mean at SS (1.4 ps before to 34.6 ps after at FF), with 33 to 37 ps of slew at SS. They
+  lie inside the block and count in the mean above.
 * The core clock's sinks include the 300 spare flops of the grid groups, and apb_clk's the
   four of the APB group.
 
-Run e02 (release 1.2) is signed off with +29.7 ps of setup slack (func, SS) and +7.8 ps of
-hold slack (shift, FF), extracted, in both modes at SS, TT and FF. Release 1.1 (f08) had
-+39.8 and +6.1 ps. The change's worst path ends at a counter bit of the APB registers.
+Run f09 (release 1.3) is signed off with +29.3 ps of setup slack (func, SS) and +9.4 ps of
+hold slack (FF, both modes), extracted, in both modes at SS, TT and FF. Release 1.2 (e02)
+had +29.7 and +7.8 ps. The 75 new clock gates' enables have at least 142 ps of setup and
+68 ps of hold slack at every corner and mode in the flow's timing of f09's final database.
 
 Port budgets
 ------------
@@ -365,7 +371,7 @@ flop has only an inverted output, and each stage takes the last one's QN, so a c
 length inverts: the bit shifted in comes out inverted after as many shift clocks as the
 chain has flops.
 
-.. list-table:: Chains of run f08 (placement log), spare flops included
+.. list-table:: Chains of runs f08 and f09 (placement logs, the same in both), spare flops included
    :header-rows: 1
 
    * - Chains
@@ -397,12 +403,20 @@ flush check shifts a pattern through every chain of the placed netlist this way.
 The block's Liberty views are written in the functional mode. In release 1.1 chains 0, 5,
 8 and 15 started at spare flops whose D is tied low, and in the shift mode the scan-input
 setup of chains 0 and 15 differed from the views' by 7.2 and 3.9 ps at SS (run record of
-f08). Release 1.2 moves the first function flop of each of those chains to its head, and
-its views agree with the block's own timing within 3 ps on every arc checked, scan_in[0]
-and scan_in[15] included, at SS and FF in both modes (run e02). The views give no hold
-arc for the scan inputs, so hold at scan_in is to be timed from the shift SDC view or by
-flat timing. The chains keep their lengths; only the order of their first flops changed,
-and a tester's chain description must be taken from release 1.2's netlist.
+f08). Release 1.2 moved the first function flop of each of those chains to its head by its
+change, and from release 1.3 the stitching itself puts a function flop at every chain
+head. 1.3's views agree with the block's own timing within 3 ps on every arc checked, at
+SS and FF in both modes (run f09). The views give no hold arc for the scan inputs, so
+hold at scan_in is to be timed from the shift SDC view or by flat timing. A new layout
+orders its chains anew, so a tester's chain description must be taken from release 1.3's
+netlist. In shift mode scan_mode forces every clock gate on, so every flop and macro is
+clocked in every cycle.
+
+What changed in the views from 1.2 to 1.3: the same ports, pins, pin shapes and arcs, with
+new values. The clock pins' loads are those of the same root buffer (BUFx24), and the
+insertion delays above moved by at most 1.3 ps. The clock gates inside the block are not
+visible in the views; a view's timing is that of the functional mode, with the gates'
+enables timed inside the block.
 
 Spare cells
 -----------
@@ -424,10 +438,9 @@ metal-only change of the block keeps its ports, pins, pin order, outline and bas
 (metal-only change procedure), so the SoC's floorplan and bump map stay valid through
 it, and only the block's routing layers and views are delivered again.
 
-Release 1.2 is such a change. It uses 26 spares (INVx1, NAND2x1, NOR2x1 and OAI22x1 from
-groups 03_00, 04_00, 04_01, 05_00 and the APB group, all in the centre of the band), and
-leaves 1,950 free. Their names and the nets that each joins are in the change's build
-folder (eco1/final/used_spares.tsv) and in the run record of e01.
+Release 1.2 was such a change, with 26 spares (run record of e01). Release 1.3 is a new
+layout of 1.2's function: its 76 groups stand again on the same grid, all 1,976 spares are
+free, and every spare flop is on an ungated clock.
 
 Bump map and supply
 -------------------
@@ -490,15 +503,17 @@ Supply:
      - one pin, M9 straps over the die
      - 39
 
-At the workload, SS, the block draws 163.1 mW (f08, and e02 for release 1.2), about 259 mA on each rail at 0.63 V,
-or on average 5.2 mA a VDD site and 6.6 mA a VSS site of this map.
+At the workload, SS, the block draws 95.2 mW (f09, release 1.3; 163.1 mW in 1.2), about
+151 mA on each rail at 0.63 V, or on average 3.0 mA a VDD site and 3.9 mA a VSS site of
+this map. Of the 95.2 mW, 60 mW are the fixed figures that the power settings give the
+macros whatever their activity (4 mW a bank, 1.5 mW each other macro).
 
 The static drop is held to 3% of each rail at SS (18.9 mV). Because the bumps land on the
 block's own M9 straps, with no SoC grid between, the block's measured drop is the whole
-on-die drop, and the SoC's budget ends at the bump. In f08 and e02 the drop is 1.66% on VDD
-(10.5 mV) and 2.49% on VSS (15.7 mV), worst at the supply pins of the code-block register
-files on the south edge (u_cbbuf.g_slice[2] and g_slice[3]), which draw about 6 mW each.
-The worst standard cell reads 4.9 mV on VDD and 5.5 mV on VSS.
+on-die drop, and the SoC's budget ends at the bump. In f09 the drop is 0.70% on VDD
+(4.41 mV) and 1.04% on VSS (6.53 mV), worst at the supply pins of the code-block register
+files on the south edge (u_cbbuf.g_slice[2] and g_slice[3]). In 1.2 (e02), with every
+macro clocked in every cycle, it was 1.66% and 2.49%.
 
 Keep-out
 --------
@@ -543,7 +558,9 @@ Pin order
 ``doc/pin_order.csv`` lists every signal pin with its direction, edge, layer and position,
 sorted by edge and by position along it (``make pin-order`` writes it from the routed DEF;
 the committed copy is from f04, and ``make pin-order`` on f08's layout found the same pins
-and positions). Positions
+and positions). From release 1.3 the floorplan creates every pin from
+``doc/pin_places.csv``, 1.2's pins with their layers and shapes, and ``make pin-places``
+finds f09's routed pins and die equal to it. Positions
 run from the die's lower-left corner: y on the west and east edges, x on the south edge.
 
 .. list-table:: Pins by interface, run f04 (``doc/pin_order.csv``)

@@ -1,6 +1,56 @@
 Belay-HARQ release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of release 1.2's function that lowers the power at the
+workload from 163.1 to 95.2 mW, 42% less, against a target of at most 120 mW. It is the
+layout to integrate. Its outline, ports, pin places, pin order and bump map are 1.2's, so an
+SoC integrating 1.2 takes 1.3's abstract unchanged, and the mean insertion delay of each
+clock stays within 1.3 ps of 1.2's. CAPABILITY still reads version 2.
+
+What is new:
+
+* Every SRAM macro's clock is gated by its own access enable (ce for the twelve banks and
+  the two tables, wen and ren for each register file's two clocks), with scan_mode forcing
+  every gate on. A wrapper assertion holds that every access cycle has a gated edge.
+  This took the macros' own power from 81.8 to 15.7 mW (runs b02 and t01).
+* The schedule queue's 32 entries, the event FIFO's 16 entries and the event output data
+  are clocked only in a cycle that loads them, 2.0 mW less (run t03).
+* Each macro gate (ICGx8DC) stands beside its clock pin and drives it alone. A new stage
+  after routing sizes the clock's root and leaf buffers to hold the core clock's mean
+  insertion delay to 1.2's (308.9 ps against 309.8 ps at SS).
+* The floorplan creates every pin from ``doc/pin_places.csv`` (1.2's pins, recorded from a
+  rebuild of 6a59566), because the pin placer followed the netlist and moved 469 of 530
+  pins (run b02). ``make pin-places`` compares a layout's pins and die with it.
+* The stitching puts a function flop at every chain head, and the views check is one of
+  the sign-off checks.
+* scan_mode gets a buffer tree, which it lacked (nine clock-gate test enables over the
+  slew limit in run b02).
+* The 1.2 patches are folded into rtl/ and tb/; the metal-only change stages, the base
+  digests and the change's configuration have left the main line.
+* New checks: the clock report's macro pins and its bar on the mean insertion delays, the
+  power breakdown, the pin places, a unit bench of the SRAM wrappers' gates and a unit
+  bench of a core reset with every gated bank loaded, each with a self-test.
+* Review rows PR-1 to PR-6.
+
+The repair and hold buffers (about 14,800, 1.4% of the power) were read by cause and kept,
+and no cell was moved to a higher threshold voltage, because the standard cells' leakage
+is 0.56 mW in all (run record of t01 to t03).
+
+=================================================  ==================================
+Power at the workload, SS                          95.2 mW, of which 60 mW fixed macro figures (f09)
+Setup slack, SS, func and shift                    +29.3 ps, +655.9 ps (f09)
+Hold slack, FF, func and shift                     +9.4 ps, +9.4 ps (f09)
+core_clk mean insertion, SS and FF                 308.9 ps, 191.8 ps (f09; 1.2: 309.8, 190.5)
+apb_clk mean insertion, SS and FF                  66.1 ps, 38.6 ps (f09; 1.2: 65.1, 38.3)
+Static drop, VDD and VSS                           0.70%, 1.04% (f09)
+SLVT share                                         3.32% (f09)
+Cells after synthesis, in the final layout         76,895; 95,608 standard cells (f09)
+Encode rate, bench cycles                          246 cycles a code block, ratio 0.683 (f09)
+=================================================  ==================================
+
 Release 1.2
 -----------
 

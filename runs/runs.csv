@@ -24,3 +24,9 @@ r03,9734535 (layout of f08),SIGNOFF PASS (--release),76818 synthesized (final: 8
 e01,c7904cc + eco/rtl.patch (change stages of d70f4c0 and 26fb54d; working build),routed change; sign-off without function checks,76818 synthesized (final: 89766 function + 1976 spare; 26 spares used),13769 cells + macros,29.7,0.0,7.8,0 (incremental route of 71 nets),0 (deck and router),2026-12-23-e01-eco1.rst
 e02,a9cc6c7 (clean clone; release 1.2),SIGNOFF PASS (make signoff --record),76818 synthesized (final: 89766 function + 1976 spare; 26 spares used),13769 cells + macros,29.7,0.0,7.8,0 (incremental route of 71 nets),0 (deck and router),2026-12-23-e02-release-1.2.rst
 r04,22ad549 (layout of e02),SIGNOFF PASS (--release),76818 synthesized (final: 89766 function + 1976 spare; 26 spares used),13769 cells + macros,29.7,0.0,7.8,as e02,as e02,2026-12-23-r04-release.rst
+k01,6a59566 (clean clone; floorplan of release 1.2),floorplan (pins recorded in doc/pin_places.csv),76818 synthesized,not placed,not timed,not timed,not timed,not routed,not routed,2026-12-24-b02-baseline-1.3.rst
+b02,3e57be4 (folded 1.2 sources on the 1.1 flow; power baseline),SIGNOFF FAIL (electrical: scan_mode slew; make signoff),77142 synthesized,13944 cells + macros,36.5,0.0,9.9,0 (free tracks at 35 edges),0 (deck and router),2026-12-24-b02-baseline-1.3.rst
+t01,9da89b2 with the flow of 788ee78 (macro gates; working clone),final and views; sign-off power/slack/clocks/electrical (electrical failed),76801 synthesized (flow count),not read,27.9,0.0,6.1,0 (free tracks at 18 edges),0 (router),2026-12-24-t01-t03-power-measures.rst
+t02,a8f5219 (ICGx8DC gates; working clone),final; views stopped (2 clock pins over 60 ps at TT); clock mean +13.8 ps,76801 synthesized (flow count),not read,flow 23.3,0.0,flow 10.1,0 (free tracks at 13 edges),0 (router),2026-12-24-t01-t03-power-measures.rst
+t03,78c2631 and the trim stage of 1a869ef (register gates; working clone),final and views; sign-off power/slack/clocks/electrical pass,76895 synthesized,14147 cells + macros,29.3,0.0,9.4,0 (free tracks at 16 edges),0 (router),2026-12-24-t01-t03-power-measures.rst
+f09,d313f99 (clean clone; release 1.3),SIGNOFF PASS (make signoff --record),76895 synthesized (final: 95608 standard cells with 1976 spares),14147 cells + macros,29.3,0.0,9.4,0 (free tracks at 16 edges),0 (deck and router),2026-12-24-f09-release-1.3.rst
