@@ -5,7 +5,10 @@ A metal-only change alters the block's function by connecting spare cells of rel
 to the function's nets and routing those nets again, with every base layer, every cell's
 place and the fill left as they are. It is made on the signed-off 1.1 routed database, as
 make rebuilds it from the frozen sources, and on nothing else. Release 1.2 is the first
-such change, and the stages below are those that it runs (make targets eco1-*).
+such change, and the stages below are those that it ran (make targets eco1-*). They and
+their scripts under eco/ stand in 1.2's released commit, 6a59566; the main line folded the
+change into its sources for release 1.3, and a later metal-only change would bring its own
+stages on the layout that it changes.
 
 Inputs
 ------

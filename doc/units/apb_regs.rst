@@ -200,8 +200,8 @@ are placed away from the APB block. An increment is counted one cycle after it i
 presented. When a write to the counter is performed at the same edge, the counter is
 loaded with the increment in its input register (release 1.2), or cleared and the
 increment lost (release 1.1). The sum is {1'b0, count} plus a 4-bit increment, and its
-carry selects all ones. Release 1.2 changes this unit only through the patch in eco/,
-applied to a copy of the frozen RTL: the counter write and CAPABILITY's version (2).
+carry selects all ones. Release 1.2 changed this unit, and only it, in the counter write
+and CAPABILITY's version (2); from release 1.3 that change stands in rtl/apb_regs.sv.
 
 Requests that meet
 ^^^^^^^^^^^^^^^^^^
