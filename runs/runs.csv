@@ -30,3 +30,4 @@ t01,9da89b2 with the flow of 788ee78 (macro gates; working clone),final and view
 t02,a8f5219 (ICGx8DC gates; working clone),final; views stopped (2 clock pins over 60 ps at TT); clock mean +13.8 ps,76801 synthesized (flow count),not read,flow 23.3,0.0,flow 10.1,0 (free tracks at 13 edges),0 (router),2026-12-24-t01-t03-power-measures.rst
 t03,78c2631 and the trim stage of 1a869ef (register gates; working clone),final and views; sign-off power/slack/clocks/electrical pass,76895 synthesized,14147 cells + macros,29.3,0.0,9.4,0 (free tracks at 16 edges),0 (router),2026-12-24-t01-t03-power-measures.rst
 f09,d313f99 (clean clone; release 1.3),SIGNOFF PASS (make signoff --record),76895 synthesized (final: 95608 standard cells with 1976 spares),14147 cells + macros,29.3,0.0,9.4,0 (free tracks at 16 edges),0 (deck and router),2026-12-24-f09-release-1.3.rst
+r05,519d787 (layout of f09),SIGNOFF PASS (--release),76895 synthesized (final: 95608 standard cells with 1976 spares),14147 cells + macros,29.3,0.0,9.4,as f09,as f09,2026-12-24-r05-release.rst
