@@ -51,6 +51,18 @@ Cells after synthesis, in the final layout         76,895; 95,608 standard cells
 Encode rate, bench cycles                          246 cycles a code block, ratio 0.683 (f09)
 =================================================  ==================================
 
+Run f09, ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of d313f99, ended in
+``SIGNOFF PASS belay_harq: 29 passed`` (not applicable: frozen, antenna, rebuilt, levels,
+record), with the power goal met, and every project check passed on its layout, the views
+check, the pin places and the clock report among them. The release run (``signoff run
+--release``, run r05) passed on commit 519d787 with f09's layout: ``SIGNOFF PASS
+belay_harq: 30 passed``, with the lock and the recorded figures compared. The released
+commit of 1.3 is 63df81b, the commit on main that adds r05's record.
+
+What 1.3 leaves open: the macro clock pins arrive up to 70.6 ps after the registers' mean
+at SS (banks 7 and 9, fed through clock repeaters), within sign-off's bars; the clock trim
+stage reaches about 20 ps either way; and no threshold-voltage recovery was made.
+
 Release 1.2
 -----------
 

@@ -28,7 +28,7 @@ that f09 recorded. It took 25 minutes (1,517 s), beside a CI run for its first 1
 
 Nothing was open: ``tb/pending`` holds only the held file's own line, under which nothing
 fails. The figures equal f09's. The released commit of 1.3 is the commit that adds this
-record; it changes only run records after 519d787.
+record, 63df81b; after 519d787 it changes only documents and run records.
 
 CI (``.ci/run``) passed on a clean clone of 519d787 with an empty HOME in 689 s, 8 steps:
 the test command, the two unit bench self-tests, the counters' deposit bench, the flow to

@@ -61,8 +61,12 @@ patches folded in, and the held sign-off bench is 1.2's, unchanged.
 `SIGNOFF PASS belay_harq: 29 passed` (not applicable: frozen, antenna, rebuilt, levels,
 record), with the lock compared, the power goal met and 18 of 18 faults, and every project
 check passed. It recorded 1.3's figures in `runs/signoff.csv`. The release run r05
-(`signoff run --release`) runs on commit 519d787 with f09's layout; its result is in its
-run record once it has ended.
+(`signoff run --release`) then passed on commit 519d787 with f09's layout (`SIGNOFF PASS
+belay_harq: 30 passed`), with the lock and the recorded figures compared. The released
+commit of 1.3 is 63df81b, which adds r05's record; the commits after d313f99 change only
+documents, run records, the picture target and the label line of the pin table. CI
+(`.ci/run`) passed on a clean clone of 519d787 with an empty HOME in 689 s. The pending
+list (`tb/pending`) holds only the held file's own line.
 
 Release 1.2 is rebuilt from its released commit 6a59566 and release 1.1 from a556118
 (`git checkout` in a clean clone, then `make signoff`); release 1.0.1 from ebf0b86.
@@ -82,12 +86,12 @@ Closed:
   and the sign-off run with the project's checks (`make signoff`);
 * the power baseline (run b02) and each measure's effect (runs t01 to t03), with the power
   breakdown script;
-* releases 1.0 (e9cc056), 1.0.1 (ebf0b86), 1.1 (a556118) and 1.2 (6a59566); a clone of main
+* releases 1.0 (e9cc056), 1.0.1 (ebf0b86), 1.1 (a556118), 1.2 (6a59566) and 1.3 (63df81b,
+  release run r05); a clone of main
   holds no tag, so releases are named by commit.
 
 Open:
 
-* The release run r05 of 1.3 was still running when this README was written.
 * The macro clock pins arrive between 1.3 ps before and 70.6 ps after the registers' mean at
   SS; the two latest (banks 7 and 9) are fed through clock repeaters. Sign-off passes with
   them, but the gates' feeds are chosen by distance, not by arrival.
