@@ -355,11 +355,12 @@ register path, so its wire is the design's largest single delay.
 Clock, power and test
 ---------------------
 
-One core clock tree is rooted at the south-centre pin. The bank and register-file clock
-pins are hung on the register tree rather than a separate macro tree, and every clock
-pin, macros included, is held to 60 ps of slew at the typical corner. Integrated clock
-gates sit on the encoder engines, the segmenter, the rate matcher and the station groups,
-and scan_mode forces each gate's test enable. scan_mode also bypasses both reset
+One core clock tree is rooted at the south-centre pin. Each bank, table and register-file
+clock pin is driven by its own clock gate beside it (release 1.3), fed from the register
+tree rather than a separate macro tree, and every clock pin, macros included, is held to
+60 ps of slew at the typical corner. Integrated clock gates also sit on the encoder
+engines, the segmenter, the rate matcher, the station groups and, from release 1.3, the
+schedule queue's and event FIFO's entries, and scan_mode forces each gate's test enable. scan_mode also bypasses both reset
 synchronizers, so in test mode each reset pin drives its domain's reset directly and a
 tester controls the reset without the two-edge delay. The APB logic has its own small tree. A clock gate or register that the tree builder leaves more than 40 um from its leaf
 buffer gets a repeater halfway along a path that misses the keep-out, because the router
