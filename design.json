@@ -43,8 +43,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.8888,
-      "target_ns": 0.8888
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "pclk",

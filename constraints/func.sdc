@@ -1,5 +1,5 @@
 # clocks
-create_clock -name core_clk -period 888.8 [get_ports clk]
+create_clock -name core_clk -period 800 [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -59,9 +59,9 @@ set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr
 
 # scan, south
 # the scan ports carry nothing while scan_en is low and have no budget in this mode, so they get only a bound
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 800 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # the chain ends at the scan outputs, bounded alike
-set_max_delay 888.8 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay 800 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # no hold relation to an outside clock exists for an unbudgeted scan input
 set_false_path -hold -from [get_ports {scan_in[*]}]
 # nor for an unbudgeted scan output
@@ -69,15 +69,15 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # resets
 # asserted asynchronously and released through a synchronizer, so only the wire is bounded
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # the synchronizer flops take the reset on their clear pins, and removal is met by their own release stage
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # crossings
 # core data reaches the apb side only through a synchronizer or held behind the ack toggle
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # apb data reaches the core only through a synchronizer or held behind the request toggle
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # hold between asynchronous clocks has no fixed edge to check against, and the bound above stays
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # hold between asynchronous clocks, apb to core

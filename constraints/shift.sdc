@@ -58,9 +58,9 @@ set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslv
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # functional crossings stay bounded as in the functional mode, since no chain crosses between the clocks
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # apb to core crossings
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # hold between asynchronous clocks, core to apb
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # hold between asynchronous clocks, apb to core

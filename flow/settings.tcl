@@ -91,8 +91,8 @@ set clock_cluster_diameter 40
 set clock_ndr root_only
 set macro_clock_pins {clk wclk rclk}
 set macro_clock_gate ICGx8DC_ASAP7_75t_L
-# release 1.2's mean insertion delay of core_clk at SS, from which the SoC balances its boundary registers
-set clock_insertion_target 309.8
+# release 1.3's mean insertion delay of core_clk at SS, from which the SoC balances its boundary registers
+set clock_insertion_target 308.9
 set clock_trim_tolerance 3.0
 set clock_root_sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
     BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L}

@@ -61,7 +61,12 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asserted asynchronously, released through the reset synchronizer of each domain"
 
-# release 1.3's own power target at the workload, 26% below release 1.2's 163.1 mW; it is not a locked limit
+# release 1.4's speed grade: the core clock at 1.25 GHz, inside the locked limit of 888.8 ps
+[[goal]]
+figure = "period_ns"
+max = 0.800
+
+# release 1.3's own power target at the workload, held at 1.4's clock; it is not a locked limit
 [[goal]]
 figure = "power_mw"
 max = 120

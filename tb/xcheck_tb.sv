@@ -2,7 +2,7 @@
 
 module xcheck_tb;
 
-  localparam real CORE_PERIOD = 0.8888;
+  localparam real CORE_PERIOD = 0.8;
   localparam real APB_PERIOD = 10.0;
   localparam int RESET_APB_CYCLES = 8;
   localparam int SETTLE_CYCLES = 4;

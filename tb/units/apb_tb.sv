@@ -870,6 +870,7 @@ module apb_tb;
   end
 
   initial begin
+    run_config(0.8, 10.0);
     run_config(0.8888, 10.0);
     run_config(0.7, 13.7);
     run_config(1.13, 7.31);
