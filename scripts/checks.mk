@@ -256,8 +256,8 @@ CLOCK_REPORT_SPEF ?= $(BUILD)/final/belay_harq.spef
 CLOCK_REPORT_CORNERS = slow fast
 CLOCK_REPORT_DIR = $(CHECKS_DIR)/clock_report
 
-# mean insertion delays of release 1.2 (integration notes, Clocks), from which the SoC balances its boundary registers
-CLOCK_REFERENCE = core_clk:slow:309.8 core_clk:fast:190.5 apb_clk:slow:65.1 apb_clk:fast:38.3
+# mean insertion delays of release 1.3 (integration notes, Clocks), from which the SoC balances its boundary registers
+CLOCK_REFERENCE = core_clk:slow:308.9 core_clk:fast:191.8 apb_clk:slow:66.1 apb_clk:fast:38.6
 
 clock-report: $(foreach corner,$(CLOCK_REPORT_CORNERS),$(CLOCK_REPORT_DIR)/$(corner).tsv)
 	@$(PYTHON) scripts/clock_table.py $^ $(addprefix --reference ,$(CLOCK_REFERENCE)) > $(CLOCK_REPORT_DIR)/clock_report.txt; \
@@ -318,3 +318,20 @@ region-slack:
 	    $(PNR) flow/region_slack.tcl > $(CHECKS_DIR)/region_slack_$$mode.log 2>&1 \
 	    || { tail -5 $(CHECKS_DIR)/region_slack_$$mode.log; exit 1; }; \
 	    grep '^region slack:' $(CHECKS_DIR)/region_slack_$$mode.log; done
+
+# failing endpoints by band region and path class (port, macro, bus station, clock gate enable, logic), setup at SS
+# and hold at FF in both modes; PATH_CLASSES_DB and PATH_CLASSES_SPEF name another layout, such as 1.3's at 800 ps
+PATH_CLASSES_DB ?= $(BUILD)/final/belay_harq.odb
+PATH_CLASSES_SPEF ?= $(FINAL_SPEF)
+PATH_CLASSES_BELOW ?= 0
+PATH_CLASSES_DIR ?= $(CHECKS_DIR)/path_classes
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(PATH_CLASSES_DIR)
+	@for mode in func shift; do for corner in slow fast; do \
+	    IN_DB=$(PATH_CLASSES_DB) SPEF=$(PATH_CLASSES_SPEF) SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner \
+	    SLACK_BELOW=$(PATH_CLASSES_BELOW) DETAIL_FILE=$(PATH_CLASSES_DIR)/$${mode}_$$corner.tsv \
+	    $(PNR) flow/path_classes.tcl > $(PATH_CLASSES_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(PATH_CLASSES_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	    grep '^path classes:' $(PATH_CLASSES_DIR)/$${mode}_$$corner.log; done; done
