@@ -23,6 +23,8 @@ define UNIT_RUNS
 apb apb_tb -
 ctrl ctrl_tb -
 ctrl_reset ctrl_reset_tb -
+event_port event_port_tb - +seed=1
+event_port_seed2 event_port_tb - +seed=2
 ingest ingest_tb -
 ldpc_enc ldpc_enc_tb -
 macro_gates macro_gates_tb -
@@ -35,12 +37,15 @@ segmenter_reset segmenter_tb seed1 +seed=1 +reset_at=1500
 segmenter_throughput segmenter_tb throughput +throughput
 rate_match_seed1 rate_match_tb seed1 +seed=1
 rate_match_seed5_slow rate_match_tb seed5 +seed=5 +valid=20 +ready=10
+rate_match_ready_toggle rate_match_tb seed1 +seed=1 +ready_toggle
+rate_match_ready_toggle_phase1 rate_match_tb seed1 +seed=1 +ready_toggle +ready_phase=1
+rate_match_ready_stall rate_match_tb seed1 +seed=1 +ready_stall=300
 rate_match_reset rate_match_tb seed2 +seed=2 +reset_at=3000
 rate_match_throughput rate_match_tb throughput +throughput
 endef
 export UNIT_RUNS
 
-.PHONY: test-units macro-gates-selftest ctrl-reset-selftest bus-latency bus-latency-selftest bench bench-build bench-deposit
+.PHONY: test-units macro-gates-selftest ctrl-reset-selftest stream-ready-selftest bus-latency bus-latency-selftest bench bench-build bench-deposit
 
 # a log passes when the run exited 0, printed no fail line and its last verdict line is the pass line
 # $(1) log, $(2) pass line, $(3) fail pattern
@@ -122,6 +127,34 @@ ctrl-reset-selftest: $(CTRL_RESET_SELFTEST_DIR)/sources.f
 	    grep -q '^UNIT FAIL' $$log && \
 	    echo "ctrl-reset-selftest: rejected as it should be" || \
 	    { echo "ctrl-reset-selftest: the run did not fail on the broken gate: $$(tail -1 $$log)"; exit 1; }; fi
+
+# both stream benches must reject a unit that takes its tready a cycle late, made by the define
+# STREAM_READY_LATE, with a duplicated or lost beat
+STREAM_READY_SELFTEST_DIR = $(UNIT_DIR)/stream_ready_selftest
+STREAM_READY_BENCHES = event_port_tb rate_match_tb
+
+$(STREAM_READY_SELFTEST_DIR)/%/sources.f: tb/units/%.f FORCE
+	@mkdir -p $(@D)
+	@{ echo +define+STREAM_READY_LATE; cat $<; } > $@
+
+stream-ready-selftest: $(foreach top,$(STREAM_READY_BENCHES),$(STREAM_READY_SELFTEST_DIR)/$(top)/sources.f)
+	@dir=$(STREAM_READY_SELFTEST_DIR); \
+	rm -rf $$dir/vectors; \
+	$(PYTHON) tb/units/gen_chain_vectors.py --out $$dir/vectors --seed 1 > $$dir/vectors.log 2>&1 || \
+	    { echo "stream-ready-selftest: no vectors: $$(tail -1 $$dir/vectors.log)"; exit 1; }; \
+	wrong=0; \
+	for top in $(STREAM_READY_BENCHES); do \
+	    log=$$dir/$$top/run.log; \
+	    rm -f $$log; \
+	    if CHECK_TOP=$$top CHECK_SOURCES=$$dir/$$top/sources.f CHECK_DIR=$$dir/$$top \
+	        timeout $(BENCH_TIMEOUT_S) $(CHECK_SIM_RTL) +seed=1 +vectors=$$dir/vectors > $$log 2>&1 && \
+	        $(call bench_judge,$$log,UNIT PASS,UNIT FAIL); then \
+	        echo "stream-ready-selftest: $$top accepted a tready taken a cycle late"; wrong=$$((wrong + 1)); \
+	    elif grep -m1 -E '(duplicate|lost) beat:' $$log && grep -q '^UNIT FAIL$$' $$log; then :; \
+	    else echo "stream-ready-selftest: $$top did not fail on a duplicated or lost beat: $$(tail -1 $$log)"; \
+	        wrong=$$((wrong + 1)); fi; \
+	done; \
+	test $$wrong -eq 0 && echo "stream-ready-selftest: rejected as it should be"
 
 # bus latency, with the design's RTL and the macro models
 $(BENCH_DIR)/bus_latency/sources.f: $(RTL_FILES) $(BENCH_MODELS) tb/belay_harq_tb_pkg.sv tb/bus_latency_tb.sv FORCE

@@ -1,5 +1,8 @@
 `timescale 1ns/1ps
 
+// with STREAM_READY_LATE defined, the unit sees out_tready one cycle late, as a unit that
+// registers its ready input would, and the bench must fail
+
 module rate_match_tb;
 
   import belay_pkg::*;
@@ -7,6 +10,9 @@ module rate_match_tb;
   localparam int MAX_CBS = 1024;
   localparam int MAX_COLUMNS = 66 * MAX_CBS;
   localparam int MAX_BEATS = 65536;
+  localparam int MAX_REPORTED = 20;
+  localparam int MAX_WINDOW = 16;
+  localparam int MAX_SKIP = 32;
 
   // run options
   string vectors;
@@ -14,6 +20,9 @@ module rate_match_tb;
   bit throughput;
   int valid_percent;
   int ready_percent;
+  bit ready_toggle;
+  int ready_phase;
+  int ready_stall;
   int unsigned seed;
 
   // vectors
@@ -44,6 +53,7 @@ module rate_match_tb;
   logic out_tlast;
   logic out_tvalid;
   logic out_tready = 1'b0;
+  logic port_tready;
   logic txd_valid;
   logic [7:0] txd_process;
   logic [1:0] txd_rv;
@@ -65,22 +75,41 @@ module rate_match_tb;
     .out_tuser(out_tuser),
     .out_tlast(out_tlast),
     .out_tvalid(out_tvalid),
-    .out_tready(out_tready),
+    .out_tready(port_tready),
     .txd_valid(txd_valid),
     .txd_process(txd_process),
     .txd_rv(txd_rv)
   );
 
+  // ready at the unit's port
+`ifdef STREAM_READY_LATE
+  logic ready_late = 1'b0;
+
+  always @(posedge clk) ready_late <= out_tready;
+
+  assign port_tready = ready_late;
+`else
+  assign port_tready = out_tready;
+`endif
+
   always #0.5 clk = !clk;
 
   int cycle = 0;
   int errors = 0;
+  int order_errors = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
   function automatic void fail(string text);
     errors++;
-    if (errors <= 20) $display("ERROR cycle %0d: %s", cycle, text);
+    if (errors <= MAX_REPORTED) $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  // order errors have their own report limit, so that they still show after a run of other errors
+  function automatic void fail_order(string text);
+    errors++;
+    order_errors++;
+    if (order_errors <= MAX_REPORTED) $display("ERROR cycle %0d: %s", cycle, text);
   endfunction
 
   function automatic bit chance(int percent);
@@ -180,28 +209,30 @@ module rate_match_tb;
   always @(posedge clk) in_reset <= !rst_n;
   int last_beat_cycle [$];
 
-  task automatic check_beat();
-    cb_desc_t desc;
-    int beats;
-    bit last;
+  typedef struct packed {
+    logic [127:0] data;
     logic [15:0] keep;
     logic [15:0] user;
+    logic last;
+  } beat_t;
+
+  function automatic beat_t expected_beat(int index, int beat);
+    cb_desc_t desc;
+    beat_t want;
     int bytes;
-    desc = desc_of(out_cb);
-    beats = beats_of(out_cb);
-    last = (out_beat == beats - 1);
+    desc = desc_of(index);
     bytes = (desc.er == 0) ? 0 : (int'(desc.er) % 128 == 0) ? 16 : (int'(desc.er) % 128 + 7) / 8;
-    keep = last ? 16'((32'd1 << bytes) - 1) : 16'hFFFF;
-    user = {4'd0, desc.rv, desc.process, desc.last_cb, desc.first_cb && out_beat == 0};
-    if ($isunknown({out_tdata, out_tkeep, out_tuser, out_tlast})) fail("output beat with unknown bits");
-    if (out_tdata !== beat_mem[beat_offset[out_cb] + out_beat]) begin
-      fail($sformatf("code block %0d beat %0d of %0d: %h, expected %h", out_cb, out_beat, beats, out_tdata,
-        beat_mem[beat_offset[out_cb] + out_beat]));
-    end
-    if (out_tkeep !== keep) fail($sformatf("code block %0d beat %0d tkeep %h, expected %h", out_cb, out_beat, out_tkeep, keep));
-    if (out_tlast !== last) fail($sformatf("code block %0d beat %0d tlast %b", out_cb, out_beat, out_tlast));
-    if (out_tuser !== user) fail($sformatf("code block %0d beat %0d tuser %h, expected %h", out_cb, out_beat, out_tuser, user));
-    if (!last) begin
+    want.last = (beat == beats_of(index) - 1);
+    want.data = beat_mem[beat_offset[index] + beat];
+    want.keep = want.last ? 16'((32'd1 << bytes) - 1) : 16'hFFFF;
+    want.user = {4'd0, desc.rv, desc.process, desc.last_cb, desc.first_cb && beat == 0};
+    return want;
+  endfunction
+
+  task automatic next_beat();
+    cb_desc_t desc;
+    desc = desc_of(out_cb);
+    if (out_beat != beats_of(out_cb) - 1) begin
       out_beat++;
       return;
     end
@@ -216,6 +247,91 @@ module rate_match_tb;
     out_cb++;
     packets++;
   endtask
+
+  beat_t last_taken;
+  bit taken_any = 1'b0;
+  int beats_taken = 0;
+  int duplicates = 0;
+  int lost = 0;
+
+  task automatic check_beat();
+    beat_t seen;
+    beat_t want;
+    int beats;
+    int skip_cb;
+    int skip_beat;
+    int missing;
+    seen = {out_tdata, out_tkeep, out_tuser, out_tlast};
+    want = expected_beat(out_cb, out_beat);
+    beats = beats_of(out_cb);
+    beats_taken++;
+    if ($isunknown(seen)) fail("output beat with unknown bits");
+
+    // a repeated or skipped beat is told from a wrong one by the beats around it
+    if (seen !== want && taken_any && seen === last_taken) begin
+      duplicates++;
+      fail_order($sformatf("duplicate beat: code block %0d beat %0d of %0d repeats the beat before it", out_cb, out_beat, beats));
+      return;
+    end
+    if (seen !== want) begin
+      skip_cb = out_cb;
+      skip_beat = out_beat;
+      missing = 0;
+      for (int ahead = 1; ahead <= MAX_SKIP; ahead++) begin
+        if (skip_beat == beats_of(skip_cb) - 1) begin
+          skip_cb++;
+          skip_beat = 0;
+        end else begin
+          skip_beat++;
+        end
+        if (skip_cb >= cb_count) break;
+        if (seen === expected_beat(skip_cb, skip_beat)) begin
+          missing = ahead;
+          break;
+        end
+      end
+      if (missing > 0) begin
+        lost += missing;
+        fail_order($sformatf("lost beat: %0d beat(s) missing, the first code block %0d beat %0d of %0d", missing, out_cb, out_beat, beats));
+        repeat (missing) next_beat();
+        want = seen;
+        beats = beats_of(out_cb);
+      end
+    end
+    last_taken = seen;
+    taken_any = 1'b1;
+
+    if (out_tdata !== want.data) begin
+      fail($sformatf("code block %0d beat %0d of %0d: %h, expected %h", out_cb, out_beat, beats, out_tdata, want.data));
+    end
+    if (out_tkeep !== want.keep) fail($sformatf("code block %0d beat %0d tkeep %h, expected %h", out_cb, out_beat, out_tkeep, want.keep));
+    if (out_tlast !== want.last) fail($sformatf("code block %0d beat %0d tlast %b", out_cb, out_beat, out_tlast));
+    if (out_tuser !== want.user) fail($sformatf("code block %0d beat %0d tuser %h, expected %h", out_cb, out_beat, out_tuser, want.user));
+    next_beat();
+  endtask
+
+  // out_tready patterns
+  int stall_left = 0;
+  int open_left = 0;
+  int output_waits = 0;
+
+  function automatic logic next_ready();
+    if (throughput) return 1'b1;
+    if (ready_toggle) return 1'((cycle + ready_phase) % 2);
+    if (ready_stall > 0) begin
+      if (stall_left == 0 && open_left == 0) begin
+        stall_left = ready_stall;
+        open_left = 1 + $urandom % MAX_WINDOW;
+      end
+      if (stall_left > 0) begin
+        stall_left--;
+        return 1'b0;
+      end
+      open_left--;
+      return 1'b1;
+    end
+    return chance(ready_percent);
+  endfunction
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -232,9 +348,10 @@ module rate_match_tb;
         else check_beat();
       end
       if (out_beat != 0 && !out_tvalid && out_tready) bubbles++;
+      if (out_tvalid && !out_tready) output_waits++;
       out_waiting <= out_tvalid && !out_tready;
       out_held <= {out_tdata, out_tkeep, out_tuser, out_tlast};
-      out_tready <= throughput || chance(ready_percent);
+      out_tready <= next_ready();
     end else begin
       if (in_reset && out_tvalid !== 1'b0) fail("out_tvalid in reset");
       out_waiting <= 1'b0;
@@ -266,6 +383,9 @@ module rate_match_tb;
     if (!$value$plusargs("valid=%d", valid_percent)) valid_percent = 70;
     if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 60;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("ready_phase=%d", ready_phase)) ready_phase = 0;
+    if (!$value$plusargs("ready_stall=%d", ready_stall)) ready_stall = 0;
+    ready_toggle = $test$plusargs("ready_toggle");
     throughput = $test$plusargs("throughput");
     void'($urandom(seed));
 
@@ -294,6 +414,10 @@ module rate_match_tb;
       $finish;
     end
     $display("rate_match: %0d code blocks, %0d beats", cb_count, beat_total);
+    if (throughput) $display("out_tready high");
+    else if (ready_toggle) $display("out_tready toggling, phase %0d", ready_phase);
+    else if (ready_stall > 0) $display("out_tready low for %0d cycles between windows of 1 to %0d cycles", ready_stall, MAX_WINDOW);
+    else $display("out_tready random, %0d%%", ready_percent);
     send_column = first_column(0);
     send_count = 0;
 
@@ -321,6 +445,15 @@ module rate_match_tb;
         repeat (50) @(posedge clk);
       end
       begin
+        int quiet;
+        wait (send_cb == cb_count);
+        quiet = 0;
+        while (quiet < 5000) begin
+          @(posedge clk);
+          quiet = out_tvalid ? 0 : quiet + 1;
+        end
+      end
+      begin
         while (cycle < 2000000) @(posedge clk);
         fail($sformatf("timeout: sent code block %0d, output code block %0d beat %0d", send_cb, out_cb, out_beat));
       end
@@ -337,7 +470,9 @@ module rate_match_tb;
       if (bubbles != 0) fail($sformatf("%0d cycles without a beat inside packets", bubbles));
     end
 
-    $display("cycles %0d, packets %0d, packets cut by reset %0d, errors %0d", cycle, packets, cut_packets, errors);
+    $display("cycles %0d, beats %0d, packets %0d, packets cut by reset %0d, cycles with a beat waiting %0d", cycle, beats_taken,
+        packets, cut_packets, output_waits);
+    $display("duplicate beats %0d, lost beats %0d, errors %0d", duplicates, lost, errors);
     if (errors == 0) $display("UNIT PASS");
     else $display("UNIT FAIL");
     $finish;

@@ -1,0 +1,3 @@
+rtl/clock_gate.sv
+rtl/event_port.sv
+tb/units/event_port_tb.sv
