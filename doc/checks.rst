@@ -29,7 +29,7 @@ final layout.
      - ``check-slvt-selftest``: every RVT and LVT cell of the design renamed to SLVT
    * - X after reset
      - A four-state simulation from an unknown state. Both resets are asserted at time
-       zero with clk at 0.8888 ns and pclk at 10 ns, released after eight pclk cycles,
+       zero with clk at 0.8 ns and pclk at 10 ns, released after eight pclk cycles,
        and followed by the 256-cycle clear, one APB read of STATUS and 64 more cycles.
        The control outputs are sampled at every falling edge of their own clock from the
        fourth pclk cycle of the reset to the end.
@@ -117,6 +117,15 @@ final layout.
      - ``test-units`` (run ctrl_reset)
      - ``ctrl-reset-selftest``: the gate of queue entry 0 held off through the first push
        after a reset
+   * - Stream ready
+     - The unit benches of the event port and the rate matcher with the stream's ready
+       input toggling every cycle (in both phases), stalled for 200 to 1,000 cycles,
+       random and always high: every accepted event or beat leaves exactly once and in
+       order, and tvalid and the data are held while ready is low.
+     - every check
+     - ``test-units`` (runs event_port, event_port_seed2 and rate_match_ready_*)
+     - ``stream-ready-selftest``: each unit fed its ready one cycle late, as a unit that
+       registered its ready input would see it
    * - Floorplan and spare cells
      - On the placed DEF (CI) and on the routed DEF (``make signoff``): the fixed outline,
        utilization at the floorplan, the keep-out, pin sides and layers, bank
@@ -135,6 +144,21 @@ final layout.
      - reported; fails where a region has no timed path
      - ``region-slack``
      - by hand: a region of names that match no register stops the run
+   * - Path classes
+     - The endpoints below a slack (``PATH_CLASSES_BELOW``, 0 ps by default), setup at SS
+       and hold at FF in both modes, by band region and class (port, macro, bus station,
+       clock gate enable, logic), with each class's worst slack, TNS, cells after the
+       launching register and share of net delay. ``PATH_CLASSES_DB`` and
+       ``PATH_CLASSES_SPEF`` name another layout.
+     - reported
+     - ``path-classes``
+     - not self-tested; a report, not a bar
+   * - Stage slack
+     - The worst setup slack at SS and hold slack at FF of each bus stage of the page
+       store, from the ingest port register to the segmenter, in ``func``.
+     - reported; fails where a stage has no cell or no timed path
+     - ``stage-slack``
+     - not self-tested; a report, not a bar
    * - Equivalence
      - The placed netlist against the RTL, with scan_en and scan_mode held low, scan_out
        taken off both sides, clk and pclk as clocks and the check for pulses on clocks

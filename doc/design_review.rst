@@ -532,3 +532,50 @@ Found while building 1.3:
      - medium
      - ICGx8DC gates, fed from the leaf-level net whose driver is nearest the pin.
      - the clock report's macro pin rows; the views' slew limit at TT
+
+Release 1.4 closes 1.3's function at 800 ps on a new layout. One reading of its plan,
+against the requirements, the whole plan, the locked limits, sign-off's own help, the bus
+plan and stage budgets, the interface specification, the constraints, the event port's RTL
+and the run records of 1.1 to 1.3, found these faults. No timing run at 800 ps existed then,
+so its slacks were estimates from the Liberty tables and earlier records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - A fallback released at the shortest period that signs off, with the 800 ps goal
+       still listed, gives SIGNOFF OPEN, which the release run refuses; a layout at
+       0.83 ns is also not the SoC's 1.25 GHz part.
+     - high
+     - A miss after three attempts stays listed with its best figure and limiting paths,
+       the hand-off comes from the best 800 ps database, the README says that 1.4 is not
+       signed off at 1.25 GHz, and 1.3 stays the signed-off release. No slower grade is
+       made.
+     - the release run on the release commit; the README's status table
+   * - SG-2
+     - With event_tready registered first, a beat accepted at edge k is still offered at
+       k+1 and is sent twice on a second tready, and the only protocol-correct registered
+       form drops tvalid after every beat, which turns 132 beats a code block on
+       out_tready into at least 264 cycles against 246.
+     - medium
+     - A ready input is never registered first. Both next states come from registers with
+       the ready input as the last select, and the output data gate's enable is budgeted
+       on its own (ICG enable setup at SS about 57 to 62 ps).
+     - the unit benches event_port_tb and rate_match_tb with ready toggling every cycle
+       and stalled, and stream-ready-selftest (ready fed one cycle late must fail); the
+       bench's back-pressure runs; sign-off setup and gating checks on event_* and out_*
+   * - SG-3
+     - An SDFHx1's clock-to-output at FF is 10 to 12 ps shorter in SLVT than in RVT, and
+       1.3's worst hold (+9.4 ps) runs from a flop's output to its neighbour's scan
+       input, so every launching flop moved to SLVT makes that hold negative.
+     - low
+     - Flops stay RVT unless their own clock-to-output is on a failing path, and hold at
+       FF in both modes and the hold-buffer count are read after each threshold run.
+     - flow timing at FF in both modes after each run (make path-classes); sign-off hold
+       items
