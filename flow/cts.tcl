@@ -71,6 +71,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set leaves [leaf_drivers [[$block findBTerm clk] getNet]]
 puts "clock tree: [llength $leaves] ungated leaf buffers under clk"
 
+set feeds {}
 foreach entry $macro_gates {
     lassign $entry gate iterm
     set inst [$iterm getInst]
@@ -102,6 +103,19 @@ foreach entry $macro_gates {
     $gate setPlacementStatus PLACED
     puts [format "clock tree: %s/%s gated by %s, fed from the net of leaf %s, whose driver is %.1f um away" [$inst getName] \
               [[$iterm getMTerm] getName] [$gate getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+    dict set feeds [[[[$best findITerm A] getNet] getFirstOutput] getInst] 1
+}
+
+# the tree builder sized each feed's driver without the gates that join its net afterwards, and a BUFx4 with two
+# gates and their wire gave 66 ps of slew at TT in run f10, so every feed's driver is raised to a least size
+set floor [lsearch -exact $clock_buffer_strengths $macro_feed_floor]
+foreach driver [dict keys $feeds] {
+    set master [[$driver getMaster] getName]
+    set strength [lsearch -exact $clock_buffer_strengths $master]
+    if {$strength < 0} { error "clock tree: feed driver [$driver getName] is a $master, not a clock buffer" }
+    if {$strength >= $floor} continue
+    $driver swapMaster [[ord::get_db] findMaster $macro_feed_floor]
+    puts "clock tree: feed driver [$driver getName] raised from $master to $macro_feed_floor"
 }
 
 # a gate or register far from its leaf buffer gets a repeater halfway along the L-shaped path that misses the

@@ -91,6 +91,7 @@ set clock_cluster_diameter 40
 set clock_ndr root_only
 set macro_clock_pins {clk wclk rclk}
 set macro_clock_gate ICGx8DC_ASAP7_75t_L
+set macro_feed_floor BUFx12f_ASAP7_75t_L
 # release 1.3's mean insertion delay of core_clk at SS, from which the SoC balances its boundary registers
 set clock_insertion_target 308.9
 set clock_trim_tolerance 3.0
