@@ -130,16 +130,18 @@ module sched
   logic m3_valid;
   logic win_eligible;
 
-  // first level, 32 to 16
+  // first level, 32 to 16. The winner's bit 10 is the AND of both, the same value as the selected one's, written
+  // apart so that the unknown deadlines of empty entries after a reset cannot make it unknown in a netlist
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH / 2; i++) begin
       if (key[2*i+1] < key[2*i]) begin
-        m1_key[i] <= key[2*i+1];
+        m1_key[i][9:0] <= key[2*i+1][9:0];
         m1_index[i] <= 5'(2*i+1);
       end else begin
-        m1_key[i] <= key[2*i];
+        m1_key[i][9:0] <= key[2*i][9:0];
         m1_index[i] <= 5'(2*i);
       end
+      m1_key[i][10] <= key[2*i+1][10] & key[2*i][10];
     end
   end
 
@@ -150,24 +152,26 @@ module sched
   always_comb begin
     for (int i = 0; i < DEPTH / 4; i++) begin
       if (m1_key[2*i+1] < m1_key[2*i]) begin
-        l2_key[i] = m1_key[2*i+1];
+        l2_key[i][9:0] = m1_key[2*i+1][9:0];
         l2_index[i] = m1_index[2*i+1];
       end else begin
-        l2_key[i] = m1_key[2*i];
+        l2_key[i][9:0] = m1_key[2*i][9:0];
         l2_index[i] = m1_index[2*i];
       end
+      l2_key[i][10] = m1_key[2*i+1][10] & m1_key[2*i][10];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH / 8; i++) begin
       if (l2_key[2*i+1] < l2_key[2*i]) begin
-        m2_key[i] <= l2_key[2*i+1];
+        m2_key[i][9:0] <= l2_key[2*i+1][9:0];
         m2_index[i] <= l2_index[2*i+1];
       end else begin
-        m2_key[i] <= l2_key[2*i];
+        m2_key[i][9:0] <= l2_key[2*i][9:0];
         m2_index[i] <= l2_index[2*i];
       end
+      m2_key[i][10] <= l2_key[2*i+1][10] & l2_key[2*i][10];
     end
   end
 
@@ -178,23 +182,23 @@ module sched
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       if (m2_key[2*i+1] < m2_key[2*i]) begin
-        l4_key[i] = m2_key[2*i+1];
+        l4_key[i][9:0] = m2_key[2*i+1][9:0];
         l4_index[i] = m2_index[2*i+1];
       end else begin
-        l4_key[i] = m2_key[2*i];
+        l4_key[i][9:0] = m2_key[2*i][9:0];
         l4_index[i] = m2_index[2*i];
       end
+      l4_key[i][10] = m2_key[2*i+1][10] & m2_key[2*i][10];
     end
   end
 
   always_ff @(posedge clk) begin
     if (l4_key[1] < l4_key[0]) begin
-      win_eligible <= ~l4_key[1][10];
       win_index <= l4_index[1];
     end else begin
-      win_eligible <= ~l4_key[0][10];
       win_index <= l4_index[0];
     end
+    win_eligible <= ~(l4_key[1][10] & l4_key[0][10]);
   end
 
   // a grant moves entries, so the stages in flight are dropped
