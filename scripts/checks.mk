@@ -110,7 +110,7 @@ bus-layers-selftest: $(ROUTED_DEF)
 
 # the checks above on the routed block, with the scan chains of placement since the last stages keep them
 FINAL_NETLIST ?= $(BUILD)/final/belay_harq.v
-SIGNOFF_CHECKS = scan-flush xcheck-netlist check-slvt bus-layers check-floorplan-routed bus-latency power-sources-check bench-deposit views-check pin-places clock-report
+SIGNOFF_CHECKS = scan-flush xcheck-netlist check-slvt bus-layers check-floorplan-routed bus-latency power-sources-check bench-deposit bench-reset-offset views-check pin-places clock-report
 .PHONY: signoff-scripts check-floorplan-routed
 
 # a metal-only change names the spares that it joins in SPARES_USED
@@ -335,3 +335,13 @@ path-classes:
 	    $(PNR) flow/path_classes.tcl > $(PATH_CLASSES_DIR)/$${mode}_$$corner.log 2>&1 \
 	    || { tail -5 $(PATH_CLASSES_DIR)/$${mode}_$$corner.log; exit 1; }; \
 	    grep '^path classes:' $(PATH_CLASSES_DIR)/$${mode}_$$corner.log; done; done
+
+# worst slack of each bus stage of the page store, for the stage budgets of the specification
+.PHONY: stage-slack
+stage-slack:
+	@mkdir -p $(CHECKS_DIR)
+	@for corner in slow fast; do \
+	    IN_DB=$(BUILD)/final/belay_harq.odb SPEF=$(FINAL_SPEF) SDC=constraints/func.sdc MODE=func CORNER=$$corner \
+	    $(PNR) flow/stage_slack.tcl > $(CHECKS_DIR)/stage_slack_$$corner.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/stage_slack_$$corner.log; exit 1; }; \
+	    grep '^stage slack:' $(CHECKS_DIR)/stage_slack_$$corner.log; done
