@@ -1,8 +1,10 @@
 include = "signoff/belay_harq.limits.toml"
-design = "design.json"
+design = "$design"
 
 [vars]
 build = "build"
+# make bench-offset-signoff names a copy whose bench waits 0.45 ns in reset_core (tb/bench.mk)
+design = "design.json"
 
 [files]
 synth = "$build/synth/synth.v"

@@ -46,7 +46,7 @@ endef
 export UNIT_RUNS
 
 .PHONY: test-units macro-gates-selftest ctrl-reset-selftest stream-ready-selftest bus-latency bus-latency-selftest bench bench-build bench-deposit \
-    bench-reset-offset bench-reset-offset-selftest
+    bench-reset-offset bench-reset-offset-selftest bench-offset-signoff
 
 # a log passes when the run exited 0, printed no fail line and its last verdict line is the pass line
 # $(1) log, $(2) pass line, $(3) fail pattern
@@ -199,6 +199,20 @@ bench-reset-offset-selftest: $(BENCH_OFFSET_DIR)/selftest/sources.f $(BENCH_OFFS
 	else grep -m1 'a handshake output is high at an edge with rst_n low' $$log && grep -q '^BENCH FAIL' $$log && \
 	    echo "bench-reset-offset-selftest: rejected as it should be" || \
 	    { echo "bench-reset-offset-selftest: the run did not fail on the open port: $$(tail -1 $$log)"; exit 1; }; fi
+
+# sign-off's bench, coverage and mutants with that copy in place of the held bench, since coverage and the mutant
+# baseline need every run to pass; a measurement beside sign-off, whose own verdict lists these checks
+BENCH_OFFSET_SIGNOFF_DIR = $(BUILD)/signoff/reset_offset
+
+$(BENCH_OFFSET_DIR)/design.json: $(DESIGN) $(BENCH_OFFSET_BENCH)
+	$(PYTHON) -c 'import json, sys; d = json.load(open("$(DESIGN)")); \
+	    d["bench"]["files"] = [sys.argv[1] if f == "tb/belay_harq_tb.sv" else f for f in d["bench"]["files"]]; \
+	    json.dump(d, open("$@", "w"), indent=2)' $(BENCH_OFFSET_BENCH)
+	@grep -q '$(BENCH_OFFSET_BENCH)' $@ || { echo "bench-offset-signoff: the bench was not replaced"; rm -f $@; exit 1; }
+
+bench-offset-signoff: $(BENCH_OFFSET_DIR)/design.json
+	signoff run signoff/belay_harq.toml -D build=$(BUILD) -D design=$< --only bench,coverage,mutants \
+	    --out $(BENCH_OFFSET_SIGNOFF_DIR) -j 4
 
 # bus latency, with the design's RTL and the macro models
 $(BENCH_DIR)/bus_latency/sources.f: $(RTL_FILES) $(BENCH_MODELS) tb/belay_harq_tb_pkg.sv tb/bus_latency_tb.sv FORCE
