@@ -579,3 +579,48 @@ so its slacks were estimates from the Liberty tables and earlier records.
        FF in both modes and the hold-buffer count are read after each threshold run.
      - flow timing at FF in both modes after each run (make path-classes); sign-off hold
        items
+
+Found while building 1.4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-4
+     - The macro gates join the net above a leaf after the tree is built, so the tree
+       builder sized those nets' drivers without them. A BUFx4 driving the gates of banks
+       8 and 9 and their 40 um of wire gave 65.8 ps of slew at their clock inputs at TT
+       against 60 ps (run f10, stopped at the views).
+     - medium
+     - Every feed net's driver is raised to at least BUFx12f once the gates are joined.
+     - the views stage's clock pin slew bar at TT, gate inputs included; sign-off's clock
+       slew item
+   * - SG-5
+     - The netlist synthesized at 800 ps failed the four-state reset check: after the clear,
+       event_tvalid and out_tvalid were unknown (run f11). The scheduler's win_eligible was
+       taken through the comparator's select over the unknown deadlines of empty queue
+       entries, which the RTL's if statement hid and 1.3's netlist happened to mask.
+     - medium
+     - The winner's bit 10, the eligibility, is written as the AND of both sides at every
+       level of the minimum, which is the same value in every known state.
+     - the four-state check on the synthesized and placed netlists (xcheck-netlist) and its
+       fault entry; equivalence
+   * - SG-6
+     - At 0.8 ns the held bench's reset_core run asserts rst_n 0.5 ns after a pclk edge,
+       exactly on a clk rising edge (8138.8 ns), and its port monitor samples the handshake
+       outputs in that time step, before the reset synchronizer's clear takes effect. It is
+       the run's only error, in Verilator and in the simulator, on the RTL and both
+       netlists, and the run passes at 0.8888 ns. Coverage and the mutant baseline need
+       every run to pass (run f11).
+     - high
+     - None in the design, since a reset asserted on a clock edge has no defined outcome and
+       the bench is held. The items stand in the pending list; a copy of the bench that
+       waits 0.45 ns is run beside sign-off. The held bench needs a delay that no core
+       period in use puts on a clk edge.
+     - make bench-reset-offset and its self-test (ingest_tready without its reset gate);
+       make bench-offset-signoff for the bench, coverage and mutant figures
