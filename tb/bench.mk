@@ -29,6 +29,7 @@ ingest ingest_tb -
 ldpc_enc ldpc_enc_tb -
 macro_gates macro_gates_tb -
 pstore pstore_tb -
+sched sched_tb -
 wrappers wrappers_tb -
 segmenter_seed1 segmenter_tb seed1 +seed=1 +latency=5
 segmenter_seed2_latency6 segmenter_tb seed2 +seed=2 +latency=6
@@ -45,7 +46,7 @@ rate_match_throughput rate_match_tb throughput +throughput
 endef
 export UNIT_RUNS
 
-.PHONY: test-units macro-gates-selftest ctrl-reset-selftest stream-ready-selftest bus-latency bus-latency-selftest bench bench-build bench-deposit \
+.PHONY: test-units macro-gates-selftest ctrl-reset-selftest sched-selftest stream-ready-selftest bus-latency bus-latency-selftest bench bench-build bench-deposit \
     bench-reset-offset bench-reset-offset-selftest bench-offset-signoff
 
 # a log passes when the run exited 0, printed no fail line and its last verdict line is the pass line
@@ -128,6 +129,31 @@ ctrl-reset-selftest: $(CTRL_RESET_SELFTEST_DIR)/sources.f
 	    grep -q '^UNIT FAIL' $$log && \
 	    echo "ctrl-reset-selftest: rejected as it should be" || \
 	    { echo "ctrl-reset-selftest: the run did not fail on the broken gate: $$(tail -1 $$log)"; exit 1; }; fi
+
+# the scheduler bench must reject a minimum whose last level takes its eligibility from the odd side of each
+# pair alone, so that a transmit eligible by itself in entries 0 to 7 or 16 to 23 is never granted
+SCHED_SELFTEST_DIR = $(UNIT_DIR)/sched_selftest
+
+$(SCHED_SELFTEST_DIR)/sched.sv: rtl/sched.sv
+	@mkdir -p $(@D)
+	sed -e 's/^      l4_key\[i\]\[10\] = m2_key\[2\*i+1\]\[10\] & m2_key\[2\*i\]\[10\];$$/      l4_key[i][10] = m2_key[2*i+1][10];/' $< > $@
+	@! cmp -s $< $@ || { echo "sched-selftest: the eligibility line was not found"; rm -f $@; exit 1; }
+
+$(SCHED_SELFTEST_DIR)/sources.f: tb/units/sched_tb.f FORCE
+	@mkdir -p $(@D)
+	@sed -e 's|^rtl/sched\.sv$$|$(SCHED_SELFTEST_DIR)/sched.sv|' $< > $@
+	@grep -q -x '$(SCHED_SELFTEST_DIR)/sched.sv' $@ || { echo "sched-selftest: rtl/sched.sv is not in the file list"; rm -f $@; exit 1; }
+
+sched-selftest: $(SCHED_SELFTEST_DIR)/sources.f $(SCHED_SELFTEST_DIR)/sched.sv
+	@log=$(SCHED_SELFTEST_DIR)/run.log; \
+	rm -f $$log; \
+	if CHECK_TOP=sched_tb CHECK_SOURCES=$< CHECK_DIR=$(SCHED_SELFTEST_DIR) \
+	    timeout $(BENCH_TIMEOUT_S) $(CHECK_SIM_RTL) > $$log 2>&1 && $(call bench_judge,$$log,UNIT PASS,UNIT FAIL); then \
+	    echo "sched-selftest: a minimum blind to half of the queue's eligible entries was accepted"; exit 1; \
+	else grep -m1 'transmit .* not granted' $$log && \
+	    grep -q '^UNIT FAIL$$' $$log && \
+	    echo "sched-selftest: rejected as it should be" || \
+	    { echo "sched-selftest: the run did not fail on a transmit not granted: $$(tail -1 $$log)"; exit 1; }; fi
 
 # both stream benches must reject a unit that takes its tready a cycle late, made by the define
 # STREAM_READY_LATE, with a duplicated or lost beat
