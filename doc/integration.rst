@@ -7,15 +7,18 @@ boundary: orientation, clocks, port budgets, resets, scan, the bump map and supp
 keep-out, the layers and the pin order. What is seen at the ports and registers is given in
 the interface specification, and the implementation plan in the specification.
 
-Every figure names the run that it comes from. The layout to integrate is that of release
-1.3, a new layout of release 1.2's function with gated macro and register clocks, which
-lowers the power at the workload from 163.1 to 95.2 mW. Its outline, ports, pin places,
-pin order and bump map are those of 1.2 (and of 1.0 and 1.1), so an SoC integrating 1.2
-takes 1.3's abstract unchanged. Every cell's place, the clock tree and the routes are new,
-and the views are delivered again. Run f09 is ``make signoff`` of 1.3 from a clean
-checkout; it ended in SIGNOFF PASS, and the hand-off views are built from its final
-database. Release 1.2 (run e02, a metal-only change of the 1.1 layout of run f08) is
-rebuilt from its released commit 6a59566, 1.1 from a556118, and 1.0.1 from its own.
+Every figure names the run that it comes from. These notes describe release 1.4, which
+closes release 1.3's function with the core clock at 800 ps (1.25 GHz) for the SoC's faster
+part. 1.4 is handed off but not signed off, because the held sign-off bench's reset_core
+run fails at 0.8 ns on a race of its own (README, Status), so release 1.3 remains the
+signed-off layout. Its outline, ports, pin places, pin order and bump map are those of 1.3
+(and of 1.0 to 1.2), and the core clock's mean insertion delay is within 10 ps of 1.3's,
+so an SoC integrating 1.3 takes 1.4's abstract in its place. Every cell's place, the clock
+tree and the routes are new, and the views are delivered again. Run f12 is ``make
+signoff`` of 1.4 from a clean checkout; it ended in SIGNOFF OPEN belay_harq (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, and the hand-off views
+are built from its final database. Release 1.3 (run f09, 1.125 GHz) is rebuilt from its
+released commit 63df81b, 1.2 (run e02) from 6a59566, 1.1 from a556118, and 1.0.1 from its
+own.
 
 .. contents::
    :local:
@@ -100,7 +103,7 @@ Clocks
      - Use
    * - clk
      - core_clk
-     - 0.8888 ns (1.125 GHz) in ``func``, 10 ns in ``shift``
+     - 0.8 ns (1.25 GHz) in ``func``, 10 ns in ``shift``
      - every interface but APB, and 15 of the 16 scan chains
    * - pclk
      - apb_clk
@@ -120,7 +123,7 @@ balance the clock of its boundary registers to that mean, taking the block's clo
 sink with the mean insertion delay below. The skew across an interface's port registers is
 the spread that the block's own paths see around it.
 
-.. list-table:: Insertion delay and skew at the port registers, run f09 (``make clock-report``)
+.. list-table:: Insertion delay and skew at the port registers, run f12 (``make clock-report``)
    :header-rows: 1
    :widths: 16 10 10 20 9 20 9
 
@@ -134,55 +137,55 @@ the spread that the block's own paths see around it.
    * - ingest
      - core_clk
      - 149
-     - 304.8 / 311.6 / 320.8
-     - 16.0
-     - 190.5 / 195.3 / 200.8
-     - 10.3
+     - 298.3 / 311.7 / 316.6
+     - 18.3
+     - 184.5 / 192.0 / 195.1
+     - 10.7
    * - commands
      - core_clk
      - 108
-     - 299.5 / 305.8 / 308.9
-     - 9.4
-     - 189.1 / 192.2 / 194.8
-     - 5.7
+     - 294.7 / 303.0 / 312.9
+     - 18.2
+     - 181.0 / 186.8 / 192.3
+     - 11.3
    * - events
      - core_clk
      - 43
-     - 305.2 / 306.1 / 309.6
-     - 4.5
-     - 190.5 / 194.1 / 195.0
-     - 4.5
+     - 298.9 / 311.5 / 313.4
+     - 14.6
+     - 184.5 / 193.8 / 195.4
+     - 10.9
    * - output stream
      - core_clk
      - 178
-     - 302.4 / 312.7 / 340.6
-     - 38.2
-     - 185.8 / 190.9 / 203.0
-     - 17.1
+     - 292.6 / 306.8 / 311.5
+     - 19.0
+     - 178.8 / 188.0 / 190.7
+     - 11.8
    * - APB
      - apb_clk
      - 81
-     - 65.5 / 66.1 / 66.9
-     - 1.4
-     - 37.9 / 38.6 / 39.4
-     - 1.5
+     - 69.0 / 69.6 / 70.1
+     - 1.1
+     - 39.9 / 40.6 / 41.0
+     - 1.1
    * - all sinks (budget reference)
      - core_clk
      - 16,697
-     - 287.4 / 308.9 / 379.4
-     - 92.0
-     - 178.7 / 191.8 / 226.4
-     - 47.7
+     - 289.0 / 308.0 / 360.8
+     - 71.8
+     - 177.4 / 189.7 / 219.9
+     - 42.5
    * - all sinks (budget reference)
      - apb_clk
      - 92
-     - 65.5 / 66.1 / 66.9
-     - 1.4
-     - 37.9 / 38.6 / 39.4
-     - 1.5
+     - 69.0 / 69.6 / 70.2
+     - 1.1
+     - 39.9 / 40.6 / 41.1
+     - 1.2
 
 The figures are the arrival of the rising edge at each register's clock pin, measured from
-the edge at the block's clock pin, on the final database of f09 and its SPEF, one timing
+the edge at the block's clock pin, on the final database of f12 and its SPEF, one timing
 session a corner (SS: 0.63 V, 100 C; FF: 0.77 V, 0 C). Each is taken midway between the
 early and the late arrival, as the constraints' ``at_mean_arrival`` takes it, so the 5%
 derates cancel. A port register is a flip-flop whose D input an input of the interface
@@ -191,25 +194,27 @@ minus the least across them. The rows "all sinks" are every register and SRAM cl
 the clock as ``at_mean_arrival`` counts them: their mean is the point from which the port
 budgets count.
 
-* The SoC balances its boundary registers on core_clk to 308.9 ps (SS) and 191.8 ps (FF)
-  after the edge at clk, and those on apb_clk to 66.1 ps and 38.6 ps after the edge at
-  pclk, taking each clock pin as a sink of that insertion delay. An SoC balanced to 1.2's
-  figures (309.8 and 190.5 ps, 65.1 and 38.3 ps) stays within 1.3 ps of these, since the
-  layout holds each mean within 10 ps of 1.2's (a stage after routing sizes the root and
-  leaf buffers for it; specification, Release 1.3).
-* The sign-off clocks check reads 32.5 ps of port-register skew at SS against a limit of
-  44.4 ps; the port register farthest from the mean is in the output stream
-  (u_rm.skid_valid, 341.2 ps at SS).
-* The 26 macro clock pins arrive between 1.3 ps before and 70.6 ps after the registers'
-  mean at SS (1.4 ps before to 34.6 ps after at FF), with 33 to 37 ps of slew at SS. They
-  lie inside the block and count in the mean above.
+* The SoC balances its boundary registers on core_clk to 308.0 ps (SS) and 189.7 ps (FF)
+  after the edge at clk, and those on apb_clk to 69.6 ps and 40.6 ps after the edge at
+  pclk, taking each clock pin as a sink of that insertion delay. An SoC balanced to 1.3's
+  figures (308.9 and 191.8 ps, 66.1 and 38.6 ps) stays within 3.5 ps of these, since the
+  layout holds each mean within 10 ps of 1.3's (a stage after routing sizes the root and
+  leaf buffers for it; specification, Release 1.3 and Release 1.4).
+* The sign-off clocks check reads 15.2 ps of port-register skew at SS against a limit
+  of 40.0 ps (5% of the period); the port register farthest from the mean is in the
+  output stream (u_rm.txd_process[7], 292.6 ps at SS).
+* The 26 macro clock pins arrive between 1.0 ps before and 52.9 ps after the registers'
+  mean at SS (3.4 ps before to 30.4 ps after at FF), with 32.5 to 37.7 ps of slew at SS.
+  The gates of banks 8 and 9 and of register files 1 and 4 are fed through clock
+  repeaters, and bank 8's pin is the latest. They lie inside the block and count in the mean above.
 * The core clock's sinks include the 300 spare flops of the grid groups, and apb_clk's the
   four of the APB group.
 
-Run f09 (release 1.3) is signed off with +29.3 ps of setup slack (func, SS) and +9.4 ps of
-hold slack (FF, both modes), extracted, in both modes at SS, TT and FF. Release 1.2 (e02)
-had +29.7 and +7.8 ps. The 75 new clock gates' enables have at least 142 ps of setup and
-68 ps of hold slack at every corner and mode in the flow's timing of f09's final database.
+Run f12 (release 1.4) reads +17.2 ps of setup slack at 800 ps (func, SS) and
++3.0 ps of hold slack (FF, both modes), extracted, in both modes at SS, TT and FF.
+Release 1.3 (f09) had +29.3 and +9.4 ps at 888.8 ps. In the flow's timing of f12's final
+database no clock gate's enable is within 20 ps of failing setup at SS or hold at FF
+(``make path-classes``).
 
 Port budgets
 ------------
@@ -266,13 +271,15 @@ mean arrival of the port's clock at the block's registers (Clocks). Outputs are 
      - 4,000
      - south
 
-So at SS the block delivers ingest_tready, cmd_ready and the events within 888.8 - 400 - 27
-= 461.8 ps of the mean clock edge, and the output stream within 888.8 - 320 - 27 =
-541.8 ps; the interleaver keeps 320 ps, because it abuts the east edge. The other ports
+So at SS the block delivers ingest_tready, cmd_ready and the events within 800 - 400 - 27
+= 373 ps of the mean clock edge, and the output stream within 800 - 320 - 27 = 453 ps, and
+it takes its inputs with 800 - 445 - 27 = 328 ps left inside; the interleaver keeps 320 ps,
+because it abuts the east edge. These budgets are those of release 1.3 in absolute terms,
+so the SoC's side of each path is unchanged by the faster clock. The other ports
 carry no budget in ``func``:
 
 * rst_n and presetn are asserted asynchronously and released through a synchronizer, so
-  only their wire inside the block is bounded (888.8 ps, clock latency ignored) and they
+  only their wire inside the block is bounded (800 ps, clock latency ignored) and they
   have no hold check;
 * scan_en and scan_mode are held at 0 in ``func`` and must be driven static low there;
 * scan_in is bounded like the resets and scan_out likewise, with no hold relation to an
@@ -371,7 +378,7 @@ flop has only an inverted output, and each stage takes the last one's QN, so a c
 length inverts: the bit shifted in comes out inverted after as many shift clocks as the
 chain has flops.
 
-.. list-table:: Chains of runs f08 and f09 (placement logs, the same in both), spare flops included
+.. list-table:: Chains of runs f08, f09 and f12 (placement logs, the same in all three), spare flops included
    :header-rows: 1
 
    * - Chains
@@ -405,16 +412,17 @@ The block's Liberty views are written in the functional mode. In release 1.1 cha
 setup of chains 0 and 15 differed from the views' by 7.2 and 3.9 ps at SS (run record of
 f08). Release 1.2 moved the first function flop of each of those chains to its head by its
 change, and from release 1.3 the stitching itself puts a function flop at every chain
-head. 1.3's views agree with the block's own timing within 3 ps on every arc checked, at
-SS and FF in both modes (run f09). The views give no hold arc for the scan inputs, so
+head. 1.4's views agree with the block's own timing within 3 ps on every arc checked, at
+SS and FF in both modes (run f12). The views give no hold arc for the scan inputs, so
 hold at scan_in is to be timed from the shift SDC view or by flat timing. A new layout
-orders its chains anew, so a tester's chain description must be taken from release 1.3's
+orders its chains anew, so a tester's chain description must be taken from release 1.4's
 netlist. In shift mode scan_mode forces every clock gate on, so every flop and macro is
 clocked in every cycle.
 
-What changed in the views from 1.2 to 1.3: the same ports, pins, pin shapes and arcs, with
-new values. The clock pins' loads are those of the same root buffer (BUFx24), and the
-insertion delays above moved by at most 1.3 ps. The clock gates inside the block are not
+What changed in the views from 1.3 to 1.4: the same ports, pins, pin shapes and arcs, with
+new values, written from the constraints at 800 ps. The clock trim kept the tree as built
+(BUFx24 root, as in 1.3), and clk's input capacitance in the slow view is 2.51 fF, as in
+1.3. The mean insertion delays above moved by at most 3.5 ps. From 1.2 to 1.3 the same held, with moves of at most 1.3 ps. The clock gates inside the block are not
 visible in the views; a view's timing is that of the functional mode, with the gates'
 enables timed inside the block.
 
@@ -503,17 +511,18 @@ Supply:
      - one pin, M9 straps over the die
      - 39
 
-At the workload, SS, the block draws 95.2 mW (f09, release 1.3; 163.1 mW in 1.2), about
-151 mA on each rail at 0.63 V, or on average 3.0 mA a VDD site and 3.9 mA a VSS site of
-this map. Of the 95.2 mW, 60 mW are the fixed figures that the power settings give the
-macros whatever their activity (4 mW a bank, 1.5 mW each other macro).
+At the workload, SS, the block draws 99.1 mW at 1.25 GHz (f12, release 1.4; 95.2 mW in 1.3
+at 1.125 GHz, 163.1 mW in 1.2), about 157 mA on each rail at 0.63 V, or on average 3.1 mA a
+VDD site and 4.0 mA a VSS site of this map. Of the 99.1 mW, 60 mW are the fixed figures
+that the power settings give the macros whatever their activity (4 mW a bank, 1.5 mW each
+other macro).
 
 The static drop is held to 3% of each rail at SS (18.9 mV). Because the bumps land on the
 block's own M9 straps, with no SoC grid between, the block's measured drop is the whole
-on-die drop, and the SoC's budget ends at the bump. In f09 the drop is 0.70% on VDD
-(4.41 mV) and 1.04% on VSS (6.53 mV), worst at the supply pins of the code-block register
-files on the south edge (u_cbbuf.g_slice[2] and g_slice[3]). In 1.2 (e02), with every
-macro clocked in every cycle, it was 1.66% and 2.49%.
+on-die drop, and the SoC's budget ends at the bump. In f12 the drop is 0.74% on VDD
+(4.65 mV) and 1.09% on VSS (6.88 mV), worst at the supply pins of the code-block register
+files on the south edge (u_cbbuf.g_slice[2] and g_slice[3]). In 1.3 (f09) it was 0.70% and
+1.04%, and in 1.2 (e02), with every macro clocked in every cycle, 1.66% and 2.49%.
 
 Keep-out
 --------
@@ -560,7 +569,7 @@ sorted by edge and by position along it (``make pin-order`` writes it from the r
 the committed copy is from f04, and ``make pin-order`` on f08's layout found the same pins
 and positions). From release 1.3 the floorplan creates every pin from
 ``doc/pin_places.csv``, 1.2's pins with their layers and shapes, and ``make pin-places``
-finds f09's routed pins and die equal to it. Positions
+finds f09's and f12's routed pins and die equal to it. Positions
 run from the die's lower-left corner: y on the west and east edges, x on the south edge.
 
 .. list-table:: Pins by interface, run f04 (``doc/pin_order.csv``)

@@ -21,7 +21,7 @@ Clocks and resets
      - Function
    * - clk
      - in
-     - core clock, 1.125 GHz
+     - core clock, 1.25 GHz (1.125 GHz up to release 1.3)
    * - rst_n
      - in
      - core reset, active low, asynchronous assertion

@@ -1,6 +1,76 @@
 Belay-HARQ release notes
 ========================
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's function at a core clock of 1.25 GHz (800 ps), 11% faster,
+for the SoC's faster part, and a drop-in for 1.3: the same function (CAPABILITY version 2),
+ports, outline, pin places, pin order and bump map, and the mean insertion delay of each
+clock within 3.5 ps of 1.3's at SS and FF. Every budget other than the period keeps its
+absolute value, so the SoC's side of each path is unchanged. The speed grade is a goal of
+the sign-off configuration (period_ns at most 0.800); the locked limit of 888.8 ps stays
+the longest that sign-off accepts.
+
+**1.4 is not signed off.** Its layout meets every timing, layout, power and deck check at
+800 ps, with both goals met, but the held sign-off bench's reset_core run fails at 0.8 ns
+on a race of its own: its write into a core clear asserts rst_n 0.5 ns after a pclk edge,
+which at that period falls exactly on a clk rising edge (8138.8 ns), where the bench reads
+the ports in the reset's own time step. The run passes at 0.8888 ns, and a copy of the
+bench that waits 0.45 ns passes at 0.8 ns. The run, the same run on both netlists, and
+coverage and mutants, whose baselines need every run, stand in ``tb/pending``, so sign-off
+ends in SIGNOFF OPEN belay_harq (not signed off): 25 passed; open: bench, coverage, mutants, gatesim and the release run, which allows nothing open, was not run. Release
+1.3 stays the signed-off release, rebuilt from 63df81b, and 1.4 is handed off from run
+f12's database and views.
+
+What is new:
+
+* The core clock's period is 800 ps in both modes' constraints and the design file, and
+  one core period (800 ps) bounds the scan ports, the resets and the crossings. Port skew
+  is held to 40.0 ps.
+* Synthesis at 800 ps and the layout's repairs move failing paths to LVT and SLVT cells:
+  the SLVT share rose from 3.32% to 7.11% (run f12). The bus stations and the cycle counts
+  are 1.3's.
+* The scheduler writes the eligibility bit of its minimum's winner as the AND of both
+  sides at every level (SG-5), because the netlist synthesized at 800 ps left the grant
+  unknown after a reset in the four-state check. The function is unchanged.
+* The driver of each macro gate's feed net is raised to at least BUFx12f after the gates
+  are joined, which the tree builder sized without them (SG-4; run f10 stopped on two
+  gate clock inputs at 65.8 ps of slew at TT).
+* The clock trim and the clock report hold 1.3's means (308.9 / 191.8 ps on the core
+  clock, 66.1 / 38.6 ps on the APB clock).
+* New checks and reports: unit benches of the event port and the output stream with ready
+  toggling every cycle and stalled, and of the scheduler with the only eligible transmit
+  at every queue position, each with a self-test; the reset_core run with its delay moved
+  and the coverage and mutant figures measured with it; the failing endpoints by region
+  and path class (``make path-classes``) and the bus stages' slack (``make stage-slack``).
+* Review rows SG-1 to SG-6.
+
+=================================================  ==================================
+Core clock period                                  800 ps, 1.25 GHz (f12; 1.3: 888.8 ps)
+Power at the workload, SS                          99.1 mW, of which 60 mW fixed macro figures (f12)
+Setup slack, SS, func and shift                    +17.2 ps, +559.7 ps (f12)
+Hold slack, FF, func and shift                     +3.0 ps, +3.0 ps (f12)
+core_clk mean insertion, SS and FF                 308.0 ps, 189.7 ps (f12; 1.3: 308.9, 191.8)
+apb_clk mean insertion, SS and FF                  69.6 ps, 40.6 ps (f12; 1.3: 66.1, 38.6)
+Port skew at SS                                    15.2 ps against 40.0 ps (f12)
+Static drop, VDD and VSS                           VDD 0.74%, VSS 1.09% (f12)
+SLVT share                                         7.11% (f12)
+Cells after synthesis, in the final layout         77,064; 93,388 standard cells (f12)
+Encode rate, bench cycles                          246 cycles a code block, ratio 0.683 (f12)
+Coverage, mutants (bench copy, beside sign-off)    99.6% of lines, 98.6% of branches; 29 of 30, 15 of 20
+=================================================  ==================================
+
+Run f12 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of 71582fc; it ended in
+``SIGNOFF OPEN belay_harq (not signed off): 25 passed; open: bench, coverage, mutants, gatesim``, and every project check passed on its layout.
+
+What 1.4 leaves open: its sign-off, as above; the macro clock pins arrive up to 52.9 ps
+after the registers' mean at SS, with four gates fed through clock repeaters; the clock
+trim stage reaches about 20 ps either way; sign-off's clock slew item does not read the
+clock gates' own inputs, which only the views stage holds; and synthesis maps some flops
+to SLVT that no failing path needs (SG-3; trial a03 showed that mapping every flop to RVT
+costs more hold buffers and setup slack).
+
 Release 1.3
 -----------
 

@@ -4,7 +4,7 @@ Belay-HARQ specification
 Belay-HARQ is the downlink HARQ retransmission engine of a 5G NR baseband SoC. It keeps
 transport blocks as payload, not coded bits, and re-encodes them for every transmission.
 The SoC has four instances, one per carrier group. The block is one flat level,
-``belay_harq``, in ASAP7 at 1.125 GHz, with about 50,000 standard cells and 20 SRAM
+``belay_harq``, in ASAP7 at 1.25 GHz, with about 50,000 standard cells and 20 SRAM
 macros. What is seen at the ports and registers is given in the interface
 specification; this document gives the implementation plan: data flow, units, memories,
 clocking, floorplan, the bus plan and the budgets behind them.
@@ -45,7 +45,8 @@ Level, clocks, resets and modes
    * - Top module
      - ``belay_harq``, flat, no hardened partition
    * - Core clock
-     - port ``clk``, SDC clock ``core_clk``, 0.8888 ns (1.125 GHz) in mode ``func``
+     - port ``clk``, SDC clock ``core_clk``, 0.8 ns (1.25 GHz) in mode ``func`` from release
+       1.4, 0.8888 ns (1.125 GHz) up to release 1.3
    * - APB clock
      - port ``pclk``, SDC clock ``apb_clk``, 10 ns, asynchronous to ``core_clk``
    * - Shift clocks
@@ -323,8 +324,11 @@ latency, and a layout script measures the routed share of each bus on its planne
 Stage budgets at SS
 ~~~~~~~~~~~~~~~~~~~
 
-The period is 888.8 ps, and 27 ps of it is uncertainty. Each bus stage is one register to
-register path, so its wire is the design's largest single delay.
+The period is 800 ps (888.8 ps up to release 1.3), and 27 ps of it is uncertainty, so
+773 ps are left to each stage at SS with the derates inside its path. Each bus stage is one
+register to register path, so its wire is the design's largest single delay. The slack is
+the worst of each stage at SS in ``func`` on the 1.4 layout (run f12, ``make
+stage-slack``).
 
 .. list-table::
    :header-rows: 1
@@ -332,25 +336,39 @@ register path, so its wire is the design's largest single delay.
    * - Stage
      - Longest wire (um)
      - Content of the cycle
+     - Slack at SS (ps)
    * - port register to ingest head
      - 60
      - tkeep mask, SEC-DED encode of four lanes
+     - +68.3
    * - ingest head to mouth
      - 360 (mouth 5)
      - M6 in the band, repeated
+     - +33.8
+   * - segmenter to mouth, read address
+     - 250 (the centre to mouth 0 or 5)
+     - M6/M7, repeated
+     - +68.1
    * - mouth to bank
      - 20 (46 for mouth 2, across the gaps beside the keep-out)
      - skid select, macro setup (50 ps, with the 10% derate)
+     - +87.0
    * - bank to mouth capture
      - 170 (read pins at the top of the bank), 213 for mouth 2
      - macro clock to output 218 ps, 240 ps derated, M5 in the channel; mouth 2's wires
        are repeated in the gaps beside the keep-out
+     - +389.6
    * - capture to decode register
      - 10
      - SEC-DED syndrome and correction of two lanes
+     - +35.5
    * - decode register to segmenter
      - 250 (mouth 0 or 5 to the centre)
      - M6 in the band, repeated
+     - +127.1
+
+The macros' views are typical only, so the stages that start or end at a bank are
+estimates.
 
 Clock, power and test
 ---------------------
@@ -674,6 +692,43 @@ port budgets count from the block's own mean, so a change of that mean would go 
 the block's sign-off. The core clock's mean must therefore stay within 10 ps of 1.2's
 (309.8 ps at SS and 190.5 ps at FF), and the APB clock's within 10 ps of 65.1 ps and
 38.3 ps. The clock report holds both, and gives each macro clock pin's arrival and slew.
+
+Release 1.4
+-----------
+
+Release 1.4 closes 1.3's function, CAPABILITY version 2 included, with the core clock at
+800 ps (1.25 GHz) for the SoC's faster part, on a new layout that the SoC takes in place of
+1.3's. Outline, ports, pin places, pin order and bump map are 1.3's, and the core clock's
+mean insertion delay stays within 10 ps of 1.3's (308.9 ps at SS and 191.8 ps at FF), so
+the SoC integrates 1.4 with the abstract that it already balances. The APB clock's mean
+stays within 10 ps of 66.1 ps and 38.6 ps.
+
+Only the core period changes. Every other figure keeps its absolute value, because the
+SoC's side of a path does not get faster with the clock: 27 ps of setup and 8 ps of hold
+uncertainty, 5% on-chip variation on cells and nets and 10% on the macros, 445 ps of input
+delay on ingest and commands, 400 ps of output delay on events and 320 ps on the output
+stream, 4.0 ns each way on APB at 100 MHz, and scan shift at 100 MHz. The scan ports, the
+resets and the crossings are bounded by one core period (800 ps). Port skew is held to
+40.0 ps, 5% of the period. In cycles nothing grows: the page-store read stays at 5 cycles
+and the ingest write at 3, or 4 when a read displaces the beat, and a code block still
+takes 246 cycles, so it is encoded in 10% less time.
+
+The bus stations are 1.3's, and so is the RTL but for one change of form in the
+scheduler: the eligibility bit of the minimum's winner is written as the AND of both sides
+at every level, the same value in every known state, because the netlist synthesized at
+800 ps left it unknown after a reset in four-state simulation (design review SG-5).
+Synthesis and every repair of the layout flow may use LVT and SLVT cells on failing paths, within the 25% SLVT limit, and that alone closes
+the period: the SLVT share of the standard cells is 7.11% (run f12) against 3.32% in 1.3.
+The clock tree keeps 1.3's structure, except that the driver of each macro gate's feed net
+is raised to at least BUFx12f once the gates are joined, because the tree builder sizes it
+without them (design review SG-4). Flops stay RVT unless their own clock-to-output is on a
+failing path, because an SLVT flop's output at FF is 10 to 12 ps earlier and the worst hold runs from a
+flop's output to its neighbour's scan input. A stream's ready input (event_tready,
+out_tready) is never registered first, since a master that learns of an accepted beat a
+cycle late sends it twice or halves its rate. The event port and the rate matcher take
+their ready input into their next-state logic directly, as in 1.3, and meet the period
+with it. The run record of runs m01 and a01 gives the failing endpoints of 1.3's layout at 800 ps by region and class, and the
+effect of the threshold step.
 
 Verification
 ------------

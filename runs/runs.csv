@@ -31,3 +31,11 @@ t02,a8f5219 (ICGx8DC gates; working clone),final; views stopped (2 clock pins ov
 t03,78c2631 and the trim stage of 1a869ef (register gates; working clone),final and views; sign-off power/slack/clocks/electrical pass,76895 synthesized,14147 cells + macros,29.3,0.0,9.4,0 (free tracks at 16 edges),0 (router),2026-12-24-t01-t03-power-measures.rst
 f09,d313f99 (clean clone; release 1.3),SIGNOFF PASS (make signoff --record),76895 synthesized (final: 95608 standard cells with 1976 spares),14147 cells + macros,29.3,0.0,9.4,0 (free tracks at 16 edges),0 (deck and router),2026-12-24-f09-release-1.3.rst
 r05,519d787 (layout of f09),SIGNOFF PASS (--release),76895 synthesized (final: 95608 standard cells with 1976 spares),14147 cells + macros,29.3,0.0,9.4,as f09,as f09,2026-12-24-r05-release.rst
+m01,6ece7c2 constraints on the final database of t03 (= f09; release 1.3 at 800 ps),timing only (path classes at SS and FF),76895 synthesized (1.3),14147 cells + macros (1.3),-65.7,-10527.0,9.4,as f09,as f09,2026-12-24-m01-a01-speed-grade.rst
+a01,6ece7c2 (800 ps; working clone),final and GDS; sign-off slack/electrical/clocks pass,79384 synthesized,not read,11.2,0.0,10.6,0 (free tracks at 19 edges),0 (router),2026-12-24-m01-a01-speed-grade.rst
+f10,0f94f3f (clean clone; 1.4),stopped at the views (2 gate clock inputs over 60 ps at TT),79384 synthesized,not read,flow 7.3,0.0,flow 10.7,as a01,0 (router),2026-12-24-f10-views-stop.rst
+a02,26e952c (feed driver floor; working clone),final and views,79384 synthesized,not read,flow 11.1,0.0,flow 10.5,0 (free tracks at 33 edges),0 (router),2026-12-24-f10-views-stop.rst
+f11,26e952c (clean clone; 1.4),SIGNOFF FAIL (bench: reset_core race of the held bench at 0.8 ns; faults: four-state netlist check),79364 synthesized (final: 93570 standard cells),13901 cells + macros,20.0,0.0,10.3,as a02,0 (deck and router),2026-12-24-f11-a04-bench-and-netlist.rst
+a03,26e952c with RVT flops in synthesis (working clone; not taken),final and views,77131 synthesized,not read,flow 6.8,0.0,flow 11.0,not read,0 (router),2026-12-24-f11-a04-bench-and-netlist.rst
+a04,58bf394 (scheduler eligibility bit; working clone),final and views,77084 synthesized,not read,flow 8.7,0.0,flow 9.3,0 (free tracks at 28 edges),0 (router),2026-12-24-f11-a04-bench-and-netlist.rst
+f12,71582fc (clean clone; 1.4),SIGNOFF OPEN (make signoff --record; open: held bench reset_core race; 25 passed; 12 of 12 project checks),77064 synthesized (final: 93388 standard cells with 1976 spares),13942 cells + macros,17.2,0.0,3.0,as a04,0 (deck and router),2026-12-24-f12-release-1.4.rst

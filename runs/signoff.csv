@@ -2,19 +2,19 @@ name,figure,value
 belay_harq,bench_cb_cycles,246
 belay_harq,bench_engines,1
 belay_harq,cb_cycles_ratio,0.683333
-belay_harq,cell_area_um2,14147
+belay_harq,cell_area_um2,13942
 belay_harq,core_area_um2,114274
 belay_harq,die_area_um2,117274
 belay_harq,excepted_endpoints,400
 belay_harq,exceptions,20
-belay_harq,hold_slack_ns,0.009445
-belay_harq,max_delays_ns,0.8888
-belay_harq,period_ns,0.8888
-belay_harq,power_mw,95.2321
-belay_harq,setup_slack_ns,0.029275
-belay_harq,synth_cells,76895
+belay_harq,hold_slack_ns,0.003034
+belay_harq,max_delays_ns,0.8
+belay_harq,period_ns,0.8
+belay_harq,power_mw,99.1075
+belay_harq,setup_slack_ns,0.017247
+belay_harq,synth_cells,77064
 belay_harq,timed_endpoints,69376
-belay_harq,wire_length_um,931421
+belay_harq,wire_length_um,928879
 belay_harq_eco1,bench_cb_cycles,246
 belay_harq_eco1,bench_engines,1
 belay_harq_eco1,cb_cycles_ratio,0.683333

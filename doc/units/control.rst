@@ -300,7 +300,11 @@ the push when the block is stored, or by a broadcast when it becomes stored or f
 grant removes its entry and closes the gap above it. The minimum compares
 {not ready, (deadline - slot) xor 0x200} over all entries in a tree with three register
 stages, the lower index winning on equal keys. A removal drops the stages in flight, so a
-grant is offered again three cycles after the last one.
+grant is offered again three cycles after the last one. The winner's not-ready bit is
+written as the AND of both sides' bits at every level rather than taken through the
+compare's select. The value is the same, but the select reads the deadlines of empty
+entries, which are unknown after a reset, and in a four-state netlist simulation it left
+the grant unknown (release 1.4).
 
 Events and commands
 -------------------

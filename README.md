@@ -5,12 +5,12 @@ each transport block once, as payload, in a paged store of twelve SRAM banks, an
 re-encodes it for every transmission: code-block segmentation with CRC24B, LDPC encoding
 for both base graphs at every lifting size, and bit selection of the requested redundancy
 version with limited-buffer rate matching (TS 38.212). The block is one flat ASAP7 level,
-`belay_harq`, at 1.125 GHz, with 20 SRAM macros and one LDPC engine (E = 1).
-The figures in this README come from commit d313f99 (run f09).
+`belay_harq`, at 1.25 GHz, with 20 SRAM macros and one LDPC engine (E = 1).
+The figures in this README come from commit 71582fc (run f12).
 
 <img src="doc/images/layout.png" alt="final layout of belay_harq" width="420">
 
-The picture is the final layout of release 1.3 (run f09), drawn as cell density: twelve
+The picture is the final layout of release 1.4 (run f12), drawn as cell density: twelve
 page-store banks against the north edge around the keep-out (the grey square), the logic
 band along the south edge with the process and link tables at its west end and the six
 code-block register files at its east end, ingest, commands and events on the west edge and
@@ -21,88 +21,107 @@ register files are the 26 clock gates that drive the macro clock pins.
 ## Targets and results
 
 Figures come from the runs named; `runs/` holds the run table and a record of each run.
-Release 1.3 is a new layout of release 1.2's function with gated macro and register clocks
-and the same outline, pins, pin order and bump map. f09 is `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of d313f99; every figure below comes from it
+Release 1.4 is a new layout of release 1.3's function with the core clock at 800 ps
+(1.25 GHz), with the same outline, pins, pin order and bump map. f12 is `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of 71582fc; every figure below comes from it
 unless another run is named.
 
-| Target (specification) | Limit | Result (f09) |
+| Target (specification) | Limit | Result (f12) |
 |---|---|---|
-| Power at the workload, SS (release 1.3's own target, a goal of the sign-off configuration) | at most 120 mW (1.2: 163.1 mW) | 95.2 mW, of which 60 mW are the power settings' fixed macro figures |
-| Core clock, setup at SS with 5% OCV, 27 ps uncertainty | 1.125 GHz (0.8888 ns), slack >= 0 | func +29.3 ps, shift +655.9 ps (sign-off, extracted) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | func +9.4 ps (FF), shift +9.4 ps (FF) |
-| APB clock, scan shift clocks | 100 MHz each | met (slack check, 39 of 39) |
-| Port budgets and skew at port registers | per interface | pass; core_clk port skew 32.5 ps at SS against 44.4 |
-| Mean insertion delay against 1.2's (the SoC's balance point) | within 10 ps at SS and FF | core_clk 308.9 / 191.8 ps (1.2: 309.8 / 190.5), apb_clk 66.1 / 38.6 ps (1.2: 65.1 / 38.3) |
-| Clock pin slew at TT, macros included | at most 60 ps | 34.7 ps |
-| Static IR drop at SS, on the SoC's bump map | at most 3% a rail | VDD 0.70%, VSS 1.04% |
-| Outline, pins, pin order | 1.2's | die 418.446 x 280.260 um; 530 pins and the die equal 1.2's (pin places check) |
-| Utilization at the floorplan | 48% | 47.6% |
-| SLVT share | at most 25% of cells | 3.32% |
+| Core clock period (release 1.4's speed grade, a goal of the sign-off configuration) | at most 0.800 ns (1.25 GHz); the locked limit is 0.8888 ns | 0.800 ns |
+| Power at the workload, SS (release 1.3's own target, a goal of the sign-off configuration) | at most 120 mW | 99.1 mW at 1.25 GHz, of which 60 mW are the power settings' fixed macro figures (1.3: 95.2 mW at 1.125 GHz) |
+| Core clock, setup at SS with 5% OCV, 27 ps uncertainty | slack >= 0 at 800 ps | func +17.2 ps, shift +559.7 ps (sign-off, extracted) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | func +3.0 ps (FF), shift +3.0 ps (FF) |
+| APB clock, scan shift clocks | 100 MHz each | met (slack check) |
+| Port budgets and skew at port registers | per interface; skew at most 40.0 ps (5% of the period) | pass; core_clk port skew 15.2 ps at SS |
+| Mean insertion delay against 1.3's (the SoC's balance point) | within 10 ps at SS and FF | core_clk 308.0 / 189.7 ps (1.3: 308.9 / 191.8), apb_clk 69.6 / 40.6 ps (1.3: 66.1 / 38.6) |
+| Clock pin slew at TT, macros and clock gates included | at most 60 ps | 34.9 ps (sign-off); 41.9 ps with the gates' inputs (views stage) |
+| Static IR drop at SS, on the SoC's bump map | at most 3% a rail | VDD 0.74%, VSS 1.09% |
+| Outline, pins, pin order | 1.3's | die 418.446 x 280.260 um; 530 pins and the die equal 1.3's (pin places check) |
+| Utilization at the floorplan | 48% | 48.0% |
+| SLVT share | at most 25% of cells | 7.11% (1.3: 3.32%) |
 | Page-store read latency, farthest bank included | at most 6 cycles | 5 (bus-latency bench) |
 | Ingest write latency | at most 4 cycles | 3, or 4 when a read displaces the beat (bus-latency bench) |
-| Planned buses on their layers | at least 80% of each bus | 96.5% to 99.9% (10 of 10) |
-| Encode rate, full BG1 code block at Zc = 384 | 320/E + 40 = 360 cycles (E = 1), ratio at most 1.05; not above 1.2's 246 | 246 cycles, ratio 0.683 |
-| Cells | Estimated at about 50,000 in the specification, planned at about 77,000 with one engine (E = 1); ceiling 150,000 | 76,895 after synthesis; 95,608 standard cells in the final layout with the clock tree, repair buffers and 1,976 spares |
-| Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12; 99.7% of lines, 98.7% of branches; 29 of 30 and 16 of 20 (see below) |
-| DRC, LVS, routing, equivalence, gate-level simulation, crossings | no error | pass; 0 router markers |
-| Project checks: scan flush, four-state netlist check, SLVT, bus layers, floorplan and spare rules, bus latencies, sources, counters with deposits, views, pin places, clock report | pass | pass (11 of 11) |
+| Planned buses on their layers | at least 80% of each bus | 97.1% to 99.9% (10 of 10) |
+| Encode rate, full BG1 code block at Zc = 384 | 320/E + 40 = 360 cycles (E = 1), ratio at most 1.05; not above 1.3's 246 | 246 cycles, ratio 0.683 |
+| Cells | Estimated at about 50,000 in the specification, planned at about 77,000 with one engine (E = 1); ceiling 150,000 | 77,064 after synthesis; 93,388 standard cells in the final layout with the clock tree, repair buffers and 1,976 spares |
+| Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 11 of 12, reset_core listed (Status); beside sign-off with the bench's copy: 12 of 12, 99.6% of lines, 98.6% of branches, 29 of 30 and 15 of 20 |
+| DRC, LVS, routing, equivalence, gate-level simulation, crossings | no error | pass, but gate-level simulation 22 of 24 (reset_core on both netlists listed, Status); 0 router markers |
+| Project checks: scan flush, four-state netlist check, SLVT, bus layers, floorplan and spare rules, bus latencies, sources, counters with deposits, reset_core with its delay moved, views, pin places, clock report | pass | pass (12 of 12) |
 
 ## Status
 
-The block is **signed off** as release 1.3, the layout to integrate. It keeps 1.2's
-function (CAPABILITY version 2) and lowers the power at the workload from 163.1 to 95.2 mW:
-every SRAM macro's clock is gated by its own access enable, the schedule queue's and event
-FIFO's entries are clocked only when they load, and a stage after routing holds the clock's
-mean insertion delay to 1.2's (specification, Release 1.3). `rtl/` and `tb/` hold 1.2's
-patches folded in, and the held sign-off bench is 1.2's, unchanged.
+Release 1.4 is **not signed off**. Its layout meets every timing, layout, power and deck
+target at 1.25 GHz, with the period and power goals met, but `make signoff` from a clean
+clone of 71582fc (run f12) ends in `SIGNOFF OPEN belay_harq (not signed off): 25 passed; open: bench, coverage, mutants, gatesim`, because the held sign-off bench's
+reset_core run fails at 0.8 ns. Its write into a core clear asserts rst_n 0.5 ns after a
+pclk edge, which at 0.8 ns falls exactly on a clk rising edge (8138.8 ns), and the bench
+samples the ports in that time step; the same run passes at 0.8888 ns, and a copy of the
+bench that waits 0.45 ns passes at 0.8 ns (`make bench-reset-offset`). The bench is held
+and the design is not changed for a reset asserted on a clock edge, so the run, the same
+run on both netlists, and coverage and mutants (whose baselines need every run) stand in
+`tb/pending` (design review SG-6), and the release run, which allows nothing open, was not
+run. **Release 1.3 stays the signed-off release**, and 1.4 is handed off from f12's
+database. Coverage and mutants measured beside sign-off with the bench's copy reach 99.6%
+of lines, 98.6% of branches, 29 of 30 and 15 of 20 (`make bench-offset-signoff`).
 
-`make signoff SIGNOFF_FLAGS=--record` from a clean clone of d313f99 (run f09) ended in
-`SIGNOFF PASS belay_harq: 29 passed` (not applicable: frozen, antenna, rebuilt, levels,
-record), with the lock compared, the power goal met and 18 of 18 faults, and every project
-check passed. It recorded 1.3's figures in `runs/signoff.csv`. The release run r05
-(`signoff run --release`) then passed on commit 519d787 with f09's layout (`SIGNOFF PASS
-belay_harq: 30 passed`), with the lock and the recorded figures compared. The released
-commit of 1.3 is 63df81b, which adds r05's record; the commits after d313f99 change only
-documents, run records, the picture target and the label line of the pin table. CI
-(`.ci/run`) passed on a clean clone of 519d787 with an empty HOME in 689 s. The pending
-list (`tb/pending`) holds only the held file's own line.
+1.4 keeps 1.3's function (CAPABILITY version 2), with the core clock at 800 ps and every
+other budget at its absolute value. Threshold voltage and sizing closed the period:
+synthesis and the layout's repairs took failing paths to LVT and SLVT cells
+(specification, Release 1.4). The baseline of 1.3's layout at 800 ps, 663 failing
+endpoints and -65.7 ps, and each step's effect are in the run records of m01 and a01, f10,
+and f11 to a04. Two faults found on the way were fixed: the macro gates' feed drivers
+(SG-4) and the scheduler's eligibility bit in the four-state netlist check (SG-5).
 
-Release 1.2 is rebuilt from its released commit 6a59566 and release 1.1 from a556118
-(`git checkout` in a clean clone, then `make signoff`); release 1.0.1 from ebf0b86.
+Release 1.3 (1.125 GHz) is rebuilt from its released commit 63df81b, release 1.2 from
+6a59566 and release 1.1 from a556118 (`git checkout` in a clean clone, then `make
+signoff`); release 1.0.1 from ebf0b86.
 
 Closed:
 
 * the specification, interface specification, bus plan and the review table, with every
   finding of the plan reviews, the bump-map review (BM-1 to BM-5), the spare-cell review
-  (SP-1 to SP-8), the release 1.2 review (MO-1 to MO-6) and the release 1.3 review (PR-1
-  to PR-3, and PR-4 to PR-6 found while building it);
+  (SP-1 to SP-8), the release 1.2 review (MO-1 to MO-6), the release 1.3 review (PR-1
+  to PR-6) and the release 1.4 review (SG-1 to SG-3, and SG-4 found while building it);
 * the full-size RTL of every unit with 1.2's function and 1.3's clock gates; the top-level
-  testbench, unit benches (the SRAM wrappers' gates and a core reset with every gated bank
-  loaded among them), the bus-latency bench, the counters' deposit bench, the reference
-  model and both Murphi models;
+  testbench, unit benches (the SRAM wrappers' gates, a core reset with every gated bank
+  loaded, and the event and output streams under toggling and stalled ready among them),
+  the bus-latency bench, the counters' deposit bench, the reference model and both Murphi
+  models;
 * the layout flow from synthesis to GDS and the hand-off views (`make gds views`), with the
   pins from the committed table, the macro gates beside their pins, the clock trim stage
   and the sign-off run with the project's checks (`make signoff`);
-* the power baseline (run b02) and each measure's effect (runs t01 to t03), with the power
-  breakdown script;
-* releases 1.0 (e9cc056), 1.0.1 (ebf0b86), 1.1 (a556118), 1.2 (6a59566) and 1.3 (63df81b,
-  release run r05); a clone of main
-  holds no tag, so releases are named by commit.
+* the speed grade's baseline by region and path class (run m01) and the threshold step
+  (runs a01 to a04), with the path class and bus stage slack reports;
+* releases 1.0 (e9cc056), 1.0.1 (ebf0b86), 1.1 (a556118), 1.2 (6a59566) and 1.3
+  (63df81b); a clone of main holds no tag, so releases are named by commit.
+* 1.4's layout at 800 ps, handed off from f12 with its views, not signed off (Status).
 
 Open:
 
-* The macro clock pins arrive between 1.3 ps before and 70.6 ps after the registers' mean at
-  SS; the two latest (banks 7 and 9) are fed through clock repeaters. Sign-off passes with
-  them, but the gates' feeds are chosen by distance, not by arrival.
+* Sign-off of 1.4: the held bench's reset_core run at 0.8 ns, with coverage and mutants
+  that depend on it, stands in `tb/pending` (Status; design review SG-6). The bench needs
+  a delay that does not put rst_n on a clk edge at 0.8 ns, which this project cannot
+  change.
+* Setup slack at SS is +17.2 ps (cmd_valid into the command register), against +29.3 ps
+  in 1.3 at 888.8 ps, and hold at FF +3.0 ps (ingest_tdata into the ingest port register,
+  whose clock arrives after the mean from which the input budgets count), against +9.4 ps
+  (run record of f12).
+* The macro clock pins arrive between 1.0 ps before and 52.9 ps after the registers' mean
+  at SS; the gates of banks 8 and 9 and of register files 1 and 4 are fed through clock
+  repeaters. The gates' feeds are chosen by distance, not by arrival.
+* Synthesis maps some flops to SLVT whose own clock-to-output is not on a failing path,
+  against the review's rule SG-3; mapping every flop to RVT (trial a03) cost 3,400 hold
+  buffers and setup slack, so it was not taken. Hold at FF is read after every run.
 * The clock trim stage reaches about 20 ps either way by the root and leaf buffer sizes. A
-  tree that came out further than that from 1.2's mean would fail the clock report.
-* No cell was moved to a higher threshold voltage and no repair or hold buffer was removed:
-  the standard cells' leakage is 0.56 mW and the buffers take 1.4% of the power (run record
-  of t01 to t03).
-* Mutant survivors 0, 90, 101 and 106 are explained in the testbench manual (Mutants and
-  coverage); survivor 104 holds an event FIFO entry's load at 1 inside its gated clock and
-  changes no value in the functional mode. The bars are met.
+  tree that came out further than that from 1.3's mean would fail the clock report.
+* Sign-off's clock slew item reads the register and macro clock pins; the clock gates'
+  own inputs are held only by the views stage's bar.
+* No cell was moved to a higher threshold voltage after closure, and no repair or hold
+  buffer was removed.
+* Mutant survivors are explained in the testbench manual (Mutants and coverage); the new
+  survivor 100 of the scheduler's eligibility AND gets the sched unit bench. The stream
+  benches' known weaknesses are listed in the testbench manual.
 * The counters' saturation and the exact-cycle counter checks run outside sign-off's run
   list, in `make signoff`'s project checks and in CI in the simulator alone. Three kinds of
   branch stay unreached, each with its reason in the testbench manual.
@@ -145,7 +164,7 @@ project's sign-off: only its SIGNOFF PASS signs the block off.
 | `make model` | the Murphi models (outside CI) |
 | `make gds views` | clock tree, routing, clock trim, ECO, fill, GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
 | `make signoff` | the layout from a clean checkout, GDS and views, the sign-off run and the project checks on it |
-| `make checks`, `make bus-layers`, `make check-floorplan`, `make pin-order`, `make pin-places`, `make clock-report`, `make power-breakdown`, `make region-slack`, `make picture-final` | the project's own checks and reports (see the project checks document) |
+| `make checks`, `make bus-layers`, `make check-floorplan`, `make pin-order`, `make pin-places`, `make clock-report`, `make power-breakdown`, `make region-slack`, `make path-classes`, `make stage-slack`, `make picture-final` | the project's own checks and reports (see the project checks document) |
 | `.ci/run` | what CI runs on every landing |
 
 `build/` is the build folder; it may be a link to a cache folder. Tool-specific commands
