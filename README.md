@@ -63,7 +63,10 @@ run on both netlists, and coverage and mutants (whose baselines need every run) 
 `tb/pending` (design review SG-6), and the release run, which allows nothing open, was not
 run. **Release 1.3 stays the signed-off release**, and 1.4 is handed off from f12's
 database. Coverage and mutants measured beside sign-off with the bench's copy reach 99.6%
-of lines, 98.6% of branches, 29 of 30 and 15 of 20 (`make bench-offset-signoff`).
+of lines, 98.6% of branches, 29 of 30 and 15 of 20 (`make bench-offset-signoff`, outside
+CI, since sign-off reports its pending rows as unused there). CI (`.ci/run`) passed on a
+clean clone of f92f788 with an empty HOME in 454 s, its sign-off run of the bench, coverage
+and mutants ending PARTIAL with those three open.
 
 1.4 keeps 1.3's function (CAPABILITY version 2), with the core clock at 800 ps and every
 other budget at its absolute value. Threshold voltage and sizing closed the period:
