@@ -99,8 +99,8 @@ Against release 1.3
 
 The power rises by 3.9 mW at an 11% faster clock, because 60 mW of the figure are the fixed
 macro figures of the power settings; the macros' own Liberty power and the cells scale with
-the clock (power breakdown of f11, whose layout differs only in the scheduler's form:
-17.1 mW macros, 10.3 mW registers, 5.1 mW clock tree, 6.4 mW other cells).
+the clock (``make power-breakdown`` on f12: 17.1 mW macros, 10.2 mW registers, 5.7 mW clock
+tree, 6.1 mW other cells; 1.3: 15.7, 9.2, 5.1 and 5.3 mW).
 
 Project checks
 --------------
