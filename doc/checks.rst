@@ -126,15 +126,12 @@ final layout.
      - ``test-units`` (runs event_port, event_port_seed2 and rate_match_ready_*)
      - ``stream-ready-selftest``: each unit fed its ready one cycle late, as a unit that
        registered its ready input would see it
-   * - Core reset at 800 ps
-     - The sign-off bench's reset_core run in the simulator at the design's period, from a
-       copy of the held bench whose write into a core clear asserts rst_n 0.45 ns after
-       the pclk edge instead of 0.5 ns. At 0.8 ns the held bench's 0.5 ns falls exactly on
-       a clk rising edge, where its port monitor samples the outputs in the reset's own
-       time step (design review SG-6).
-     - BENCH PASS
-     - ``bench-reset-offset``
-     - ``bench-reset-offset-selftest``: ingest_tready without its reset gate
+   * - Ingest reset gate
+     - The sign-off bench's reset_core run in the simulator on a copy of the top level whose
+       ingest_tready has lost its reset gate.
+     - BENCH FAIL with a handshake output high at an edge with rst_n low
+     - ``reset-gate-selftest`` (CI)
+     - it is itself the bad input; the same run passes on the design in sign-off's bench
    * - Floorplan and spare cells
      - On the placed DEF (CI) and on the routed DEF (``make signoff``): the fixed outline,
        utilization at the floorplan, the keep-out, pin sides and layers, bank
@@ -168,13 +165,6 @@ final layout.
      - reported; fails where a stage has no cell or no timed path
      - ``stage-slack``
      - not self-tested; a report, not a bar
-   * - Coverage and mutants beside sign-off
-     - Sign-off's bench, coverage and mutant checks, run with a design file whose bench is
-       the copy above, because sign-off's own coverage and mutant baselines need every run
-       of the held bench to pass. A measurement, not a sign-off verdict.
-     - the limits' bars (90%; 26 of 30 and 14 of 20)
-     - ``bench-offset-signoff``
-     - not self-tested; sign-off's own checks
    * - Equivalence
      - The placed netlist against the RTL, with scan_en and scan_mode held low, scan_out
        taken off both sides, clk and pclk as clocks and the check for pulses on clocks

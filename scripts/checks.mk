@@ -110,7 +110,7 @@ bus-layers-selftest: $(ROUTED_DEF)
 
 # the checks above on the routed block, with the scan chains of placement since the last stages keep them
 FINAL_NETLIST ?= $(BUILD)/final/belay_harq.v
-SIGNOFF_CHECKS = scan-flush xcheck-netlist check-slvt bus-layers check-floorplan-routed bus-latency power-sources-check bench-deposit bench-reset-offset views-check pin-places clock-report
+SIGNOFF_CHECKS = scan-flush xcheck-netlist check-slvt bus-layers check-floorplan-routed bus-latency power-sources-check bench-deposit views-check pin-places clock-report
 .PHONY: signoff-scripts check-floorplan-routed
 
 # a metal-only change names the spares that it joins in SPARES_USED

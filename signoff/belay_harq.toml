@@ -1,10 +1,8 @@
 include = "signoff/belay_harq.limits.toml"
-design = "$design"
+design = "design.json"
 
 [vars]
 build = "build"
-# make bench-offset-signoff names a copy whose bench waits 0.45 ns in reset_core (tb/bench.mk)
-design = "design.json"
 
 [files]
 synth = "$build/synth/synth.v"

@@ -47,7 +47,7 @@ endef
 export UNIT_RUNS
 
 .PHONY: test-units macro-gates-selftest ctrl-reset-selftest sched-selftest stream-ready-selftest bus-latency bus-latency-selftest bench bench-build bench-deposit \
-    bench-reset-offset bench-reset-offset-selftest bench-offset-signoff
+    reset-gate-selftest
 
 # a log passes when the run exited 0, printed no fail line and its last verdict line is the pass line
 # $(1) log, $(2) pass line, $(3) fail pattern
@@ -183,62 +183,30 @@ stream-ready-selftest: $(foreach top,$(STREAM_READY_BENCHES),$(STREAM_READY_SELF
 	done; \
 	test $$wrong -eq 0 && echo "stream-ready-selftest: rejected as it should be"
 
-# the sign-off bench's reset_core run in the simulator with one delay moved. Its write into a core clear asserts rst_n
-# 0.5 ns after a pclk edge, which at a core period of 0.8 ns falls exactly on a clk rising edge at every other pclk
-# cycle (8.8 + 20k ns), where the bench samples the ports in the same time step as the reset. The copy waits 0.45 ns,
-# so that the reset comes between edges as the bench intends; the bench itself is held and is not changed
-BENCH_OFFSET_DIR = $(BENCH_DIR)/reset_offset
-BENCH_OFFSET_BENCH = $(BENCH_OFFSET_DIR)/belay_harq_tb.sv
-BENCH_OFFSET_RUN = +test=reset_core
+# the sign-off bench's reset_core run on a bad design: ingest_tready without its reset gate, which must fail
+RESET_GATE_DIR = $(BENCH_DIR)/reset_gate
+RESET_GATE_RUN = +test=reset_core
 
-$(BENCH_OFFSET_BENCH): tb/belay_harq_tb.sv
-	@mkdir -p $(@D)
-	sed -e 's/^        #0\.5;$$/        #0.45;/' $< > $@
-	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "bench-reset-offset: the delay line was not found exactly once"; rm -f $@; exit 1; }
-
-$(BENCH_OFFSET_DIR)/%/sources.f: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_OFFSET_BENCH) FORCE
-	@test -n "$(RTL_FILES)" || { echo "bench-reset-offset: no RTL files (from $(DESIGN) or RTL_FILES)"; exit 1; }
-	@mkdir -p $(@D)
-	@printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) $(if $(filter selftest,$*),$(patsubst rtl/belay_harq.sv,$(@D)/belay_harq.sv,$(RTL_FILES)),$(RTL_FILES)) \
-	    $(BENCH_MODELS) $(filter-out tb/belay_harq_tb.sv,$(BENCH_FILES)) $(BENCH_OFFSET_BENCH) > $@
-
-# $(1) variant folder, $(2) log
-bench_offset_run = CHECK_TOP=$(BENCH_TOP) CHECK_SOURCES=$(BENCH_OFFSET_DIR)/$(1)/sources.f CHECK_DIR=$(BENCH_OFFSET_DIR)/$(1) \
-    timeout $(BENCH_TIMEOUT_S) $(CHECK_SIM_RTL) $(BENCH_OFFSET_RUN) +period_ns=$(BENCH_PERIOD) > $(2) 2>&1
-
-bench-reset-offset: $(BENCH_OFFSET_DIR)/rtl/sources.f
-	@log=$(BENCH_OFFSET_DIR)/rtl/run.log; rm -f $$log; \
-	if $(call bench_offset_run,rtl,$$log) && $(call bench_judge,$$log,BENCH PASS,BENCH FAIL); then \
-	    echo "PASS  bench-reset-offset $(BENCH_OFFSET_RUN) at $(BENCH_PERIOD) ns, rst_n 0.45 ns after the pclk edge"; \
-	else echo "FAIL  bench-reset-offset $(BENCH_OFFSET_RUN): $$(grep -m1 -E '^ERROR|%Error' $$log || tail -1 $$log)"; exit 1; fi
-
-# the bad design: ingest_tready without its reset gate, which must fail the same run
-$(BENCH_OFFSET_DIR)/selftest/belay_harq.sv: rtl/belay_harq.sv
+$(RESET_GATE_DIR)/belay_harq.sv: rtl/belay_harq.sv
 	@mkdir -p $(@D)
 	sed -e 's/^  assign ingest_tready = ingest_tready_int & core_rst_n;$$/  assign ingest_tready = ingest_tready_int;/' $< > $@
-	@! cmp -s $< $@ || { echo "bench-reset-offset-selftest: the gate was not removed"; rm -f $@; exit 1; }
+	@! cmp -s $< $@ || { echo "reset-gate-selftest: the gate was not removed"; rm -f $@; exit 1; }
 
-bench-reset-offset-selftest: $(BENCH_OFFSET_DIR)/selftest/sources.f $(BENCH_OFFSET_DIR)/selftest/belay_harq.sv
-	@log=$(BENCH_OFFSET_DIR)/selftest/run.log; rm -f $$log; \
-	if $(call bench_offset_run,selftest,$$log) && $(call bench_judge,$$log,BENCH PASS,BENCH FAIL); then \
-	    echo "bench-reset-offset-selftest: ingest_tready without its reset gate was accepted"; exit 1; \
+$(RESET_GATE_DIR)/sources.f: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) $(RESET_GATE_DIR)/belay_harq.sv FORCE
+	@test -n "$(RTL_FILES)" || { echo "reset-gate-selftest: no RTL files (from $(DESIGN) or RTL_FILES)"; exit 1; }
+	@test -n "$(BENCH_FILES)" || { echo "reset-gate-selftest: no bench files in $(DESIGN)"; exit 1; }
+	@printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) $(patsubst rtl/belay_harq.sv,$(@D)/belay_harq.sv,$(RTL_FILES)) \
+	    $(BENCH_MODELS) $(BENCH_FILES) > $@
+
+reset-gate-selftest: $(RESET_GATE_DIR)/sources.f
+	@log=$(RESET_GATE_DIR)/run.log; rm -f $$log; \
+	if CHECK_TOP=$(BENCH_TOP) CHECK_SOURCES=$< CHECK_DIR=$(RESET_GATE_DIR) \
+	    timeout $(BENCH_TIMEOUT_S) $(CHECK_SIM_RTL) $(RESET_GATE_RUN) +period_ns=$(BENCH_PERIOD) > $$log 2>&1 && \
+	    $(call bench_judge,$$log,BENCH PASS,BENCH FAIL); then \
+	    echo "reset-gate-selftest: ingest_tready without its reset gate was accepted"; exit 1; \
 	else grep -m1 'a handshake output is high at an edge with rst_n low' $$log && grep -q '^BENCH FAIL' $$log && \
-	    echo "bench-reset-offset-selftest: rejected as it should be" || \
-	    { echo "bench-reset-offset-selftest: the run did not fail on the open port: $$(tail -1 $$log)"; exit 1; }; fi
-
-# sign-off's bench, coverage and mutants with that copy in place of the held bench, since coverage and the mutant
-# baseline need every run to pass; a measurement beside sign-off, whose own verdict lists these checks
-BENCH_OFFSET_SIGNOFF_DIR = $(BUILD)/signoff/reset_offset
-
-$(BENCH_OFFSET_DIR)/design.json: $(DESIGN) $(BENCH_OFFSET_BENCH)
-	$(PYTHON) -c 'import json, sys; d = json.load(open("$(DESIGN)")); \
-	    d["bench"]["files"] = [sys.argv[1] if f == "tb/belay_harq_tb.sv" else f for f in d["bench"]["files"]]; \
-	    json.dump(d, open("$@", "w"), indent=2)' $(BENCH_OFFSET_BENCH)
-	@grep -q '$(BENCH_OFFSET_BENCH)' $@ || { echo "bench-offset-signoff: the bench was not replaced"; rm -f $@; exit 1; }
-
-bench-offset-signoff: $(BENCH_OFFSET_DIR)/design.json
-	signoff run signoff/belay_harq.toml -D build=$(BUILD) -D design=$< --only bench,coverage,mutants \
-	    --out $(BENCH_OFFSET_SIGNOFF_DIR) -j 4
+	    echo "reset-gate-selftest: rejected as it should be" || \
+	    { echo "reset-gate-selftest: the run did not fail on the open port: $$(tail -1 $$log)"; exit 1; }; fi
 
 # bus latency, with the design's RTL and the macro models
 $(BENCH_DIR)/bus_latency/sources.f: $(RTL_FILES) $(BENCH_MODELS) tb/belay_harq_tb_pkg.sv tb/bus_latency_tb.sv FORCE
