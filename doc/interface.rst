@@ -228,7 +228,14 @@ stored, and meanwhile the scheduler serves the nearest deadline among the transm
 blocks are stored. A transmit is granted as soon as the job register ahead of the segmenter
 is free, so the order applies among the transmits pending at that moment. The scheduler's
 minimum is pipelined, so a transmit takes part in the order from the third cycle after
-the first cycle in which it is held in the queue, and a grant in the two cycles before that can go to a farther deadline. The segmenter
+the first cycle in which it is held in the queue, and a grant in the two cycles before that can go to a farther deadline.
+The control pipeline issues a new transmit, a block's becoming stored and a grant one at a
+time, so they never meet at the scheduler in one cycle. The scheduler itself takes a
+broadcast (a block of the named process became stored or failed) and a grant in the same
+cycle, and then both take effect: the granted transmit leaves the queue, every other
+transmit of the broadcast process is eligible from the next cycle, and the next grant is
+offered in the fourth cycle after the grant's, to the nearest deadline among the eligible
+transmits, those just made eligible included. The segmenter
 takes the next job once it has read every row of the current one, which needs a free
 buffer half for each code block. So while the output stream is stalled, the segmenter
 stops when both halves are full, and one more granted transmit waits in the job register.

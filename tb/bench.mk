@@ -131,8 +131,10 @@ ctrl-reset-selftest: $(CTRL_RESET_SELFTEST_DIR)/sources.f
 	    { echo "ctrl-reset-selftest: the run did not fail on the broken gate: $$(tail -1 $$log)"; exit 1; }; fi
 
 # the scheduler bench must reject a minimum whose last level takes its eligibility from the odd side of each
-# pair alone, so that a transmit eligible by itself in entries 0 to 7 or 16 to 23 is never granted
+# pair alone, so that a transmit eligible by itself in entries 0 to 7 or 16 to 23 is never granted, and a
+# queue that drops a broadcast arriving in the cycle of a grant
 SCHED_SELFTEST_DIR = $(UNIT_DIR)/sched_selftest
+SCHED_BROADCAST_SELFTEST_DIR = $(UNIT_DIR)/sched_broadcast_selftest
 
 $(SCHED_SELFTEST_DIR)/sched.sv: rtl/sched.sv
 	@mkdir -p $(@D)
@@ -144,16 +146,35 @@ $(SCHED_SELFTEST_DIR)/sources.f: tb/units/sched_tb.f FORCE
 	@sed -e 's|^rtl/sched\.sv$$|$(SCHED_SELFTEST_DIR)/sched.sv|' $< > $@
 	@grep -q -x '$(SCHED_SELFTEST_DIR)/sched.sv' $@ || { echo "sched-selftest: rtl/sched.sv is not in the file list"; rm -f $@; exit 1; }
 
-sched-selftest: $(SCHED_SELFTEST_DIR)/sources.f $(SCHED_SELFTEST_DIR)/sched.sv
-	@log=$(SCHED_SELFTEST_DIR)/run.log; \
+$(SCHED_BROADCAST_SELFTEST_DIR)/sched.sv: rtl/sched.sv
+	@mkdir -p $(@D)
+	sed -e 's/^\( *q_ready\[i\] <= src_ready | (src_valid & bcast_valid\) & (src_process == bcast_process));$$/\1 \& ~remove \& (src_process == bcast_process));/' $< > $@
+	@! cmp -s $< $@ || { echo "sched-selftest: the broadcast line was not found"; rm -f $@; exit 1; }
+
+$(SCHED_BROADCAST_SELFTEST_DIR)/sources.f: tb/units/sched_tb.f FORCE
+	@mkdir -p $(@D)
+	@sed -e 's|^rtl/sched\.sv$$|$(SCHED_BROADCAST_SELFTEST_DIR)/sched.sv|' $< > $@
+	@grep -q -x '$(SCHED_BROADCAST_SELFTEST_DIR)/sched.sv' $@ || { echo "sched-selftest: rtl/sched.sv is not in the file list"; rm -f $@; exit 1; }
+
+sched-selftest: $(SCHED_SELFTEST_DIR)/sources.f $(SCHED_SELFTEST_DIR)/sched.sv \
+    $(SCHED_BROADCAST_SELFTEST_DIR)/sources.f $(SCHED_BROADCAST_SELFTEST_DIR)/sched.sv
+	@wrong=0; \
+	log=$(SCHED_SELFTEST_DIR)/run.log; \
 	rm -f $$log; \
-	if CHECK_TOP=sched_tb CHECK_SOURCES=$< CHECK_DIR=$(SCHED_SELFTEST_DIR) \
+	if CHECK_TOP=sched_tb CHECK_SOURCES=$(SCHED_SELFTEST_DIR)/sources.f CHECK_DIR=$(SCHED_SELFTEST_DIR) \
 	    timeout $(BENCH_TIMEOUT_S) $(CHECK_SIM_RTL) > $$log 2>&1 && $(call bench_judge,$$log,UNIT PASS,UNIT FAIL); then \
-	    echo "sched-selftest: a minimum blind to half of the queue's eligible entries was accepted"; exit 1; \
-	else grep -m1 'transmit .* not granted' $$log && \
-	    grep -q '^UNIT FAIL$$' $$log && \
-	    echo "sched-selftest: rejected as it should be" || \
-	    { echo "sched-selftest: the run did not fail on a transmit not granted: $$(tail -1 $$log)"; exit 1; }; fi
+	    echo "sched-selftest: a minimum blind to half of the queue's eligible entries was accepted"; wrong=$$((wrong + 1)); \
+	elif grep -m1 'transmit .* not granted' $$log && grep -q '^UNIT FAIL$$' $$log; then :; \
+	else echo "sched-selftest: the run did not fail on a transmit not granted: $$(tail -1 $$log)"; wrong=$$((wrong + 1)); fi; \
+	log=$(SCHED_BROADCAST_SELFTEST_DIR)/run.log; \
+	rm -f $$log; \
+	if CHECK_TOP=sched_tb CHECK_SOURCES=$(SCHED_BROADCAST_SELFTEST_DIR)/sources.f CHECK_DIR=$(SCHED_BROADCAST_SELFTEST_DIR) \
+	    timeout $(BENCH_TIMEOUT_S) $(CHECK_SIM_RTL) > $$log 2>&1 && $(call bench_judge,$$log,UNIT PASS,UNIT FAIL); then \
+	    echo "sched-selftest: a broadcast lost in the cycle of a grant was accepted"; wrong=$$((wrong + 1)); \
+	elif grep -m1 -E 'broadcast at grant, .*: (first offer after the grant is|no offer in)' $$log && \
+	    grep -q '^UNIT FAIL$$' $$log; then :; \
+	else echo "sched-selftest: the run did not fail on a broadcast lost at a grant: $$(tail -1 $$log)"; wrong=$$((wrong + 1)); fi; \
+	test $$wrong -eq 0 && echo "sched-selftest: rejected as it should be"
 
 # both stream benches must reject a unit that takes its tready a cycle late, made by the define
 # STREAM_READY_LATE, with a duplicated or lost beat

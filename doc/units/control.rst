@@ -299,8 +299,8 @@ The queue holds up to 32 transmits in arrival order, each with a ready bit that 
 the push when the block is stored, or by a broadcast when it becomes stored or fails. A
 grant removes its entry and closes the gap above it. The minimum compares
 {not ready, (deadline - slot) xor 0x200} over all entries in a tree with three register
-stages, the lower index winning on equal keys. A removal drops the stages in flight, so a
-grant is offered again three cycles after the last one. The winner's not-ready bit is
+stages, the lower index winning on equal keys. A removal drops the stages in flight, so the
+next grant is offered in the fourth cycle after the last one. The winner's not-ready bit is
 written as the AND of both sides' bits at every level rather than taken through the
 compare's select. The value is the same, but the select reads the deadlines of empty
 entries, which are unknown after a reset, and in a four-state netlist simulation it left
@@ -349,7 +349,8 @@ Requests meet at four places.
      - push, broadcast, grant
      - All three come from s6 or from the issue of one operation, so at most one acts in a
        cycle. A grant takes the nearest deadline among ready entries, and the earlier
-       arrival on a tie.
+       arrival on a tie. The scheduler alone gives a broadcast and a grant in one cycle
+       both effects, as the interface specification states.
 
 Core reset
 ----------

@@ -9,6 +9,7 @@ module sched_tb;
   localparam int IDLE_CYCLES = 64;
   localparam int RANDOM_CYCLES = 30000;
   localparam int MAX_REPORTED = 30;
+  localparam int BROADCAST_PROCESS = 'ha5;
 
   logic clk = 1'b0;
 
@@ -70,6 +71,8 @@ module sched_tb;
   int next_tag = 1;
   transmit_t granted [$];
   int granted_position [$];
+  int bcast_grants = 0;
+  int bcast_grants_effective = 0;
 
   function automatic int distance(transmit_t t);
     logic signed [9:0] d;
@@ -153,6 +156,9 @@ module sched_tb;
 
   // what the edge does: grant, then broadcast, then push
   function automatic void update_model();
+    bit removed;
+    int made_eligible;
+
     if (!rst_n) begin
       model.delete();
       model_slot = 0;
@@ -161,7 +167,8 @@ module sched_tb;
       return;
     end
 
-    if (grant_valid === 1'b1 && grant_ready) begin
+    removed = grant_valid === 1'b1 && grant_ready;
+    if (removed) begin
       int position;
       position = find(grant_fields);
       granted.push_back(grant_fields);
@@ -171,13 +178,20 @@ module sched_tb;
       end
     end
 
+    // the first offer after a grant already counts what a broadcast in the grant cycle made eligible
+    made_eligible = 0;
     if (bcast_valid) begin
       foreach (model[i]) begin
         if (!model[i].eligible && model[i].fields.process == bcast_process) begin
           model[i].eligible = 1'b1;
-          model[i].eligible_from = cycle + 1;
+          model[i].eligible_from = removed ? cycle : cycle + 1;
+          made_eligible++;
         end
       end
+    end
+    if (bcast_valid && removed) begin
+      bcast_grants++;
+      bcast_grants_effective += made_eligible > 0;
     end
 
     if (push_valid) begin
@@ -468,6 +482,170 @@ module sched_tb;
     end
   endtask
 
+  // broadcast in the cycle that grants the target. winner waits for the broadcast and is nearer than
+  // every other eligible entry, or has the deadline of partner
+  task automatic broadcast_at_grant(int count, int target, int winner, bit own, int partner, output int offered_at);
+    string name;
+    int target_distance;
+    int winner_distance;
+    int distances [$];
+    int positions [$];
+    transmit_t target_fields;
+    transmit_t candidates [$];
+    transmit_t expected [$];
+
+    name = $sformatf("broadcast at grant, %s process, %0d queued, target %0d, winner %0d",
+        own ? "own" : "other", count, target, winner);
+    if (partner >= 0) begin
+      name = $sformatf("%s, tie with %0d", name, partner);
+    end
+
+    offered_at = 0;
+    reset_unit();
+    ticks($urandom_range(0, 1023));
+    target_distance = random_distance(-100, 100);
+    winner_distance = partner >= 0 ? target_distance + random_distance(1, 100) : target_distance - random_distance(1, 200);
+    for (int i = 0; i < count; i++) begin
+      transmit_t t;
+      bit stored;
+      int kind;
+
+      kind = $urandom_range(0, 99);
+      if (i == target) begin
+        t = make_transmit(target_distance, own ? BROADCAST_PROCESS : 'h11);
+        stored = 1'b1;
+      end else if (i == winner) begin
+        t = make_transmit(winner_distance, BROADCAST_PROCESS);
+        stored = 1'b0;
+      end else if (i == partner) begin
+        t = make_transmit(winner_distance, 'h20 + i);
+        stored = 1'b1;
+      end else if (kind < 30) begin
+        t = make_transmit(random_distance(winner_distance + 1, 511), BROADCAST_PROCESS);
+        stored = 1'b0;
+      end else if (kind < 55) begin
+        t = make_transmit(random_distance((target_distance > winner_distance ? target_distance : winner_distance) + 1, 511),
+            'h20 + i);
+        stored = 1'b1;
+      end else begin
+        t = make_transmit(random_distance(-512, 511), 'h60 + i);
+        stored = 1'b0;
+      end
+      push(t, stored);
+
+      // eligible after the grant, as pushed
+      if (i != target && (stored || t.process == BROADCAST_PROCESS)) begin
+        candidates.push_back(t);
+        distances.push_back(distance(t));
+        positions.push_back(i);
+      end
+      if (i == target) begin
+        target_fields = t;
+      end
+    end
+
+    // stable selection by distance, position as pushed
+    while (candidates.size() > 0) begin
+      int best;
+      best = 0;
+      foreach (candidates[i]) begin
+        if (distances[i] < distances[best] || (distances[i] == distances[best] && positions[i] < positions[best])) begin
+          best = i;
+        end
+      end
+      expected.push_back(candidates[best]);
+      candidates.delete(best);
+      distances.delete(best);
+      positions.delete(best);
+    end
+
+    // target on offer
+    repeat (SETTLE) step();
+    for (int k = 0; k < GRANT_WAIT && grant_valid !== 1'b1; k++) begin
+      step();
+    end
+    if (grant_valid !== 1'b1 || grant_fields !== target_fields) begin
+      fail($sformatf("%s: target g=%0d not on offer before the grant", name, target_fields.g));
+      return;
+    end
+
+    // grant and broadcast in one cycle
+    granted.delete();
+    granted_position.delete();
+    grant_ready = 1'b1;
+    bcast_valid = 1'b1;
+    bcast_process = 8'(BROADCAST_PROCESS);
+    step();
+    grant_ready = 1'b0;
+    bcast_valid = 1'b0;
+    if (granted.size() != 1 || granted[0] !== target_fields) begin
+      fail($sformatf("%s: target g=%0d not taken by the grant", name, target_fields.g));
+      return;
+    end
+    if (find(target_fields) >= 0) begin
+      fail($sformatf("%s: target g=%0d still queued after its grant", name, target_fields.g));
+    end
+
+    // first offer after the grant, cycle C + offered_at
+    for (int k = 1; k <= SETTLE + GRANT_WAIT; k++) begin
+      if (grant_valid === 1'b1) begin
+        offered_at = k;
+        break;
+      end
+      step();
+    end
+    if (offered_at == 0) begin
+      fail($sformatf("%s: no offer in the %0d cycles after the grant, expected %s", name, SETTLE + GRANT_WAIT,
+          describe(expected[0], find(expected[0]))));
+    end else if (offered_at != SETTLE + 1) begin
+      fail($sformatf("%s: offer in cycle C+%0d after the grant in cycle C, expected C+%0d", name,
+          offered_at, SETTLE + 1));
+    end else if (grant_fields !== expected[0]) begin
+      fail($sformatf("%s: first offer after the grant is %s, expected %s", name,
+          describe(grant_fields, find(grant_fields)), describe(expected[0], find(expected[0]))));
+    end
+
+    expect_grants(name, expected, 20);
+  endtask
+
+  // the granted entry first, in the middle and last, with the winner beside it and at either end
+  task automatic test_broadcast_at_grant();
+    int counts [5] = '{DEPTH, DEPTH, DEPTH, 9, 9};
+    int targets [5] = '{0, DEPTH / 2, DEPTH - 1, 8, 0};
+    int offers [$];
+    int offered;
+
+    $display("broadcast in the cycle of a grant");
+    for (int own = 0; own < 2; own++) begin
+      foreach (targets[n]) begin
+        int winners [$];
+        int places [4];
+
+        places = '{targets[n] + 1, targets[n] - 1, 0, counts[n] - 1};
+        foreach (places[i]) begin
+          if (places[i] >= 0 && places[i] < counts[n] && places[i] != targets[n] && !(places[i] inside {winners})) begin
+            winners.push_back(places[i]);
+          end
+        end
+        foreach (winners[i]) begin
+          broadcast_at_grant(counts[n], targets[n], winners[i], own, -1, offered);
+          offers.push_back(offered);
+        end
+      end
+
+      // ties, the older arrival first
+      broadcast_at_grant(DEPTH, DEPTH / 2, DEPTH / 2 + 1, own, DEPTH / 2 - 1, offered);
+      offers.push_back(offered);
+      broadcast_at_grant(DEPTH, DEPTH / 2, DEPTH / 2 - 1, own, DEPTH / 2 + 1, offered);
+      offers.push_back(offered);
+      broadcast_at_grant(DEPTH, 0, DEPTH - 1, own, 1, offered);
+      offers.push_back(offered);
+    end
+    offers.sort();
+    $display("broadcast at grant: %0d cases, first offer %0d to %0d cycles after the grant (0 for none)",
+        offers.size(), offers[0], offers[$]);
+  endtask
+
   // a full queue with nothing eligible, and a reset that empties an eligible queue
   task automatic test_idle();
     int offered;
@@ -538,6 +716,8 @@ module sched_tb;
 
     $display("random mix, %0d cycles", cycles);
     reset_unit();
+    bcast_grants = 0;
+    bcast_grants_effective = 0;
     granted.delete();
     granted_position.delete();
     phase_left = 0;
@@ -583,8 +763,8 @@ module sched_tb;
       slot_tick = $urandom_range(0, 99) < (phase == 2 ? 60 : 2);
       tick_count += slot_tick;
 
-      // a push, a broadcast and a grant never act in the same cycle
-      grant_ready = !push_valid && !bcast_valid && $urandom_range(0, 99) < (phase == 0 ? 15 : 70);
+      // a broadcast may meet a grant, a push meets neither
+      grant_ready = !push_valid && $urandom_range(0, 99) < (phase == 0 ? 15 : 70);
 
       count = granted.size();
       step();
@@ -609,6 +789,8 @@ module sched_tb;
     end
     $display("random mix: %0d pushes, %0d broadcasts, %0d ticks, %0d resets, %0d grants, %0d of %0d positions granted",
         pushes, broadcasts, tick_count, resets, grants, covered, DEPTH);
+    $display("random mix: %0d broadcasts in a grant cycle, %0d of them made a transmit eligible",
+        bcast_grants, bcast_grants_effective);
   endtask
 
   initial begin
@@ -628,6 +810,7 @@ module sched_tb;
     test_broadcast_positions();
     test_order_directed();
     test_order_random(40);
+    test_broadcast_at_grant();
     test_idle();
     test_random(RANDOM_CYCLES);
 
