@@ -117,15 +117,28 @@ final layout.
      - ``test-units`` (run ctrl_reset)
      - ``ctrl-reset-selftest``: the gate of queue entry 0 held off through the first push
        after a reset
-   * - Stream ready
+   * - Stream ready and stream reset
      - The unit benches of the event port and the rate matcher with the stream's ready
        input toggling every cycle (in both phases), stalled for 200 to 1,000 cycles,
        random and always high: every accepted event or beat leaves exactly once and in
-       order, and tvalid and the data are held while ready is low.
+       order, found at its position also when neighbouring beats are equal, and tvalid
+       and the data are held while ready is low. Core resets in mid-stream under toggling
+       and stalled ready: the port closed in reset, no stale beat after it, and the first
+       transfer after the release.
      - every check
-     - ``test-units`` (runs event_port, event_port_seed2 and rate_match_ready_*)
-     - ``stream-ready-selftest``: each unit fed its ready one cycle late, as a unit that
-       registered its ready input would see it
+     - ``test-units`` (runs event_port*, rate_match_ready_*, rate_match_zero_data* and
+       rate_match_reset_*)
+     - ``stream-ready-selftest``: each unit fed its ready one cycle late, also with equal
+       data, as a unit that registered its ready input would see it; the benches' own
+       reset faults (EVENT_PORT_FAULTS, RATE_MATCH_RESET_BROKEN)
+   * - Scheduler order
+     - The scheduler's unit bench: the only eligible transmit at every position of a full
+       queue, deadline order with ties to the older, a broadcast in the cycle of a grant
+       (30 cases) and random traffic against a model of the queue.
+     - every check
+     - ``test-units`` (run sched)
+     - ``sched-selftest``: an eligibility AND that ignores one side, and a broadcast
+       dropped in a grant cycle
    * - Ingest reset gate
      - The sign-off bench's reset_core run in the simulator on a copy of the top level whose
        ingest_tready has lost its reset gate.

@@ -25,6 +25,10 @@ ctrl ctrl_tb -
 ctrl_reset ctrl_reset_tb -
 event_port event_port_tb - +seed=1
 event_port_seed2 event_port_tb - +seed=2
+event_port_equal_data event_port_tb - +seed=3 +equal_data
+event_port_reset_toggle event_port_tb - +seed=4 +ready_toggle +resets=6
+event_port_reset_stall event_port_tb - +seed=5 +ready_stall=400 +resets=4
+event_port_resets event_port_tb - +seed=6 +resets=2
 ingest ingest_tb -
 ldpc_enc ldpc_enc_tb -
 macro_gates macro_gates_tb -
@@ -43,6 +47,10 @@ rate_match_ready_toggle_phase1 rate_match_tb seed1 +seed=1 +ready_toggle +ready_
 rate_match_ready_stall rate_match_tb seed1 +seed=1 +ready_stall=300
 rate_match_reset rate_match_tb seed2 +seed=2 +reset_at=3000
 rate_match_throughput rate_match_tb throughput +throughput
+rate_match_zero_data rate_match_tb seed1 +seed=1 +zero_data +valid=20
+rate_match_zero_data_toggle rate_match_tb seed1 +seed=1 +zero_data +ready_toggle
+rate_match_reset_toggle rate_match_tb seed2 +seed=2 +ready_toggle +reset_at=1500 +resets=4 +reset_gap=1500 +reset_mid
+rate_match_reset_stall rate_match_tb seed1 +seed=1 +ready_stall=300 +reset_at=3000 +resets=3 +reset_gap=20000 +reset_wait=200
 endef
 export UNIT_RUNS
 
@@ -185,6 +193,22 @@ $(STREAM_READY_SELFTEST_DIR)/%/sources.f: tb/units/%.f FORCE
 	@mkdir -p $(@D)
 	@{ echo +define+STREAM_READY_LATE; cat $<; } > $@
 
+# the rate matcher's bench must also name a beat inside a packet in its zero-data mode, and reject a unit that
+# keeps its beat through a core reset and leaves later resets a cycle late (define RATE_MATCH_RESET_BROKEN)
+$(STREAM_READY_SELFTEST_DIR)/rate_match_reset/sources.f: tb/units/rate_match_tb.f FORCE
+	@mkdir -p $(@D)
+	@{ echo +define+RATE_MATCH_RESET_BROKEN; cat $<; } > $@
+
+stream-ready-selftest: $(STREAM_READY_SELFTEST_DIR)/rate_match_reset/sources.f
+
+# the event port's bench must also name a beat before the end of the stream in its equal-data mode, and reject
+# each fault of the define EVENT_PORT_FAULTS with the message of the check that it breaks
+$(STREAM_READY_SELFTEST_DIR)/event_port_faults/sources.f: tb/units/event_port_tb.f FORCE
+	@mkdir -p $(@D)
+	@{ echo +define+EVENT_PORT_FAULTS; cat $<; } > $@
+
+stream-ready-selftest: $(STREAM_READY_SELFTEST_DIR)/event_port_faults/sources.f
+
 stream-ready-selftest: $(foreach top,$(STREAM_READY_BENCHES),$(STREAM_READY_SELFTEST_DIR)/$(top)/sources.f)
 	@dir=$(STREAM_READY_SELFTEST_DIR); \
 	rm -rf $$dir/vectors; \
@@ -200,6 +224,65 @@ stream-ready-selftest: $(foreach top,$(STREAM_READY_BENCHES),$(STREAM_READY_SELF
 	        echo "stream-ready-selftest: $$top accepted a tready taken a cycle late"; wrong=$$((wrong + 1)); \
 	    elif grep -m1 -E '(duplicate|lost) beat:' $$log && grep -q '^UNIT FAIL$$' $$log; then :; \
 	    else echo "stream-ready-selftest: $$top did not fail on a duplicated or lost beat: $$(tail -1 $$log)"; \
+	        wrong=$$((wrong + 1)); fi; \
+	done; \
+	log=$$dir/rate_match_tb/zero_data.log; \
+	rm -f $$log; \
+	if CHECK_TOP=rate_match_tb CHECK_SOURCES=$$dir/rate_match_tb/sources.f CHECK_DIR=$$dir/rate_match_tb \
+	    timeout $(BENCH_TIMEOUT_S) $(CHECK_SIM_RTL) +seed=1 +zero_data +ready_toggle +vectors=$$dir/vectors > $$log 2>&1 && \
+	    $(call bench_judge,$$log,UNIT PASS,UNIT FAIL); then \
+	    echo "stream-ready-selftest: rate_match_tb with zero data accepted a tready taken a cycle late"; wrong=$$((wrong + 1)); \
+	elif grep -E '(duplicate|lost) beat:' $$log | \
+	    awk '{ for (i = 1; i + 3 <= NF; i++) if ($$i == "beat" && $$(i + 2) == "of") { if ($$(i + 1) + 1 < $$(i + 3) + 0) { print; exit } break } }' | \
+	    grep . && grep -q '^UNIT FAIL$$' $$log; then :; \
+	else echo "stream-ready-selftest: rate_match_tb with zero data named no beat before the end of its packet: $$(tail -1 $$log)"; \
+	    wrong=$$((wrong + 1)); fi; \
+	log=$$dir/rate_match_reset/run.log; \
+	rm -f $$log; \
+	if CHECK_TOP=rate_match_tb CHECK_SOURCES=$$dir/rate_match_reset/sources.f CHECK_DIR=$$dir/rate_match_reset \
+	    timeout $(BENCH_TIMEOUT_S) $(CHECK_SIM_RTL) +seed=1 +ready_stall=300 +reset_at=3000 +resets=3 +reset_gap=20000 \
+	    +reset_wait=200 +vectors=$$dir/vectors > $$log 2>&1 && $(call bench_judge,$$log,UNIT PASS,UNIT FAIL); then \
+	    echo "stream-ready-selftest: rate_match_tb accepted a beat kept through a core reset"; wrong=$$((wrong + 1)); \
+	elif grep -m1 'out_tvalid high in reset' $$log && grep -m1 'stale beat after the reset:' $$log && \
+	    grep -m1 'first beat after the reset without tuser bit 0' $$log && \
+	    grep -m1 -E 'first column after the reset taken [0-9]+ cycles after it was offered' $$log && \
+	    grep -q '^UNIT FAIL$$' $$log; then :; \
+	else echo "stream-ready-selftest: rate_match_tb did not fail on a beat kept through a core reset: $$(tail -1 $$log)"; \
+	    wrong=$$((wrong + 1)); fi; \
+	log=$$dir/event_port_tb/equal_data.log; \
+	rm -f $$log; \
+	if CHECK_TOP=event_port_tb CHECK_SOURCES=$$dir/event_port_tb/sources.f CHECK_DIR=$$dir/event_port_tb \
+	    timeout $(BENCH_TIMEOUT_S) $(CHECK_SIM_RTL) +seed=1 +equal_data > $$log 2>&1 && \
+	    $(call bench_judge,$$log,UNIT PASS,UNIT FAIL); then \
+	    echo "stream-ready-selftest: event_port_tb with equal data accepted a tready taken a cycle late"; wrong=$$((wrong + 1)); \
+	elif beat=$$(grep -m1 -o -E '(duplicate|lost) beat: beat [0-9]+' $$log | grep -o -E '[0-9]+$$') && \
+	    total=$$(sed -n -e 's/^cycles .*, beats \([0-9]*\),.*/\1/p' $$log) && test -n "$$total" && test $$beat -lt $$total && \
+	    grep -m1 -E '(duplicate|lost) beat:' $$log && \
+	    grep -m1 -E 'duplicate beat: beat [0-9]+ at cycle [0-9]+ offers event' $$log && \
+	    grep -m1 -E 'lost beat: beat [0-9]+ .* withdrawn at cycle' $$log && \
+	    grep -m1 'events held, more than the FIFO and the output register take' $$dir/event_port_tb/run.log && \
+	    grep -q '^UNIT FAIL$$' $$log; then :; \
+	else echo "stream-ready-selftest: event_port_tb with equal data named no beat before the end of its stream: $$(tail -1 $$log)"; \
+	    wrong=$$((wrong + 1)); fi; \
+	n=0; \
+	for run in 'reset_open|+ready_stall=400 +resets=2|event_tvalid high at clock edge 2 of a core reset;source ready 1111 at clock edge 2 of a core reset;source ready 1111 before core_ready;stale beat: beat [0-9]+ .* offered at cycle' \
+	    'first_ready|+ready_toggle +resets=2|duplicate beat: beat [0-9]+ at cycle [0-9]+ repeats event 80000000' \
+	    'hide_first|+ready_toggle +resets=2|the first beat after a core reset must be the core-reset event' \
+	    'hide_first|+ready_toggle +resets=2 +equal_data|lost beat: beat [0-9]+ \(event 80000000, .* not offered' \
+	    'small_fifo|+ready_stall=400|source [a-z]+ refused with 8 events held'; do \
+	    n=$$((n + 1)); fault=$${run%%|*}; rest=$${run#*|}; args=$${rest%%|*}; wants=$${rest#*|}; \
+	    log=$$dir/event_port_faults/$$fault.$$n.log; \
+	    rm -f $$log; \
+	    CHECK_TOP=event_port_tb CHECK_SOURCES=$$dir/event_port_faults/sources.f CHECK_DIR=$$dir/event_port_faults \
+	        timeout $(BENCH_TIMEOUT_S) $(CHECK_SIM_RTL) +seed=1 +fault=$$fault $$args > $$log 2>&1; \
+	    missing=; \
+	    while test -n "$$wants"; do \
+	        want=$${wants%%;*}; \
+	        grep -m1 -E "$$want" $$log || missing="$$want"; \
+	        if test "$$want" = "$$wants"; then wants=; else wants=$${wants#*;}; fi; \
+	    done; \
+	    if test -n "$$missing" || ! grep -q '^UNIT FAIL$$' $$log; then \
+	        echo "stream-ready-selftest: event_port_tb with +fault=$$fault $$args did not fail with '$$missing': $$(tail -1 $$log)"; \
 	        wrong=$$((wrong + 1)); fi; \
 	done; \
 	test $$wrong -eq 0 && echo "stream-ready-selftest: rejected as it should be"

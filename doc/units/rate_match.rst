@@ -159,7 +159,8 @@ Pipeline and rate
 
    * - Stage
      - Cycles
-   * - descriptor taken (first column offered) to ``cw_ready``
+   * - descriptor registered (at the end of the first column's first offered cycle) to
+       ``cw_ready``, so the first column is taken in the fourth cycle of its offer
      - 3
    * - column handshake to column register
      - 1
@@ -228,6 +229,17 @@ The bench checks every beat's data, tkeep, tlast and tuser against the model, th
 unknown after reset. Each run covers C = 1 and C > 1 on both graphs, fillers, every RV,
 N_cb < N with the cut before, inside and after the fillers, repetition (E_r > N_cb),
 E_r below one beat, and E_r = 0.
+
+The bench also counts the beats that the columns handed in so far can make. A beat taken
+beyond that count is a duplicate, and in a cycle with ``out_tvalid`` low every beat of the
+columns taken three or more cycles before must have left, or one is lost, so a fault is
+found near the beat where it happens. With ``+zero_data`` every selected bit is zero and
+neighbouring beats are equal. ``+resets=N`` asserts the core reset N times, ``+reset_gap``
+cycles apart and ``+reset_cycles`` long; ``+reset_mid`` waits for a beat inside a packet and
+``+reset_wait=N`` for one held N cycles by a stall. Through each reset ``out_tvalid``,
+``cw_ready``, ``half_free`` and ``txd_valid`` stay low; from the first cycle after the
+release a column is offered and ``out_tready`` is high, no beat may leave before the new
+columns can make one, and the first beat is the next transmission's, with tuser bit 0.
 
 .. list-table::
    :header-rows: 1
