@@ -618,9 +618,10 @@ Found while building 1.4:
        netlists, and the run passes at 0.8888 ns. Coverage and the mutant baseline need
        every run to pass (run f11).
      - high
-     - None in the design, since a reset asserted on a clock edge has no defined outcome and
-       the bench is held. The items stand in the pending list; a copy of the bench that
-       waits 0.45 ns is run beside sign-off. The held bench needs a delay that no core
-       period in use puts on a clk edge.
-     - make bench-reset-offset and its self-test (ingest_tready without its reset gate);
-       make bench-offset-signoff for the bench, coverage and mutant figures
+     - The held bench of release 1.4 asserts rst_n 0.45 ns after the pclk edge, so it falls
+       350 ps after or 50 ps before a clk rising edge at 0.8 ns and never on one at
+       0.8888 ns. The design is unchanged, since a reset asserted on a clock edge has no
+       defined outcome.
+     - the held bench's reset_core run on the RTL and both netlists, with coverage and
+       mutants, in make signoff (run f13); reset-gate-selftest (ingest_tready without its
+       reset gate)

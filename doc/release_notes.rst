@@ -12,16 +12,17 @@ absolute value, so the SoC's side of each path is unchanged. The speed grade is 
 the sign-off configuration (period_ns at most 0.800); the locked limit of 888.8 ps stays
 the longest that sign-off accepts.
 
-**1.4 is not signed off.** Its layout meets every timing, layout, power and deck check at
-800 ps, with both goals met, but the held sign-off bench's reset_core run fails at 0.8 ns
-on a race of its own: its write into a core clear asserts rst_n 0.5 ns after a pclk edge,
-which at that period falls exactly on a clk rising edge (8138.8 ns), where the bench reads
-the ports in the reset's own time step. The run passes at 0.8888 ns, and a copy of the
-bench that waits 0.45 ns passes at 0.8 ns. The run, the same run on both netlists, and
-coverage and mutants, whose baselines need every run, stand in ``tb/pending``, so sign-off
-ends in SIGNOFF OPEN belay_harq (not signed off): 25 passed; open: bench, coverage, mutants, gatesim and the release run, which allows nothing open, was not run. Release
-1.3 stays the signed-off release, rebuilt from 63df81b, and 1.4 is handed off from run
-f12's database and views.
+Release 1.4 is signed off at 800 ps by run f13, ``make signoff`` from a clean clone of
+cec01c5: SIGNOFF PASS with 29 checks, both goals and all 11 project checks. The held
+sign-off bench of 1.4 asserts rst_n 0.45 ns after the pclk edge in its reset_core run,
+0.55 ns before the write's setup phase. 1.2's bench waited 0.5 ns, which at 0.8 ns fell
+exactly on a clk rising edge (8138.8 ns) where the bench read the ports in the reset's own
+time step, so the first sign-off of this layout (f12, 71582fc) ended OPEN on that run, on
+both netlists and on coverage and mutants. f13's layout equals f12's byte for byte. The
+release run is in the run record of f13 and r06.
+
+Release 1.3's commit 63df81b holds the bench with the 0.5 ns delay, so beside the held
+files of 1.4 its sign-off reports the bench file as changed and fails the lock check.
 
 What is new:
 
@@ -40,36 +41,44 @@ What is new:
 * The clock trim and the clock report hold 1.3's means (308.9 / 191.8 ps on the core
   clock, 66.1 / 38.6 ps on the APB clock).
 * New checks and reports: unit benches of the event port and the output stream with ready
-  toggling every cycle and stalled, and of the scheduler with the only eligible transmit
-  at every queue position, each with a self-test; the reset_core run with its delay moved
-  and the coverage and mutant figures measured with it; the failing endpoints by region
-  and path class (``make path-classes``) and the bus stages' slack (``make stage-slack``).
+  toggling every cycle and stalled, duplicated and lost beats found by position also in
+  equal data, and core resets in mid-stream; the scheduler with the only eligible transmit
+  at every queue position and a broadcast in the cycle of a grant; each with a self-test.
+  The failing endpoints by region and path class (``make path-classes``) and the bus
+  stages' slack (``make stage-slack``).
+* The interface specification gives the outcome of a broadcast and a grant in one cycle at
+  the scheduler.
+* CI requires sign-off's lock, design, bench, coverage and mutant checks to pass with
+  nothing open.
 * Review rows SG-1 to SG-6.
 
 =================================================  ==================================
-Core clock period                                  800 ps, 1.25 GHz (f12; 1.3: 888.8 ps)
-Power at the workload, SS                          99.1 mW, of which 60 mW fixed macro figures (f12)
-Setup slack, SS, func and shift                    +17.2 ps, +559.7 ps (f12)
-Hold slack, FF, func and shift                     +3.0 ps, +3.0 ps (f12)
-core_clk mean insertion, SS and FF                 308.0 ps, 189.7 ps (f12; 1.3: 308.9, 191.8)
-apb_clk mean insertion, SS and FF                  69.6 ps, 40.6 ps (f12; 1.3: 66.1, 38.6)
-Port skew at SS                                    15.2 ps against 40.0 ps (f12)
-Static drop, VDD and VSS                           VDD 0.74%, VSS 1.09% (f12)
-SLVT share                                         7.11% (f12)
-Cells after synthesis, in the final layout         77,064; 93,388 standard cells (f12)
-Encode rate, bench cycles                          246 cycles a code block, ratio 0.683 (f12)
-Coverage, mutants (bench copy, beside sign-off)    99.6% of lines, 98.6% of branches; 29 of 30, 15 of 20
+Core clock period                                  800 ps, 1.25 GHz (f13; 1.3: 888.8 ps)
+Power at the workload, SS                          99.1 mW, of which 60 mW fixed macro figures (f13)
+Setup slack, SS, func and shift                    +17.2 ps, +559.7 ps (f13)
+Hold slack, FF, func and shift                     +3.0 ps, +3.0 ps (f13)
+core_clk mean insertion, SS and FF                 308.0 ps, 189.7 ps (f13; 1.3: 308.9, 191.8)
+apb_clk mean insertion, SS and FF                  69.6 ps, 40.6 ps (f13; 1.3: 66.1, 38.6)
+Port skew at SS                                    15.2 ps against 40.0 ps (f13)
+Static drop, VDD and VSS                           VDD 0.74%, VSS 1.09% (f13)
+SLVT share                                         7.11% (f13)
+Cells after synthesis, in the final layout         77,064; 93,388 standard cells (f13)
+Encode rate, bench cycles                          246 cycles a code block, ratio 0.683 (f13)
+Coverage, mutants                                  99.6% of lines, 98.6% of branches; 29 of 30, 15 of 20 (f13)
 =================================================  ==================================
 
-Run f12 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of 71582fc; it ended in
-``SIGNOFF OPEN belay_harq (not signed off): 25 passed; open: bench, coverage, mutants, gatesim``, and every project check passed on its layout.
+Run f13 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of cec01c5; it ended in
+``SIGNOFF PASS belay_harq: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+record``, and all 11 project checks passed on its layout. Its recorded figures equal
+f12's, since the netlists, DEF and SPEF are the same.
 
-What 1.4 leaves open: its sign-off, as above; the macro clock pins arrive up to 52.9 ps
-after the registers' mean at SS, with four gates fed through clock repeaters; the clock
-trim stage reaches about 20 ps either way; sign-off's clock slew item does not read the
-clock gates' own inputs, which only the views stage holds; and synthesis maps some flops
-to SLVT that no failing path needs (SG-3; trial a03 showed that mapping every flop to RVT
-costs more hold buffers and setup slack).
+What 1.4 leaves open: setup slack is +17.2 ps and hold at FF +3.0 ps at the ingest input
+ports; the macro clock pins arrive up to 52.9 ps after the registers' mean at SS, with four
+gates fed through clock repeaters; the clock trim stage reaches about 20 ps either way;
+sign-off's clock slew item does not read the clock gates' own inputs, which only the views
+stage holds; synthesis maps some flops to SLVT that no failing path needs (SG-3; trial a03
+showed that mapping every flop to RVT costs more hold buffers and setup slack); and the
+stream benches' remaining weaknesses in the testbench manual.
 
 Release 1.3
 -----------

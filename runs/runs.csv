@@ -39,3 +39,4 @@ f11,26e952c (clean clone; 1.4),SIGNOFF FAIL (bench: reset_core race of the held 
 a03,26e952c with RVT flops in synthesis (working clone; not taken),final and views,77131 synthesized,not read,flow 6.8,0.0,flow 11.0,not read,0 (router),2026-12-24-f11-a04-bench-and-netlist.rst
 a04,58bf394 (scheduler eligibility bit; working clone),final and views,77084 synthesized,not read,flow 8.7,0.0,flow 9.3,0 (free tracks at 28 edges),0 (router),2026-12-24-f11-a04-bench-and-netlist.rst
 f12,71582fc (clean clone; 1.4),SIGNOFF OPEN (make signoff --record; open: held bench reset_core race; 25 passed; 12 of 12 project checks),77064 synthesized (final: 93388 standard cells with 1976 spares),13942 cells + macros,17.2,0.0,3.0,as a04,0 (deck and router),2026-12-24-f12-release-1.4.rst
+f13,cec01c5 (clean clone; 1.4 with the held bench of 1.4),SIGNOFF PASS (make signoff --record; 29 passed; 11 of 11 project checks),77064 synthesized (final: 93388 standard cells with 1976 spares),13942 cells + macros,17.2,0.0,3.0,as a04,0 (deck and router),2026-12-24-f13-r06-release-1.4.rst

@@ -6,15 +6,16 @@ re-encodes it for every transmission: code-block segmentation with CRC24B, LDPC 
 for both base graphs at every lifting size, and bit selection of the requested redundancy
 version with limited-buffer rate matching (TS 38.212). The block is one flat ASAP7 level,
 `belay_harq`, at 1.25 GHz, with 20 SRAM macros and one LDPC engine (E = 1).
-The figures in this README come from commit 71582fc (run f12).
+The figures in this README come from commit cec01c5 (run f13, whose layout equals run f12's
+byte for byte).
 
 <img src="doc/images/layout.png" alt="final layout of belay_harq" width="420">
 
-The picture is the final layout of release 1.4 (run f12), drawn as cell density: twelve
-page-store banks against the north edge around the keep-out (the grey square), the logic
-band along the south edge with the process and link tables at its west end and the six
-code-block register files at its east end, ingest, commands and events on the west edge and
-the output stream on the east edge. The small outlined squares are the 76 groups of spare
+The picture is the final layout of release 1.4 (run f12, the same as f13's), drawn as cell
+density: twelve page-store banks against the north edge around the keep-out (the grey
+square), the logic band along the south edge with the process and link tables at its west
+end and the six code-block register files at its east end, ingest, commands and events on
+the west edge and the output stream on the east edge. The small outlined squares are the 76 groups of spare
 cells; the larger light squares at the foot of each bank and beside the tables and
 register files are the 26 clock gates that drive the macro clock pins.
 
@@ -22,11 +23,13 @@ register files are the 26 clock gates that drive the macro clock pins.
 
 Figures come from the runs named; `runs/` holds the run table and a record of each run.
 Release 1.4 is a new layout of release 1.3's function with the core clock at 800 ps
-(1.25 GHz), with the same outline, pins, pin order and bump map. f12 is `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of 71582fc; every figure below comes from it
-unless another run is named.
+(1.25 GHz), with the same outline, pins, pin order and bump map. f13 is `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of cec01c5, and every figure below comes from it
+unless another run is named. Its synthesized netlist, final DEF, netlist and SPEF and its
+recorded figures equal those of f12 (71582fc), so f12's run records describe the same
+layout.
 
-| Target (specification) | Limit | Result (f12) |
+| Target (specification) | Limit | Result (f13) |
 |---|---|---|
 | Core clock period (release 1.4's speed grade, a goal of the sign-off configuration) | at most 0.800 ns (1.25 GHz); the locked limit is 0.8888 ns | 0.800 ns |
 | Power at the workload, SS (release 1.3's own target, a goal of the sign-off configuration) | at most 120 mW | 99.1 mW at 1.25 GHz, of which 60 mW are the power settings' fixed macro figures (1.3: 95.2 mW at 1.125 GHz) |
@@ -45,28 +48,28 @@ unless another run is named.
 | Planned buses on their layers | at least 80% of each bus | 97.1% to 99.9% (10 of 10) |
 | Encode rate, full BG1 code block at Zc = 384 | 320/E + 40 = 360 cycles (E = 1), ratio at most 1.05; not above 1.3's 246 | 246 cycles, ratio 0.683 |
 | Cells | Estimated at about 50,000 in the specification, planned at about 77,000 with one engine (E = 1); ceiling 150,000 | 77,064 after synthesis; 93,388 standard cells in the final layout with the clock tree, repair buffers and 1,976 spares |
-| Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 11 of 12, reset_core listed (Status); beside sign-off with the bench's copy: 12 of 12, 99.6% of lines, 98.6% of branches, 29 of 30 and 15 of 20 |
-| DRC, LVS, routing, equivalence, gate-level simulation, crossings | no error | pass, but gate-level simulation 22 of 24 (reset_core on both netlists listed, Status); 0 router markers |
-| Project checks: scan flush, four-state netlist check, SLVT, bus layers, floorplan and spare rules, bus latencies, sources, counters with deposits, reset_core with its delay moved, views, pin places, clock report | pass | pass (12 of 12) |
+| Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12 at 800 ps; 99.6% of lines, 98.6% of branches; 29 of 30 and 15 of 20 |
+| DRC, LVS, routing, equivalence, gate-level simulation, crossings | no error | pass (gate-level simulation 24 of 24); 0 router markers |
+| Project checks: scan flush, four-state netlist check, SLVT, bus layers, floorplan and spare rules, bus latencies, sources, counters with deposits, views, pin places, clock report | pass | pass (11 of 11) |
 
 ## Status
 
-Release 1.4 is **not signed off**. Its layout meets every timing, layout, power and deck
-target at 1.25 GHz, with the period and power goals met, but `make signoff` from a clean
-clone of 71582fc (run f12) ends in `SIGNOFF OPEN belay_harq (not signed off): 25 passed; open: bench, coverage, mutants, gatesim`, because the held sign-off bench's
-reset_core run fails at 0.8 ns. Its write into a core clear asserts rst_n 0.5 ns after a
-pclk edge, which at 0.8 ns falls exactly on a clk rising edge (8138.8 ns), and the bench
-samples the ports in that time step; the same run passes at 0.8888 ns, and a copy of the
-bench that waits 0.45 ns passes at 0.8 ns (`make bench-reset-offset`). The bench is held
-and the design is not changed for a reset asserted on a clock edge, so the run, the same
-run on both netlists, and coverage and mutants (whose baselines need every run) stand in
-`tb/pending` (design review SG-6), and the release run, which allows nothing open, was not
-run. **Release 1.3 stays the signed-off release**, and 1.4 is handed off from f12's
-database. Coverage and mutants measured beside sign-off with the bench's copy reach 99.6%
-of lines, 98.6% of branches, 29 of 30 and 15 of 20 (`make bench-offset-signoff`, outside
-CI, since sign-off reports its pending rows as unused there). CI (`.ci/run`) passed on a
-clean clone of f92f788 with an empty HOME in 454 s, its sign-off run of the bench, coverage
-and mutants ending PARTIAL with those three open.
+Release 1.4 is **signed off at 1.25 GHz**. `make signoff` from a clean clone of cec01c5
+(run f13) ends in `SIGNOFF PASS belay_harq: 29 passed`, with the period and power goals
+met and all 11 project checks passing; nothing is open, and `tb/pending` holds only the
+held list's own lines. The held sign-off bench of 1.4 asserts rst_n 0.45 ns after the pclk
+edge in its reset_core run. 1.2's bench waited 0.5 ns, which at 0.8 ns put the reset
+exactly on a clk rising edge, so f12 ended OPEN on that run, on both netlists and on
+coverage and mutants (design review SG-6). The release run follows f13 and is in its run
+record. CI (`.ci/run`) passed on a clean clone of 97a8ec7 with an empty HOME in 642 s, and
+its sign-off function run must pass lock, design, bench, coverage and mutants with nothing
+open.
+
+Release 1.3's commit 63df81b holds the bench with the 0.5 ns delay, so its sign-off beside
+the held files of 1.4 reports the bench file as changed (`fail files: 1 of 12 locked files
+are missing or changed: tb/belay_harq_tb.sv`) and ends in SIGNOFF FAIL on the lock check
+(run record of f13 and r06). The rest of that rebuild is 1.3's own layout at 888.8 ps, where
+the 0.5 ns delay never meets a clk edge.
 
 1.4 keeps 1.3's function (CAPABILITY version 2), with the core clock at 800 ps and every
 other budget at its absolute value. Threshold voltage and sizing closed the period:
@@ -85,10 +88,13 @@ Closed:
 * the specification, interface specification, bus plan and the review table, with every
   finding of the plan reviews, the bump-map review (BM-1 to BM-5), the spare-cell review
   (SP-1 to SP-8), the release 1.2 review (MO-1 to MO-6), the release 1.3 review (PR-1
-  to PR-6) and the release 1.4 review (SG-1 to SG-3, and SG-4 found while building it);
+  to PR-6) and the release 1.4 review (SG-1 to SG-3, and SG-4 to SG-6 found while
+  building it);
 * the full-size RTL of every unit with 1.2's function and 1.3's clock gates; the top-level
   testbench, unit benches (the SRAM wrappers' gates, a core reset with every gated bank
-  loaded, and the event and output streams under toggling and stalled ready among them),
+  loaded, the event and output streams under toggling and stalled ready with duplicated
+  and lost beats found by position and core resets in mid-stream, and the scheduler with a
+  broadcast in the cycle of a grant among them),
   the bus-latency bench, the counters' deposit bench, the reference model and both Murphi
   models;
 * the layout flow from synthesis to GDS and the hand-off views (`make gds views`), with the
@@ -98,18 +104,14 @@ Closed:
   (runs a01 to a04), with the path class and bus stage slack reports;
 * releases 1.0 (e9cc056), 1.0.1 (ebf0b86), 1.1 (a556118), 1.2 (6a59566) and 1.3
   (63df81b); a clone of main holds no tag, so releases are named by commit.
-* 1.4's layout at 800 ps, handed off from f12 with its views, not signed off (Status).
+* release 1.4 at 800 ps, signed off by f13 (Status), with its views.
 
 Open:
 
-* Sign-off of 1.4: the held bench's reset_core run at 0.8 ns, with coverage and mutants
-  that depend on it, stands in `tb/pending` (Status; design review SG-6). The bench needs
-  a delay that does not put rst_n on a clk edge at 0.8 ns, which this project cannot
-  change.
 * Setup slack at SS is +17.2 ps (cmd_valid into the command register), against +29.3 ps
   in 1.3 at 888.8 ps, and hold at FF +3.0 ps (ingest_tdata into the ingest port register,
   whose clock arrives after the mean from which the input budgets count), against +9.4 ps
-  (run record of f12).
+  (f13; run record of f12).
 * The macro clock pins arrive between 1.0 ps before and 52.9 ps after the registers' mean
   at SS; the gates of banks 8 and 9 and of register files 1 and 4 are fed through clock
   repeaters. The gates' feeds are chosen by distance, not by arrival.
@@ -124,7 +126,9 @@ Open:
   buffer was removed.
 * Mutant survivors are explained in the testbench manual (Mutants and coverage); the new
   survivor 100 of the scheduler's eligibility AND gets the sched unit bench. The stream
-  benches' known weaknesses are listed in the testbench manual.
+  benches still find a fault in identical data only where the stream is paced or ready
+  falls, and do not check the unit's outputs at the first edge in reset; these and the
+  other known weaknesses are listed in the testbench manual.
 * The counters' saturation and the exact-cycle counter checks run outside sign-off's run
   list, in `make signoff`'s project checks and in CI in the simulator alone. Three kinds of
   branch stay unreached, each with its reason in the testbench manual.
