@@ -19,10 +19,15 @@ sign-off bench of 1.4 asserts rst_n 0.45 ns after the pclk edge in its reset_cor
 exactly on a clk rising edge (8138.8 ns) where the bench read the ports in the reset's own
 time step, so the first sign-off of this layout (f12, 71582fc) ended OPEN on that run, on
 both netlists and on coverage and mutants. f13's layout equals f12's byte for byte. The
-release run is in the run record of f13 and r06.
+release run r06 (``signoff run --release`` on 01d4db8 with f13's build folder) ends in
+SIGNOFF PASS with 30 checks, the lock and the recorded figures compared. The released
+commit is the one that adds r06's record; after cec01c5 it changes only unit benches, CI,
+documents and run records.
 
 Release 1.3's commit 63df81b holds the bench with the 0.5 ns delay, so beside the held
-files of 1.4 its sign-off reports the bench file as changed and fails the lock check.
+files of 1.4 its sign-off reports the bench file as changed and fails the lock check. Its
+full rebuild (run f14) passed every other check and all 11 project checks, and found 1.3's
+recorded figures again.
 
 What is new:
 

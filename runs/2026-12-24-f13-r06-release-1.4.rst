@@ -68,7 +68,27 @@ compared further. Every layout figure of f12 is therefore also f13's.
 Release run r06
 ---------------
 
-(filled in below when the release run has run)
+Run r06 is ``signoff run signoff/belay_harq.toml --release`` in the clean clone of f13,
+moved on to commit 01d4db8 (documents and this record after cec01c5), with f13's build
+folder: its final database, GDS and views. The clone sat beside the lock, so the lock
+check compared the locked limits and the held bench, and the record check compared the
+figures that f13 recorded. It took 29 minutes (1,765 s), beside the rebuild of 1.3 below. ::
+
+    PASS  lock         3 of 3 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  faults       18 of 18 items passed
+    PASS  record       18 of 18 items passed
+    figures: ... power_mw=99.107 period_ns=0.8 setup_slack_ns=0.017247 hold_slack_ns=0.003034 ...
+    SIGNOFF PASS belay_harq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Nothing was open. The figures equal f13's. The released commit of 1.4 is the commit that
+adds this section; after cec01c5 it changes only unit benches, their self-tests and make
+rules, CI, documents and run records, none of which sign-off reads.
 
 CI and the checks around it
 ---------------------------
@@ -92,5 +112,12 @@ reports::
 
     FAIL  lock         2 of 3 items passed
             fail files: 1 of 12 locked files are missing or changed: tb/belay_harq_tb.sv
+
+Run f14 is ``make signoff`` in that clone with an empty build folder (6 threads, beside
+r06). It rebuilt 1.3's layout at 888.8 ps and ended in ``SIGNOFF FAIL belay_harq (not
+signed off): 29 passed; failed: lock``. Every other check passed, the bench's reset_core
+run among them, since at 0.8888 ns 0.5 ns after a pclk edge never meets a clk edge, and the
+record check (18 of 18) found f09's recorded figures again. All 11 project checks passed,
+and make then stopped with an error on the sign-off verdict.
 
 Not checked here: the GDS beyond the first differing byte.

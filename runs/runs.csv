@@ -40,3 +40,5 @@ a03,26e952c with RVT flops in synthesis (working clone; not taken),final and vie
 a04,58bf394 (scheduler eligibility bit; working clone),final and views,77084 synthesized,not read,flow 8.7,0.0,flow 9.3,0 (free tracks at 28 edges),0 (router),2026-12-24-f11-a04-bench-and-netlist.rst
 f12,71582fc (clean clone; 1.4),SIGNOFF OPEN (make signoff --record; open: held bench reset_core race; 25 passed; 12 of 12 project checks),77064 synthesized (final: 93388 standard cells with 1976 spares),13942 cells + macros,17.2,0.0,3.0,as a04,0 (deck and router),2026-12-24-f12-release-1.4.rst
 f13,cec01c5 (clean clone; 1.4 with the held bench of 1.4),SIGNOFF PASS (make signoff --record; 29 passed; 11 of 11 project checks),77064 synthesized (final: 93388 standard cells with 1976 spares),13942 cells + macros,17.2,0.0,3.0,as a04,0 (deck and router),2026-12-24-f13-r06-release-1.4.rst
+r06,01d4db8 (release run of 1.4 in f13's clone and build folder),SIGNOFF PASS (signoff run --release; 30 passed; lock compared; record 18 of 18),as f13,as f13,17.2,0.0,3.0,as f13,as f13,2026-12-24-f13-r06-release-1.4.rst
+f14,63df81b (clean clone of release 1.3 beside the held files of 1.4),SIGNOFF FAIL (lock: tb/belay_harq_tb.sv differs from the held bench; 29 passed; record 18 of 18; 11 of 11 project checks),as f09,as f09,29.3,0.0,9.4,as f09,0 (deck and router),2026-12-24-f13-r06-release-1.4.rst

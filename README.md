@@ -60,16 +60,22 @@ met and all 11 project checks passing; nothing is open, and `tb/pending` holds o
 held list's own lines. The held sign-off bench of 1.4 asserts rst_n 0.45 ns after the pclk
 edge in its reset_core run. 1.2's bench waited 0.5 ns, which at 0.8 ns put the reset
 exactly on a clk rising edge, so f12 ended OPEN on that run, on both netlists and on
-coverage and mutants (design review SG-6). The release run follows f13 and is in its run
-record. CI (`.ci/run`) passed on a clean clone of 97a8ec7 with an empty HOME in 642 s, and
+coverage and mutants (design review SG-6). The release run r06 (`signoff run --release`
+in f13's clone, moved on to 01d4db8, with f13's build folder) ends in `SIGNOFF PASS
+belay_harq: 30 passed`, with the lock and the recorded figures compared. The released
+commit of 1.4 is the commit that adds r06's record, the HEAD of main when this README was
+written; after cec01c5 it changes only unit benches, CI, documents and run records. CI (`.ci/run`) passed on a clean clone of 97a8ec7 with an empty HOME in 642 s, and
 its sign-off function run must pass lock, design, bench, coverage and mutants with nothing
 open.
 
 Release 1.3's commit 63df81b holds the bench with the 0.5 ns delay, so its sign-off beside
 the held files of 1.4 reports the bench file as changed (`fail files: 1 of 12 locked files
-are missing or changed: tb/belay_harq_tb.sv`) and ends in SIGNOFF FAIL on the lock check
-(run record of f13 and r06). The rest of that rebuild is 1.3's own layout at 888.8 ps, where
-the 0.5 ns delay never meets a clk edge.
+are missing or changed: tb/belay_harq_tb.sv`) and ends in SIGNOFF FAIL on the lock check.
+Run f14, that rebuild in full (`make signoff` in a clean clone of 63df81b), gave `SIGNOFF
+FAIL belay_harq (not signed off): 29 passed; failed: lock`: every other check passed,
+reset_core among them, since at 888.8 ps the 0.5 ns delay never meets a clk edge, the
+record check found 1.3's figures again, and all 11 project checks passed (run record of
+f13 and r06).
 
 1.4 keeps 1.3's function (CAPABILITY version 2), with the core clock at 800 ps and every
 other budget at its absolute value. Threshold voltage and sizing closed the period:
@@ -104,7 +110,8 @@ Closed:
   (runs a01 to a04), with the path class and bus stage slack reports;
 * releases 1.0 (e9cc056), 1.0.1 (ebf0b86), 1.1 (a556118), 1.2 (6a59566) and 1.3
   (63df81b); a clone of main holds no tag, so releases are named by commit.
-* release 1.4 at 800 ps, signed off by f13 (Status), with its views.
+* release 1.4 at 800 ps, signed off by f13 with the release run r06 (Status), with its
+  views.
 
 Open:
 
