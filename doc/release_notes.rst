@@ -21,7 +21,7 @@ time step, so the first sign-off of this layout (f12, 71582fc) ended OPEN on tha
 both netlists and on coverage and mutants. f13's layout equals f12's byte for byte. The
 release run r06 (``signoff run --release`` on 01d4db8 with f13's build folder) ends in
 SIGNOFF PASS with 30 checks, the lock and the recorded figures compared. The released
-commit is the one that adds r06's record; after cec01c5 it changes only unit benches, CI,
+commit is 8904932, which adds r06's record; after cec01c5 it changes only unit benches, CI,
 documents and run records.
 
 Release 1.3's commit 63df81b holds the bench with the 0.5 ns delay, so beside the held

@@ -86,8 +86,8 @@ figures that f13 recorded. It took 29 minutes (1,765 s), beside the rebuild of 1
     figures: ... power_mw=99.107 period_ns=0.8 setup_slack_ns=0.017247 hold_slack_ns=0.003034 ...
     SIGNOFF PASS belay_harq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-Nothing was open. The figures equal f13's. The released commit of 1.4 is the commit that
-adds this section; after cec01c5 it changes only unit benches, their self-tests and make
+Nothing was open. The figures equal f13's. The released commit of 1.4 is 8904932, the
+commit that adds this section; after cec01c5 it changes only unit benches, their self-tests and make
 rules, CI, documents and run records, none of which sign-off reads.
 
 CI and the checks around it

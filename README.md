@@ -63,9 +63,10 @@ exactly on a clk rising edge, so f12 ended OPEN on that run, on both netlists an
 coverage and mutants (design review SG-6). The release run r06 (`signoff run --release`
 in f13's clone, moved on to 01d4db8, with f13's build folder) ends in `SIGNOFF PASS
 belay_harq: 30 passed`, with the lock and the recorded figures compared. The released
-commit of 1.4 is the commit that adds r06's record, the HEAD of main when this README was
-written; after cec01c5 it changes only unit benches, CI, documents and run records. CI (`.ci/run`) passed on a clean clone of 97a8ec7 with an empty HOME in 642 s, and
-its sign-off function run must pass lock, design, bench, coverage and mutants with nothing
+commit of 1.4 is 8904932, which adds r06's record. After cec01c5 it changes only unit
+benches, CI, documents and run records, and the commits after it change only documents.
+CI (`.ci/run`) passed on a clean clone of 97a8ec7 with an empty HOME in 642 s, and its
+sign-off function run must pass lock, design, bench, coverage and mutants with nothing
 open.
 
 Release 1.3's commit 63df81b holds the bench with the 0.5 ns delay, so its sign-off beside
@@ -85,8 +86,8 @@ endpoints and -65.7 ps, and each step's effect are in the run records of m01 and
 and f11 to a04. Two faults found on the way were fixed: the macro gates' feed drivers
 (SG-4) and the scheduler's eligibility bit in the four-state netlist check (SG-5).
 
-Release 1.3 (1.125 GHz) is rebuilt from its released commit 63df81b, release 1.2 from
-6a59566 and release 1.1 from a556118 (`git checkout` in a clean clone, then `make
+Release 1.4 is rebuilt from 8904932, release 1.3 (1.125 GHz) from 63df81b, release 1.2
+from 6a59566 and release 1.1 from a556118 (`git checkout` in a clean clone, then `make
 signoff`); release 1.0.1 from ebf0b86.
 
 Closed:
@@ -110,8 +111,8 @@ Closed:
   (runs a01 to a04), with the path class and bus stage slack reports;
 * releases 1.0 (e9cc056), 1.0.1 (ebf0b86), 1.1 (a556118), 1.2 (6a59566) and 1.3
   (63df81b); a clone of main holds no tag, so releases are named by commit.
-* release 1.4 at 800 ps, signed off by f13 with the release run r06 (Status), with its
-  views.
+* release 1.4 at 800 ps (8904932), signed off by f13 with the release run r06 (Status),
+  with its views.
 
 Open:
 
