@@ -9,16 +9,14 @@ the interface specification, and the implementation plan in the specification.
 
 Every figure names the run that it comes from. These notes describe release 1.4, which
 closes release 1.3's function with the core clock at 800 ps (1.25 GHz) for the SoC's faster
-part. 1.4 is handed off but not signed off, because the held sign-off bench's reset_core
-run fails at 0.8 ns on a race of its own (README, Status), so release 1.3 remains the
-signed-off layout. Its outline, ports, pin places, pin order and bump map are those of 1.3
-(and of 1.0 to 1.2), and the core clock's mean insertion delay is within 10 ps of 1.3's,
-so an SoC integrating 1.3 takes 1.4's abstract in its place. Every cell's place, the clock
-tree and the routes are new, and the views are delivered again. Run f12 is ``make
-signoff`` of 1.4 from a clean checkout; it ended in SIGNOFF OPEN belay_harq (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, and the hand-off views
-are built from its final database. Release 1.3 (run f09, 1.125 GHz) is rebuilt from its
-released commit 63df81b, 1.2 (run e02) from 6a59566, 1.1 from a556118, and 1.0.1 from its
-own.
+part, signed off by run f13 and the release run r06 (released commit 8904932). Its
+outline, ports, pin places, pin order and bump map are those of 1.3 (and of 1.0 to 1.2),
+and the core clock's mean insertion delay is within 10 ps of 1.3's, so an SoC integrating
+1.3 takes 1.4's abstract in its place. Every cell's place, the clock tree and the routes
+are new, and the views are delivered again. Run f12 built the same layout first, and
+f13's netlists, DEF and SPEF equal f12's byte for byte, so the figures named after f12
+below are f13's too. Release 1.3 (run f09, 1.125 GHz) is rebuilt from its released commit
+63df81b, 1.2 (run e02) from 6a59566, 1.1 from a556118, and 1.0.1 from its own.
 
 .. contents::
    :local:
