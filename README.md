@@ -65,7 +65,8 @@ in f13's clone, moved on to 01d4db8, with f13's build folder) ends in `SIGNOFF P
 belay_harq: 30 passed`, with the lock and the recorded figures compared. The released
 commit of 1.4 is 8904932, which adds r06's record. After cec01c5 it changes only unit
 benches, CI, documents and run records, and the commits after it change only documents.
-CI (`.ci/run`) passed on a clean clone of 97a8ec7 with an empty HOME in 642 s, and its
+CI (`.ci/run`) passed on clean clones of 97a8ec7 (642 s) and 85d5356 (578 s) with an
+empty HOME, and its
 sign-off function run must pass lock, design, bench, coverage and mutants with nothing
 open.
 
