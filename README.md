@@ -66,9 +66,8 @@ belay_harq: 30 passed`, with the lock and the recorded figures compared. The rel
 commit of 1.4 is 8904932, which adds r06's record. After cec01c5 it changes only unit
 benches, CI, documents and run records, and the commits after it change only documents.
 CI (`.ci/run`) passed on clean clones of 97a8ec7 (642 s) and 85d5356 (578 s) with an
-empty HOME, and its
-sign-off function run must pass lock, design, bench, coverage and mutants with nothing
-open.
+empty HOME, and its sign-off function run must pass lock, design, bench, coverage and
+mutants with nothing open.
 
 Release 1.3's commit 63df81b holds the bench with the 0.5 ns delay, so its sign-off beside
 the held files of 1.4 reports the bench file as changed (`fail files: 1 of 12 locked files
