@@ -1,6 +1,6 @@
-SYNTH_THREADS ?= 6
+SYNTH_THREADS ?= 8
 SYNTH_EFFORT ?= high
-PNR_THREADS ?= 6
+PNR_THREADS ?= 8
 
 SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
