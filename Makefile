@@ -145,10 +145,10 @@ power-sources: $(ROUTED_DEF)
 power-sources-check: $(ROUTED_DEF)
 	$(PYTHON) scripts/power_sources.py $(ROUTED_DEF) --check signoff/belay_harq.toml
 
-# the bad map: a VDD site kept over the keep-out's north-west corner
+# the bad map: the VSS site over the keep-out's north-east corner kept
 power-sources-selftest: $(ROUTED_DEF)
 	@mkdir -p $(BUILD)/selftest
-	@if $(PYTHON) scripts/power_sources.py $(ROUTED_DEF) --force-site VDD 162.5 162.5 --out $(BUILD)/selftest/sources.toml \
+	@if $(PYTHON) scripts/power_sources.py $(ROUTED_DEF) --force-site VSS 187.5 137.5 --out $(BUILD)/selftest/sources.toml \
 	    > $(BUILD)/selftest/sources.log 2>&1; then \
 	    echo "power-sources-selftest: a pad over the keep-out was accepted"; exit 1; \
 	else grep 'of the keep-out' $(BUILD)/selftest/sources.log && echo "power-sources-selftest: rejected as it should be"; fi

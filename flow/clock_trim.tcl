@@ -37,44 +37,50 @@ foreach inst [$block getInsts] {
 }
 
 set before [register_mean]
-puts [format "clock trim: %d registers of core_clk, mean insertion %.1f ps at SS against %.1f, root %s, %d leaf buffers" \
-          [llength $registers] $before $clock_insertion_target [[$root getMaster] getName] [llength $leaves]]
+puts [format "clock trim: %d registers of core_clk, mean insertion %.1f ps at SS, root %s, %d leaf buffers" \
+          [llength $registers] $before [[$root getMaster] getName] [llength $leaves]]
 
-# leaves as built or raised to a least size, then each root size; the nearest mean wins, the fewest changes on a tie.
-# The root's input loads the port's driver, so a smaller root can be the earlier
-set built [lmap inst $leaves { [$inst getMaster] getName }]
-set root_built [[$root getMaster] getName]
-proc raise_leaves {least} {
-    global leaves built clock_buffer_strengths
-    set floor [lsearch -exact $clock_buffer_strengths $least]
-    foreach inst $leaves master $built {
-        set size $master
-        if {$floor >= 0 && [lsearch -exact $clock_buffer_strengths $master] < $floor} { set size $least }
-        $inst swapMaster [[ord::get_db] findMaster $size]
+# with no target held the tree stays as built
+set changed 0
+if {$clock_insertion_target eq ""} {
+    puts [format "clock trim: no mean is held, tree kept as built, mean %.1f ps at SS" $before]
+} else {
+    # leaves as built or raised to a least size, then each root size; the nearest mean wins, the fewest changes on a tie.
+    # The root's input loads the port's driver, so a smaller root can be the earlier
+    set built [lmap inst $leaves { [$inst getMaster] getName }]
+    set root_built [[$root getMaster] getName]
+    proc raise_leaves {least} {
+        global leaves built clock_buffer_strengths
+        set floor [lsearch -exact $clock_buffer_strengths $least]
+        foreach inst $leaves master $built {
+            set size $master
+            if {$floor >= 0 && [lsearch -exact $clock_buffer_strengths $master] < $floor} { set size $least }
+            $inst swapMaster [[ord::get_db] findMaster $size]
+        }
     }
-}
-set best {}
-foreach least [concat [list as_built] $clock_leaf_floors] {
+    set best {}
+    foreach least [concat [list as_built] $clock_leaf_floors] {
+        raise_leaves $least
+        foreach size $clock_root_sizes {
+            $root swapMaster [[ord::get_db] findMaster $size]
+            set mean [register_mean]
+            puts [format "clock trim: leaves %s, root %s, mean %.1f ps" $least $size $mean]
+            set miss [expr {abs($mean - $clock_insertion_target)}]
+            if {![llength $best] || $miss < [lindex $best 0] - 0.5} { set best [list $miss $least $size $mean] }
+        }
+    }
+    lassign $best miss least size mean
+    if {abs($before - $clock_insertion_target) <= $clock_trim_tolerance} {
+        lassign [list [expr {abs($before - $clock_insertion_target)}] as_built $root_built $before] miss least size mean
+    }
     raise_leaves $least
-    foreach size $clock_root_sizes {
-        $root swapMaster [[ord::get_db] findMaster $size]
-        set mean [register_mean]
-        puts [format "clock trim: leaves %s, root %s, mean %.1f ps" $least $size $mean]
-        set miss [expr {abs($mean - $clock_insertion_target)}]
-        if {![llength $best] || $miss < [lindex $best 0] - 0.5} { set best [list $miss $least $size $mean] }
-    }
+    $root swapMaster [[ord::get_db] findMaster $size]
+    puts [format "clock trim: chosen leaves %s, root %s, mean %.1f ps at SS (%+.1f)" $least $size $mean \
+              [expr {$mean - $clock_insertion_target}]]
+    set changed [expr {$size ne $root_built || $least ne "as_built"}]
 }
-lassign $best miss least size mean
-if {abs($before - $clock_insertion_target) <= $clock_trim_tolerance} {
-    lassign [list [expr {abs($before - $clock_insertion_target)}] as_built $root_built $before] miss least size mean
-}
-raise_leaves $least
-$root swapMaster [[ord::get_db] findMaster $size]
-puts [format "clock trim: chosen leaves %s, root %s, mean %.1f ps at SS (%+.1f)" $least $size $mean \
-          [expr {$mean - $clock_insertion_target}]]
 
 # resized cells are legalized, and the nets of every cell that moved or changed are routed again
-set changed [expr {$size ne $root_built || $least ne "as_built"}]
 if {$changed} {
     set before_place {}
     foreach inst [$block getInsts] { dict set before_place [$inst getName] [$inst getLocation] }

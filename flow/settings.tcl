@@ -8,10 +8,11 @@ set table_masters {fakeram_256x64 fakeram7_256x32}
 set buffer_master fakeregfile_64x64
 
 # floorplan
-# outline fixed at RTL freeze, from 48% utilization at 76,838 cells
-set core_width 414.126
-set core_height 275.940
-set utilization 0.48
+# release 2.0's compact outline, in whole sites and rows (6,873 x 0.054 um, 910 x 0.27 um): the width from the bank
+# row with the east bank at least 8 um from the keep-out, the height a little under 3:2, about 60% utilization
+set core_width 371.142
+set core_height 245.700
+set utilization 0.60
 set utilization_tolerance 0.01
 set die_margin 2.16
 set channel_width 12.0
@@ -92,8 +93,9 @@ set clock_ndr root_only
 set macro_clock_pins {clk wclk rclk}
 set macro_clock_gate ICGx8DC_ASAP7_75t_L
 set macro_feed_floor BUFx12f_ASAP7_75t_L
-# release 1.3's mean insertion delay of core_clk at SS, from which the SoC balances its boundary registers
-set clock_insertion_target 308.9
+# no mean insertion delay is held since release 2.0, because the SoC balances to the new views; the trim stage
+# then reports the mean and changes nothing
+set clock_insertion_target {}
 set clock_trim_tolerance 3.0
 set clock_root_sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
     BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L}

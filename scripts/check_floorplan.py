@@ -120,7 +120,8 @@ def box_of(location, size):
 
 SPARE_NAME = re.compile(r"^spare_(?:(\d\d)_(\d\d)|apb)_([a-z0-9]+)_(\d+)$")
 NOT_FUNCTION = re.compile(r"^(TAPCELL|FILLER|DECAP|fake)")
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+# the repair also takes clock inverters (CKINVDC) as repeaters on data nets
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 
 def check_spares(args, settings, placed, sizes, directions, members, pins_of, failures):
@@ -529,7 +530,7 @@ def check(args):
                     found.append(("end", None))
                 elif pin == "SI":
                     found.append((instance, pins_of[instance].get("QN")))
-                elif pin == "A" and re.match(r"(BUF|HB|INV)", master):
+                elif pin == "A" and PASS_THROUGH.match(master):
                     queue.append(pins_of[instance].get("Y"))
         return found
 
@@ -598,8 +599,8 @@ def move_pin(source, target, port, layer):
 # bad inputs for the spare rules, one fault each, on a copy of a DEF (or of the chain list for "chain")
 def spoil(kind, source, target):
     text = open(source).read()
-    group = "spare_00_00" if kind == "drop_corner" else "spare_03_01"
-    if kind in ("drop", "drop_corner"):
+    group = {"drop_corner": "spare_00_00", "drop_east": "spare_12_01"}.get(kind, "spare_03_01")
+    if kind in ("drop", "drop_corner", "drop_east"):
         changed = re.sub(r"^\s*- %s_\S+ \S+.*?;\n" % group, "", text, flags=re.M | re.S)
         changed = re.sub(r" \( %s_\S+ \S+ \)" % group, "", changed)
     elif kind == "master":

@@ -110,7 +110,7 @@ bus-layers-selftest: $(ROUTED_DEF)
 
 # the checks above on the routed block, with the scan chains of placement since the last stages keep them
 FINAL_NETLIST ?= $(BUILD)/final/belay_harq.v
-SIGNOFF_CHECKS = scan-flush xcheck-netlist check-slvt bus-layers check-floorplan-routed bus-latency power-sources-check bench-deposit views-check pin-places clock-report
+SIGNOFF_CHECKS = scan-flush xcheck-netlist check-slvt bus-layers check-floorplan-routed bus-latency power-sources-check bench-deposit views-check pin-places pin-order-kept clock-report
 .PHONY: signoff-scripts check-floorplan-routed
 
 # a metal-only change names the spares that it joins in SPARES_USED
@@ -176,7 +176,7 @@ equivalence-selftest: $(EQUIV_NETLIST) $(SYNTH_DIR)/synth.v
 PIN_ORDER_DEF ?= $(ROUTED_DEF)
 PIN_ORDER_LABEL ?=
 PIN_ORDER = $(PYTHON) scripts/pin_order.py
-.PHONY: pin-order pin-order-doc pin-order-selftest pin-places pin-places-selftest clock-report clock-report-selftest \
+.PHONY: pin-order pin-order-doc pin-order-selftest pin-order-kept pin-order-kept-selftest pin-places-doc pin-places pin-places-selftest clock-report clock-report-selftest \
     clock-table-selftest power-breakdown power-breakdown-selftest
 
 pin-order: $(PIN_ORDER_DEF)
@@ -215,7 +215,29 @@ pin-order-selftest: $(PIN_ORDER_DEF)
 	else grep "pin $(PIN_ORDER_VICTIM): cannot read" $(CHECKS_DIR)/selftest/unreadable_pin.log && \
 	    echo "pin-order-selftest: rejected as it should be"; fi
 
-# pins and die of the routed block against the table that the floorplan places them from, recorded from release 1.2
+# release 1.4's order along each edge, with each pin's edge, layer and direction, which release 2.0 keeps
+PIN_ORDER_REFERENCE = doc/pin_order_1.4.csv
+pin-order-kept: pin-order
+	$(PIN_ORDER) $(CHECKS_DIR)/pin_order.csv --same-order $(PIN_ORDER_REFERENCE)
+
+# the bad order: two neighbours on the east edge swapped
+pin-order-kept-selftest: pin-order
+	@mkdir -p $(CHECKS_DIR)/selftest
+	awk -F, 'BEGIN { OFS = "," } /^#/ || $$3 != "east" { print; next } \
+	    !held { held = $$0; next } !done { print; print held; done = 1; next } { print }' \
+	    $(CHECKS_DIR)/pin_order.csv > $(CHECKS_DIR)/selftest/pin_order_swapped.csv
+	@! cmp -s $(CHECKS_DIR)/pin_order.csv $(CHECKS_DIR)/selftest/pin_order_swapped.csv || { echo "pin-order-kept-selftest: the table was not changed"; exit 1; }
+	@if $(PIN_ORDER) $(CHECKS_DIR)/selftest/pin_order_swapped.csv --same-order $(PIN_ORDER_REFERENCE) \
+	    > $(CHECKS_DIR)/selftest/pin_order_swapped.log 2>&1; then \
+	    echo "pin-order-kept-selftest: two swapped pins were accepted"; exit 1; \
+	else grep 'east edge: place 0 holds' $(CHECKS_DIR)/selftest/pin_order_swapped.log && echo "pin-order-kept-selftest: rejected as it should be"; fi
+
+# release 2.0's pin places: release 1.4's table repacked on the outline of the settings
+pin-places-doc:
+	$(PYTHON) scripts/repack_pins.py doc/pin_places_1.4.csv --reference-settings 414.126 275.940 --settings flow/settings.tcl \
+	    --label "release 1.4's places repacked on the outline of flow/settings.tcl" --out $(PIN_PLACES)
+
+# pins and die of the routed block against the table that the floorplan places them from
 pin-places: $(PIN_ORDER_DEF)
 	$(PYTHON) scripts/compare_pins.py $(PIN_ORDER_DEF) --reference $(PIN_PLACES)
 
@@ -256,8 +278,9 @@ CLOCK_REPORT_SPEF ?= $(BUILD)/final/belay_harq.spef
 CLOCK_REPORT_CORNERS = slow fast
 CLOCK_REPORT_DIR = $(CHECKS_DIR)/clock_report
 
-# mean insertion delays of release 1.3 (integration notes, Clocks), from which the SoC balances its boundary registers
-CLOCK_REFERENCE = core_clk:slow:308.9 core_clk:fast:191.8 apb_clk:slow:66.1 apb_clk:fast:38.6
+# release 2.0 holds no mean insertion delay to an earlier release's, since the SoC balances to its new views;
+# 1.3 and 1.4 held core_clk:slow:308.9 core_clk:fast:191.8 apb_clk:slow:66.1 apb_clk:fast:38.6
+CLOCK_REFERENCE =
 
 clock-report: $(foreach corner,$(CLOCK_REPORT_CORNERS),$(CLOCK_REPORT_DIR)/$(corner).tsv)
 	@$(PYTHON) scripts/clock_table.py $^ $(addprefix --reference ,$(CLOCK_REFERENCE)) > $(CLOCK_REPORT_DIR)/clock_report.txt; \

@@ -246,14 +246,49 @@ def summary(rows):
     return lines
 
 
+def order_differences(rows, reference):
+    """Each edge's pins in order along it, and each pin's edge, layer and direction, against a reference table."""
+    differences = []
+    mine = {row["pin"]: row for row in rows}
+    theirs = {row["pin"]: row for row in reference}
+    for name in sorted(set(theirs) - set(mine)):
+        differences.append(f"pin {name} is missing")
+    for name in sorted(set(mine) - set(theirs)):
+        differences.append(f"pin {name} is new")
+    for name in sorted(set(mine) & set(theirs)):
+        for field in ("edge", "layer", "direction"):
+            if mine[name][field] != theirs[name][field]:
+                differences.append(f"pin {name}: {field} {mine[name][field]} against {theirs[name][field]}")
+    for edge in EDGES:
+        order = [row["pin"] for row in rows if row["edge"] == edge]
+        expected = [row["pin"] for row in reference if row["edge"] == edge]
+        for index, (name, wanted) in enumerate(zip(order, expected)):
+            if name != wanted:
+                differences.append(f"{edge} edge: place {index} holds {name}, where the reference has {wanted}")
+                break
+    return differences
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source", help="placed or routed DEF; with --summary, a table that this script wrote")
     parser.add_argument("--out", help="table to write (CSV with comment lines first)")
     parser.add_argument("--label", default="", help="run or build named in the table's first line")
     parser.add_argument("--summary", action="store_true", help="print one line an interface from a written table")
+    parser.add_argument("--same-order", metavar="REFERENCE",
+                        help="compare a written table's order along each edge, edges, layers and directions with another")
     args = parser.parse_args()
     try:
+        if args.same_order:
+            rows = read_table(args.source)
+            differences = order_differences(rows, read_table(args.same_order))
+            for difference in differences:
+                print(f"pin order: {difference}")
+            if differences:
+                print(f"pin order: FAIL, {len(differences)} differences in order from {args.same_order}")
+                return 1
+            print(f"pin order: {len(rows)} signal pins in the order, on the edges and layers of {args.same_order}")
+            return 0
         if args.summary:
             for line in summary(read_table(args.source)):
                 print(f"pin order: {line}")

@@ -71,6 +71,11 @@ max = 0.800
 figure = "power_mw"
 max = 120
 
+# release 2.0's outline, inside the locked die limit of 117,300 um2 that 1.0 to 1.4 were built to
+[[goal]]
+figure = "die_area_um2"
+max = 94000
+
 # project checks
 # make is given -o for the placed database, because a copy holds only the large built files listed under
 # needs, and make would otherwise run the flow again in it
@@ -140,6 +145,14 @@ name = "spare_corner_group_dropped"
 build = "python3 scripts/check_floorplan.py --spoil drop_corner build/place/place.def build/place/spoiled && mv build/place/spoiled build/place/place.def"
 command = "make -o build/place/place.odb check-floorplan"
 says = "um from every group centre"
+needs = ["build/floorplan/floorplan.def", "build/spares/spares.def", "build/place/place.def", "build/place/scan_chains.tsv"]
+
+# release 2.0's east column, whose grid point lies just outside the core
+[[fault]]
+name = "spare_east_group_dropped"
+build = "python3 scripts/check_floorplan.py --spoil drop_east build/place/place.def build/place/spoiled && mv build/place/spoiled build/place/place.def"
+command = "make -o build/place/place.odb check-floorplan"
+says = "grid cell 12_01 has room for a group but holds none"
 needs = ["build/floorplan/floorplan.def", "build/spares/spares.def", "build/place/place.def", "build/place/scan_chains.tsv"]
 
 [[fault]]
@@ -244,11 +257,7 @@ sources.VDD = [
     ["M9", 360.500, 10.500], ["M9", 360.500, 14.500], ["M9", 360.500, 18.500],
     ["M9", 364.500, 6.500], ["M9", 364.500, 10.500], ["M9", 364.500, 14.500],
     ["M9", 364.500, 18.500], ["M9", 368.500, 6.500], ["M9", 368.500, 10.500],
-    ["M9", 368.500, 14.500], ["M9", 368.500, 18.500], ["M9", 406.500, 6.500],
-    ["M9", 406.500, 10.500], ["M9", 406.500, 14.500], ["M9", 406.500, 18.500],
-    ["M9", 410.500, 6.500], ["M9", 410.500, 10.500], ["M9", 410.500, 14.500],
-    ["M9", 410.500, 18.500], ["M9", 414.500, 6.500], ["M9", 414.500, 10.500],
-    ["M9", 414.500, 14.500], ["M9", 414.500, 18.500], ["M9", 6.500, 56.500],
+    ["M9", 368.500, 14.500], ["M9", 368.500, 18.500], ["M9", 6.500, 56.500],
     ["M9", 6.500, 60.500], ["M9", 6.500, 64.500], ["M9", 6.500, 68.500],
     ["M9", 10.500, 56.500], ["M9", 10.500, 60.500], ["M9", 10.500, 64.500],
     ["M9", 10.500, 68.500], ["M9", 14.500, 56.500], ["M9", 14.500, 60.500],
@@ -291,11 +300,7 @@ sources.VDD = [
     ["M9", 360.500, 64.500], ["M9", 360.500, 68.500], ["M9", 364.500, 56.500],
     ["M9", 364.500, 60.500], ["M9", 364.500, 64.500], ["M9", 364.500, 68.500],
     ["M9", 368.500, 56.500], ["M9", 368.500, 60.500], ["M9", 368.500, 64.500],
-    ["M9", 368.500, 68.500], ["M9", 406.500, 56.500], ["M9", 406.500, 60.500],
-    ["M9", 406.500, 64.500], ["M9", 406.500, 68.500], ["M9", 410.500, 56.500],
-    ["M9", 410.500, 60.500], ["M9", 410.500, 64.500], ["M9", 410.500, 68.500],
-    ["M9", 414.500, 56.500], ["M9", 414.500, 60.500], ["M9", 414.500, 64.500],
-    ["M9", 414.500, 68.500], ["M9", 6.500, 106.500], ["M9", 6.500, 110.500],
+    ["M9", 368.500, 68.500], ["M9", 6.500, 106.500], ["M9", 6.500, 110.500],
     ["M9", 6.500, 114.500], ["M9", 6.500, 118.500], ["M9", 10.500, 106.500],
     ["M9", 10.500, 110.500], ["M9", 10.500, 114.500], ["M9", 10.500, 118.500],
     ["M9", 14.500, 106.500], ["M9", 14.500, 110.500], ["M9", 14.500, 114.500],
@@ -311,43 +316,55 @@ sources.VDD = [
     ["M9", 110.500, 114.500], ["M9", 110.500, 118.500], ["M9", 114.500, 106.500],
     ["M9", 114.500, 110.500], ["M9", 114.500, 114.500], ["M9", 114.500, 118.500],
     ["M9", 118.500, 106.500], ["M9", 118.500, 110.500], ["M9", 118.500, 114.500],
-    ["M9", 118.500, 118.500], ["M9", 256.500, 106.500], ["M9", 256.500, 110.500],
-    ["M9", 256.500, 114.500], ["M9", 256.500, 118.500], ["M9", 260.500, 106.500],
-    ["M9", 260.500, 110.500], ["M9", 260.500, 114.500], ["M9", 260.500, 118.500],
-    ["M9", 264.500, 106.500], ["M9", 264.500, 110.500], ["M9", 264.500, 114.500],
-    ["M9", 264.500, 118.500], ["M9", 268.500, 106.500], ["M9", 268.500, 110.500],
-    ["M9", 268.500, 114.500], ["M9", 268.500, 118.500], ["M9", 306.500, 106.500],
-    ["M9", 306.500, 110.500], ["M9", 306.500, 114.500], ["M9", 306.500, 118.500],
-    ["M9", 310.500, 106.500], ["M9", 310.500, 110.500], ["M9", 310.500, 114.500],
-    ["M9", 310.500, 118.500], ["M9", 314.500, 106.500], ["M9", 314.500, 110.500],
-    ["M9", 314.500, 114.500], ["M9", 314.500, 118.500], ["M9", 318.500, 106.500],
-    ["M9", 318.500, 110.500], ["M9", 318.500, 114.500], ["M9", 318.500, 118.500],
-    ["M9", 356.500, 106.500], ["M9", 356.500, 110.500], ["M9", 356.500, 114.500],
-    ["M9", 356.500, 118.500], ["M9", 360.500, 106.500], ["M9", 360.500, 110.500],
-    ["M9", 360.500, 114.500], ["M9", 360.500, 118.500], ["M9", 364.500, 106.500],
-    ["M9", 364.500, 110.500], ["M9", 364.500, 114.500], ["M9", 364.500, 118.500],
-    ["M9", 368.500, 106.500], ["M9", 368.500, 110.500], ["M9", 368.500, 114.500],
-    ["M9", 368.500, 118.500], ["M9", 406.500, 106.500], ["M9", 406.500, 110.500],
-    ["M9", 406.500, 114.500], ["M9", 406.500, 118.500], ["M9", 410.500, 106.500],
-    ["M9", 410.500, 110.500], ["M9", 410.500, 114.500], ["M9", 410.500, 118.500],
-    ["M9", 414.500, 106.500], ["M9", 414.500, 110.500], ["M9", 414.500, 114.500],
-    ["M9", 414.500, 118.500], ["M9", 6.500, 156.500], ["M9", 6.500, 160.500],
-    ["M9", 6.500, 164.500], ["M9", 6.500, 168.500], ["M9", 10.500, 156.500],
-    ["M9", 10.500, 160.500], ["M9", 10.500, 164.500], ["M9", 10.500, 168.500],
-    ["M9", 14.500, 156.500], ["M9", 14.500, 160.500], ["M9", 14.500, 164.500],
-    ["M9", 14.500, 168.500], ["M9", 18.500, 156.500], ["M9", 18.500, 160.500],
-    ["M9", 18.500, 164.500], ["M9", 18.500, 168.500], ["M9", 56.500, 156.500],
-    ["M9", 56.500, 160.500], ["M9", 56.500, 164.500], ["M9", 56.500, 168.500],
-    ["M9", 60.500, 156.500], ["M9", 60.500, 160.500], ["M9", 60.500, 164.500],
-    ["M9", 60.500, 168.500], ["M9", 64.500, 156.500], ["M9", 64.500, 160.500],
-    ["M9", 64.500, 164.500], ["M9", 64.500, 168.500], ["M9", 68.500, 156.500],
-    ["M9", 68.500, 160.500], ["M9", 68.500, 164.500], ["M9", 68.500, 168.500],
-    ["M9", 106.500, 156.500], ["M9", 106.500, 160.500], ["M9", 106.500, 164.500],
-    ["M9", 106.500, 168.500], ["M9", 110.500, 156.500], ["M9", 110.500, 160.500],
-    ["M9", 110.500, 164.500], ["M9", 110.500, 168.500], ["M9", 114.500, 156.500],
-    ["M9", 114.500, 160.500], ["M9", 114.500, 164.500], ["M9", 114.500, 168.500],
-    ["M9", 118.500, 156.500], ["M9", 118.500, 160.500], ["M9", 118.500, 164.500],
-    ["M9", 118.500, 168.500], ["M9", 256.500, 156.500], ["M9", 256.500, 160.500],
+    ["M9", 118.500, 118.500], ["M9", 206.500, 106.500], ["M9", 206.500, 110.500],
+    ["M9", 206.500, 114.500], ["M9", 206.500, 118.500], ["M9", 210.500, 106.500],
+    ["M9", 210.500, 110.500], ["M9", 210.500, 114.500], ["M9", 210.500, 118.500],
+    ["M9", 214.500, 106.500], ["M9", 214.500, 110.500], ["M9", 214.500, 114.500],
+    ["M9", 214.500, 118.500], ["M9", 218.500, 106.500], ["M9", 218.500, 110.500],
+    ["M9", 218.500, 114.500], ["M9", 218.500, 118.500], ["M9", 256.500, 106.500],
+    ["M9", 256.500, 110.500], ["M9", 256.500, 114.500], ["M9", 256.500, 118.500],
+    ["M9", 260.500, 106.500], ["M9", 260.500, 110.500], ["M9", 260.500, 114.500],
+    ["M9", 260.500, 118.500], ["M9", 264.500, 106.500], ["M9", 264.500, 110.500],
+    ["M9", 264.500, 114.500], ["M9", 264.500, 118.500], ["M9", 268.500, 106.500],
+    ["M9", 268.500, 110.500], ["M9", 268.500, 114.500], ["M9", 268.500, 118.500],
+    ["M9", 306.500, 106.500], ["M9", 306.500, 110.500], ["M9", 306.500, 114.500],
+    ["M9", 306.500, 118.500], ["M9", 310.500, 106.500], ["M9", 310.500, 110.500],
+    ["M9", 310.500, 114.500], ["M9", 310.500, 118.500], ["M9", 314.500, 106.500],
+    ["M9", 314.500, 110.500], ["M9", 314.500, 114.500], ["M9", 314.500, 118.500],
+    ["M9", 318.500, 106.500], ["M9", 318.500, 110.500], ["M9", 318.500, 114.500],
+    ["M9", 318.500, 118.500], ["M9", 356.500, 106.500], ["M9", 356.500, 110.500],
+    ["M9", 356.500, 114.500], ["M9", 356.500, 118.500], ["M9", 360.500, 106.500],
+    ["M9", 360.500, 110.500], ["M9", 360.500, 114.500], ["M9", 360.500, 118.500],
+    ["M9", 364.500, 106.500], ["M9", 364.500, 110.500], ["M9", 364.500, 114.500],
+    ["M9", 364.500, 118.500], ["M9", 368.500, 106.500], ["M9", 368.500, 110.500],
+    ["M9", 368.500, 114.500], ["M9", 368.500, 118.500], ["M9", 6.500, 156.500],
+    ["M9", 6.500, 160.500], ["M9", 6.500, 164.500], ["M9", 6.500, 168.500],
+    ["M9", 10.500, 156.500], ["M9", 10.500, 160.500], ["M9", 10.500, 164.500],
+    ["M9", 10.500, 168.500], ["M9", 14.500, 156.500], ["M9", 14.500, 160.500],
+    ["M9", 14.500, 164.500], ["M9", 14.500, 168.500], ["M9", 18.500, 156.500],
+    ["M9", 18.500, 160.500], ["M9", 18.500, 164.500], ["M9", 18.500, 168.500],
+    ["M9", 56.500, 156.500], ["M9", 56.500, 160.500], ["M9", 56.500, 164.500],
+    ["M9", 56.500, 168.500], ["M9", 60.500, 156.500], ["M9", 60.500, 160.500],
+    ["M9", 60.500, 164.500], ["M9", 60.500, 168.500], ["M9", 64.500, 156.500],
+    ["M9", 64.500, 160.500], ["M9", 64.500, 164.500], ["M9", 64.500, 168.500],
+    ["M9", 68.500, 156.500], ["M9", 68.500, 160.500], ["M9", 68.500, 164.500],
+    ["M9", 68.500, 168.500], ["M9", 106.500, 156.500], ["M9", 106.500, 160.500],
+    ["M9", 106.500, 164.500], ["M9", 106.500, 168.500], ["M9", 110.500, 156.500],
+    ["M9", 110.500, 160.500], ["M9", 110.500, 164.500], ["M9", 110.500, 168.500],
+    ["M9", 114.500, 156.500], ["M9", 114.500, 160.500], ["M9", 114.500, 164.500],
+    ["M9", 114.500, 168.500], ["M9", 118.500, 156.500], ["M9", 118.500, 160.500],
+    ["M9", 118.500, 164.500], ["M9", 118.500, 168.500], ["M9", 156.500, 156.500],
+    ["M9", 156.500, 160.500], ["M9", 156.500, 164.500], ["M9", 156.500, 168.500],
+    ["M9", 160.500, 156.500], ["M9", 160.500, 160.500], ["M9", 160.500, 164.500],
+    ["M9", 160.500, 168.500], ["M9", 164.500, 156.500], ["M9", 164.500, 160.500],
+    ["M9", 164.500, 164.500], ["M9", 164.500, 168.500], ["M9", 168.500, 156.500],
+    ["M9", 168.500, 160.500], ["M9", 168.500, 164.500], ["M9", 168.500, 168.500],
+    ["M9", 206.500, 156.500], ["M9", 206.500, 160.500], ["M9", 206.500, 164.500],
+    ["M9", 206.500, 168.500], ["M9", 210.500, 156.500], ["M9", 210.500, 160.500],
+    ["M9", 210.500, 164.500], ["M9", 210.500, 168.500], ["M9", 214.500, 156.500],
+    ["M9", 214.500, 160.500], ["M9", 214.500, 164.500], ["M9", 214.500, 168.500],
+    ["M9", 218.500, 156.500], ["M9", 218.500, 160.500], ["M9", 218.500, 164.500],
+    ["M9", 218.500, 168.500], ["M9", 256.500, 156.500], ["M9", 256.500, 160.500],
     ["M9", 256.500, 164.500], ["M9", 256.500, 168.500], ["M9", 260.500, 156.500],
     ["M9", 260.500, 160.500], ["M9", 260.500, 164.500], ["M9", 260.500, 168.500],
     ["M9", 264.500, 156.500], ["M9", 264.500, 160.500], ["M9", 264.500, 164.500],
@@ -363,11 +380,7 @@ sources.VDD = [
     ["M9", 360.500, 164.500], ["M9", 360.500, 168.500], ["M9", 364.500, 156.500],
     ["M9", 364.500, 160.500], ["M9", 364.500, 164.500], ["M9", 364.500, 168.500],
     ["M9", 368.500, 156.500], ["M9", 368.500, 160.500], ["M9", 368.500, 164.500],
-    ["M9", 368.500, 168.500], ["M9", 406.500, 156.500], ["M9", 406.500, 160.500],
-    ["M9", 406.500, 164.500], ["M9", 406.500, 168.500], ["M9", 410.500, 156.500],
-    ["M9", 410.500, 160.500], ["M9", 410.500, 164.500], ["M9", 410.500, 168.500],
-    ["M9", 414.500, 156.500], ["M9", 414.500, 160.500], ["M9", 414.500, 164.500],
-    ["M9", 414.500, 168.500], ["M9", 6.500, 206.500], ["M9", 6.500, 210.500],
+    ["M9", 368.500, 168.500], ["M9", 6.500, 206.500], ["M9", 6.500, 210.500],
     ["M9", 6.500, 214.500], ["M9", 6.500, 218.500], ["M9", 10.500, 206.500],
     ["M9", 10.500, 210.500], ["M9", 10.500, 214.500], ["M9", 10.500, 218.500],
     ["M9", 14.500, 206.500], ["M9", 14.500, 210.500], ["M9", 14.500, 214.500],
@@ -410,57 +423,6 @@ sources.VDD = [
     ["M9", 360.500, 218.500], ["M9", 364.500, 206.500], ["M9", 364.500, 210.500],
     ["M9", 364.500, 214.500], ["M9", 364.500, 218.500], ["M9", 368.500, 206.500],
     ["M9", 368.500, 210.500], ["M9", 368.500, 214.500], ["M9", 368.500, 218.500],
-    ["M9", 406.500, 206.500], ["M9", 406.500, 210.500], ["M9", 406.500, 214.500],
-    ["M9", 406.500, 218.500], ["M9", 410.500, 206.500], ["M9", 410.500, 210.500],
-    ["M9", 410.500, 214.500], ["M9", 410.500, 218.500], ["M9", 414.500, 206.500],
-    ["M9", 414.500, 210.500], ["M9", 414.500, 214.500], ["M9", 414.500, 218.500],
-    ["M9", 6.500, 256.500], ["M9", 6.500, 260.500], ["M9", 6.500, 264.500],
-    ["M9", 6.500, 268.500], ["M9", 10.500, 256.500], ["M9", 10.500, 260.500],
-    ["M9", 10.500, 264.500], ["M9", 10.500, 268.500], ["M9", 14.500, 256.500],
-    ["M9", 14.500, 260.500], ["M9", 14.500, 264.500], ["M9", 14.500, 268.500],
-    ["M9", 18.500, 256.500], ["M9", 18.500, 260.500], ["M9", 18.500, 264.500],
-    ["M9", 18.500, 268.500], ["M9", 56.500, 256.500], ["M9", 56.500, 260.500],
-    ["M9", 56.500, 264.500], ["M9", 56.500, 268.500], ["M9", 60.500, 256.500],
-    ["M9", 60.500, 260.500], ["M9", 60.500, 264.500], ["M9", 60.500, 268.500],
-    ["M9", 64.500, 256.500], ["M9", 64.500, 260.500], ["M9", 64.500, 264.500],
-    ["M9", 64.500, 268.500], ["M9", 68.500, 256.500], ["M9", 68.500, 260.500],
-    ["M9", 68.500, 264.500], ["M9", 68.500, 268.500], ["M9", 106.500, 256.500],
-    ["M9", 106.500, 260.500], ["M9", 106.500, 264.500], ["M9", 106.500, 268.500],
-    ["M9", 110.500, 256.500], ["M9", 110.500, 260.500], ["M9", 110.500, 264.500],
-    ["M9", 110.500, 268.500], ["M9", 114.500, 256.500], ["M9", 114.500, 260.500],
-    ["M9", 114.500, 264.500], ["M9", 114.500, 268.500], ["M9", 118.500, 256.500],
-    ["M9", 118.500, 260.500], ["M9", 118.500, 264.500], ["M9", 118.500, 268.500],
-    ["M9", 156.500, 256.500], ["M9", 156.500, 260.500], ["M9", 156.500, 264.500],
-    ["M9", 156.500, 268.500], ["M9", 160.500, 256.500], ["M9", 160.500, 260.500],
-    ["M9", 160.500, 264.500], ["M9", 160.500, 268.500], ["M9", 164.500, 256.500],
-    ["M9", 164.500, 260.500], ["M9", 164.500, 264.500], ["M9", 164.500, 268.500],
-    ["M9", 168.500, 256.500], ["M9", 168.500, 260.500], ["M9", 168.500, 264.500],
-    ["M9", 168.500, 268.500], ["M9", 206.500, 256.500], ["M9", 206.500, 260.500],
-    ["M9", 206.500, 264.500], ["M9", 206.500, 268.500], ["M9", 210.500, 256.500],
-    ["M9", 210.500, 260.500], ["M9", 210.500, 264.500], ["M9", 210.500, 268.500],
-    ["M9", 214.500, 256.500], ["M9", 214.500, 260.500], ["M9", 214.500, 264.500],
-    ["M9", 214.500, 268.500], ["M9", 218.500, 256.500], ["M9", 218.500, 260.500],
-    ["M9", 218.500, 264.500], ["M9", 218.500, 268.500], ["M9", 256.500, 256.500],
-    ["M9", 256.500, 260.500], ["M9", 256.500, 264.500], ["M9", 256.500, 268.500],
-    ["M9", 260.500, 256.500], ["M9", 260.500, 260.500], ["M9", 260.500, 264.500],
-    ["M9", 260.500, 268.500], ["M9", 264.500, 256.500], ["M9", 264.500, 260.500],
-    ["M9", 264.500, 264.500], ["M9", 264.500, 268.500], ["M9", 268.500, 256.500],
-    ["M9", 268.500, 260.500], ["M9", 268.500, 264.500], ["M9", 268.500, 268.500],
-    ["M9", 306.500, 256.500], ["M9", 306.500, 260.500], ["M9", 306.500, 264.500],
-    ["M9", 306.500, 268.500], ["M9", 310.500, 256.500], ["M9", 310.500, 260.500],
-    ["M9", 310.500, 264.500], ["M9", 310.500, 268.500], ["M9", 314.500, 256.500],
-    ["M9", 314.500, 260.500], ["M9", 314.500, 264.500], ["M9", 314.500, 268.500],
-    ["M9", 318.500, 256.500], ["M9", 318.500, 260.500], ["M9", 318.500, 264.500],
-    ["M9", 318.500, 268.500], ["M9", 356.500, 256.500], ["M9", 356.500, 260.500],
-    ["M9", 356.500, 264.500], ["M9", 356.500, 268.500], ["M9", 360.500, 256.500],
-    ["M9", 360.500, 260.500], ["M9", 360.500, 264.500], ["M9", 360.500, 268.500],
-    ["M9", 364.500, 256.500], ["M9", 364.500, 260.500], ["M9", 364.500, 264.500],
-    ["M9", 364.500, 268.500], ["M9", 368.500, 256.500], ["M9", 368.500, 260.500],
-    ["M9", 368.500, 264.500], ["M9", 368.500, 268.500], ["M9", 406.500, 256.500],
-    ["M9", 406.500, 260.500], ["M9", 406.500, 264.500], ["M9", 406.500, 268.500],
-    ["M9", 410.500, 256.500], ["M9", 410.500, 260.500], ["M9", 410.500, 264.500],
-    ["M9", 410.500, 268.500], ["M9", 414.500, 256.500], ["M9", 414.500, 260.500],
-    ["M9", 414.500, 264.500], ["M9", 414.500, 268.500],
 ]
 sources.VSS = [
     ["M9", 31.500, 31.500], ["M9", 31.500, 35.500], ["M9", 31.500, 39.500],
@@ -500,92 +462,76 @@ sources.VSS = [
     ["M9", 335.500, 39.500], ["M9", 335.500, 43.500], ["M9", 339.500, 31.500],
     ["M9", 339.500, 35.500], ["M9", 339.500, 39.500], ["M9", 339.500, 43.500],
     ["M9", 343.500, 31.500], ["M9", 343.500, 35.500], ["M9", 343.500, 39.500],
-    ["M9", 343.500, 43.500], ["M9", 381.500, 31.500], ["M9", 381.500, 35.500],
-    ["M9", 381.500, 39.500], ["M9", 381.500, 43.500], ["M9", 385.500, 31.500],
-    ["M9", 385.500, 35.500], ["M9", 385.500, 39.500], ["M9", 385.500, 43.500],
-    ["M9", 389.500, 31.500], ["M9", 389.500, 35.500], ["M9", 389.500, 39.500],
-    ["M9", 389.500, 43.500], ["M9", 393.500, 31.500], ["M9", 393.500, 35.500],
-    ["M9", 393.500, 39.500], ["M9", 393.500, 43.500], ["M9", 31.500, 81.500],
-    ["M9", 31.500, 85.500], ["M9", 31.500, 89.500], ["M9", 31.500, 93.500],
-    ["M9", 35.500, 81.500], ["M9", 35.500, 85.500], ["M9", 35.500, 89.500],
-    ["M9", 35.500, 93.500], ["M9", 39.500, 81.500], ["M9", 39.500, 85.500],
-    ["M9", 39.500, 89.500], ["M9", 39.500, 93.500], ["M9", 43.500, 81.500],
-    ["M9", 43.500, 85.500], ["M9", 43.500, 89.500], ["M9", 43.500, 93.500],
-    ["M9", 81.500, 81.500], ["M9", 81.500, 85.500], ["M9", 81.500, 89.500],
-    ["M9", 81.500, 93.500], ["M9", 85.500, 81.500], ["M9", 85.500, 85.500],
-    ["M9", 85.500, 89.500], ["M9", 85.500, 93.500], ["M9", 89.500, 81.500],
-    ["M9", 89.500, 85.500], ["M9", 89.500, 89.500], ["M9", 89.500, 93.500],
-    ["M9", 93.500, 81.500], ["M9", 93.500, 85.500], ["M9", 93.500, 89.500],
-    ["M9", 93.500, 93.500], ["M9", 131.500, 81.500], ["M9", 131.500, 85.500],
-    ["M9", 131.500, 89.500], ["M9", 131.500, 93.500], ["M9", 135.500, 81.500],
-    ["M9", 135.500, 85.500], ["M9", 135.500, 89.500], ["M9", 135.500, 93.500],
-    ["M9", 139.500, 81.500], ["M9", 139.500, 85.500], ["M9", 139.500, 89.500],
-    ["M9", 139.500, 93.500], ["M9", 143.500, 81.500], ["M9", 143.500, 85.500],
-    ["M9", 143.500, 89.500], ["M9", 143.500, 93.500], ["M9", 181.500, 81.500],
-    ["M9", 181.500, 85.500], ["M9", 181.500, 89.500], ["M9", 181.500, 93.500],
-    ["M9", 185.500, 81.500], ["M9", 185.500, 85.500], ["M9", 185.500, 89.500],
-    ["M9", 185.500, 93.500], ["M9", 189.500, 81.500], ["M9", 189.500, 85.500],
-    ["M9", 189.500, 89.500], ["M9", 189.500, 93.500], ["M9", 193.500, 81.500],
-    ["M9", 193.500, 85.500], ["M9", 193.500, 89.500], ["M9", 193.500, 93.500],
-    ["M9", 231.500, 81.500], ["M9", 231.500, 85.500], ["M9", 231.500, 89.500],
-    ["M9", 231.500, 93.500], ["M9", 235.500, 81.500], ["M9", 235.500, 85.500],
-    ["M9", 235.500, 89.500], ["M9", 235.500, 93.500], ["M9", 239.500, 81.500],
-    ["M9", 239.500, 85.500], ["M9", 239.500, 89.500], ["M9", 239.500, 93.500],
-    ["M9", 243.500, 81.500], ["M9", 243.500, 85.500], ["M9", 243.500, 89.500],
-    ["M9", 243.500, 93.500], ["M9", 281.500, 81.500], ["M9", 281.500, 85.500],
-    ["M9", 281.500, 89.500], ["M9", 281.500, 93.500], ["M9", 285.500, 81.500],
-    ["M9", 285.500, 85.500], ["M9", 285.500, 89.500], ["M9", 285.500, 93.500],
-    ["M9", 289.500, 81.500], ["M9", 289.500, 85.500], ["M9", 289.500, 89.500],
-    ["M9", 289.500, 93.500], ["M9", 293.500, 81.500], ["M9", 293.500, 85.500],
-    ["M9", 293.500, 89.500], ["M9", 293.500, 93.500], ["M9", 331.500, 81.500],
-    ["M9", 331.500, 85.500], ["M9", 331.500, 89.500], ["M9", 331.500, 93.500],
-    ["M9", 335.500, 81.500], ["M9", 335.500, 85.500], ["M9", 335.500, 89.500],
-    ["M9", 335.500, 93.500], ["M9", 339.500, 81.500], ["M9", 339.500, 85.500],
-    ["M9", 339.500, 89.500], ["M9", 339.500, 93.500], ["M9", 343.500, 81.500],
-    ["M9", 343.500, 85.500], ["M9", 343.500, 89.500], ["M9", 343.500, 93.500],
-    ["M9", 381.500, 81.500], ["M9", 381.500, 85.500], ["M9", 381.500, 89.500],
-    ["M9", 381.500, 93.500], ["M9", 385.500, 81.500], ["M9", 385.500, 85.500],
-    ["M9", 385.500, 89.500], ["M9", 385.500, 93.500], ["M9", 389.500, 81.500],
-    ["M9", 389.500, 85.500], ["M9", 389.500, 89.500], ["M9", 389.500, 93.500],
-    ["M9", 393.500, 81.500], ["M9", 393.500, 85.500], ["M9", 393.500, 89.500],
-    ["M9", 393.500, 93.500], ["M9", 31.500, 131.500], ["M9", 31.500, 135.500],
-    ["M9", 31.500, 139.500], ["M9", 31.500, 143.500], ["M9", 35.500, 131.500],
-    ["M9", 35.500, 135.500], ["M9", 35.500, 139.500], ["M9", 35.500, 143.500],
-    ["M9", 39.500, 131.500], ["M9", 39.500, 135.500], ["M9", 39.500, 139.500],
-    ["M9", 39.500, 143.500], ["M9", 43.500, 131.500], ["M9", 43.500, 135.500],
-    ["M9", 43.500, 139.500], ["M9", 43.500, 143.500], ["M9", 81.500, 131.500],
-    ["M9", 81.500, 135.500], ["M9", 81.500, 139.500], ["M9", 81.500, 143.500],
-    ["M9", 85.500, 131.500], ["M9", 85.500, 135.500], ["M9", 85.500, 139.500],
-    ["M9", 85.500, 143.500], ["M9", 89.500, 131.500], ["M9", 89.500, 135.500],
-    ["M9", 89.500, 139.500], ["M9", 89.500, 143.500], ["M9", 93.500, 131.500],
-    ["M9", 93.500, 135.500], ["M9", 93.500, 139.500], ["M9", 93.500, 143.500],
-    ["M9", 131.500, 131.500], ["M9", 131.500, 135.500], ["M9", 131.500, 139.500],
-    ["M9", 131.500, 143.500], ["M9", 135.500, 131.500], ["M9", 135.500, 135.500],
-    ["M9", 135.500, 139.500], ["M9", 135.500, 143.500], ["M9", 139.500, 131.500],
-    ["M9", 139.500, 135.500], ["M9", 139.500, 139.500], ["M9", 139.500, 143.500],
-    ["M9", 143.500, 131.500], ["M9", 143.500, 135.500], ["M9", 143.500, 139.500],
-    ["M9", 143.500, 143.500], ["M9", 231.500, 131.500], ["M9", 231.500, 135.500],
-    ["M9", 231.500, 139.500], ["M9", 231.500, 143.500], ["M9", 235.500, 131.500],
-    ["M9", 235.500, 135.500], ["M9", 235.500, 139.500], ["M9", 235.500, 143.500],
-    ["M9", 239.500, 131.500], ["M9", 239.500, 135.500], ["M9", 239.500, 139.500],
-    ["M9", 239.500, 143.500], ["M9", 243.500, 131.500], ["M9", 243.500, 135.500],
-    ["M9", 243.500, 139.500], ["M9", 243.500, 143.500], ["M9", 281.500, 131.500],
-    ["M9", 281.500, 135.500], ["M9", 281.500, 139.500], ["M9", 281.500, 143.500],
-    ["M9", 285.500, 131.500], ["M9", 285.500, 135.500], ["M9", 285.500, 139.500],
-    ["M9", 285.500, 143.500], ["M9", 289.500, 131.500], ["M9", 289.500, 135.500],
-    ["M9", 289.500, 139.500], ["M9", 289.500, 143.500], ["M9", 293.500, 131.500],
-    ["M9", 293.500, 135.500], ["M9", 293.500, 139.500], ["M9", 293.500, 143.500],
-    ["M9", 331.500, 131.500], ["M9", 331.500, 135.500], ["M9", 331.500, 139.500],
-    ["M9", 331.500, 143.500], ["M9", 335.500, 131.500], ["M9", 335.500, 135.500],
-    ["M9", 335.500, 139.500], ["M9", 335.500, 143.500], ["M9", 339.500, 131.500],
-    ["M9", 339.500, 135.500], ["M9", 339.500, 139.500], ["M9", 339.500, 143.500],
-    ["M9", 343.500, 131.500], ["M9", 343.500, 135.500], ["M9", 343.500, 139.500],
-    ["M9", 343.500, 143.500], ["M9", 381.500, 131.500], ["M9", 381.500, 135.500],
-    ["M9", 381.500, 139.500], ["M9", 381.500, 143.500], ["M9", 385.500, 131.500],
-    ["M9", 385.500, 135.500], ["M9", 385.500, 139.500], ["M9", 385.500, 143.500],
-    ["M9", 389.500, 131.500], ["M9", 389.500, 135.500], ["M9", 389.500, 139.500],
-    ["M9", 389.500, 143.500], ["M9", 393.500, 131.500], ["M9", 393.500, 135.500],
-    ["M9", 393.500, 139.500], ["M9", 393.500, 143.500], ["M9", 31.500, 181.500],
+    ["M9", 343.500, 43.500], ["M9", 31.500, 81.500], ["M9", 31.500, 85.500],
+    ["M9", 31.500, 89.500], ["M9", 31.500, 93.500], ["M9", 35.500, 81.500],
+    ["M9", 35.500, 85.500], ["M9", 35.500, 89.500], ["M9", 35.500, 93.500],
+    ["M9", 39.500, 81.500], ["M9", 39.500, 85.500], ["M9", 39.500, 89.500],
+    ["M9", 39.500, 93.500], ["M9", 43.500, 81.500], ["M9", 43.500, 85.500],
+    ["M9", 43.500, 89.500], ["M9", 43.500, 93.500], ["M9", 81.500, 81.500],
+    ["M9", 81.500, 85.500], ["M9", 81.500, 89.500], ["M9", 81.500, 93.500],
+    ["M9", 85.500, 81.500], ["M9", 85.500, 85.500], ["M9", 85.500, 89.500],
+    ["M9", 85.500, 93.500], ["M9", 89.500, 81.500], ["M9", 89.500, 85.500],
+    ["M9", 89.500, 89.500], ["M9", 89.500, 93.500], ["M9", 93.500, 81.500],
+    ["M9", 93.500, 85.500], ["M9", 93.500, 89.500], ["M9", 93.500, 93.500],
+    ["M9", 131.500, 81.500], ["M9", 131.500, 85.500], ["M9", 131.500, 89.500],
+    ["M9", 131.500, 93.500], ["M9", 135.500, 81.500], ["M9", 135.500, 85.500],
+    ["M9", 135.500, 89.500], ["M9", 135.500, 93.500], ["M9", 139.500, 81.500],
+    ["M9", 139.500, 85.500], ["M9", 139.500, 89.500], ["M9", 139.500, 93.500],
+    ["M9", 143.500, 81.500], ["M9", 143.500, 85.500], ["M9", 143.500, 89.500],
+    ["M9", 143.500, 93.500], ["M9", 181.500, 81.500], ["M9", 181.500, 85.500],
+    ["M9", 181.500, 89.500], ["M9", 181.500, 93.500], ["M9", 185.500, 81.500],
+    ["M9", 185.500, 85.500], ["M9", 185.500, 89.500], ["M9", 185.500, 93.500],
+    ["M9", 189.500, 81.500], ["M9", 189.500, 85.500], ["M9", 189.500, 89.500],
+    ["M9", 189.500, 93.500], ["M9", 193.500, 81.500], ["M9", 193.500, 85.500],
+    ["M9", 193.500, 89.500], ["M9", 193.500, 93.500], ["M9", 231.500, 81.500],
+    ["M9", 231.500, 85.500], ["M9", 231.500, 89.500], ["M9", 231.500, 93.500],
+    ["M9", 235.500, 81.500], ["M9", 235.500, 85.500], ["M9", 235.500, 89.500],
+    ["M9", 235.500, 93.500], ["M9", 239.500, 81.500], ["M9", 239.500, 85.500],
+    ["M9", 239.500, 89.500], ["M9", 239.500, 93.500], ["M9", 243.500, 81.500],
+    ["M9", 243.500, 85.500], ["M9", 243.500, 89.500], ["M9", 243.500, 93.500],
+    ["M9", 281.500, 81.500], ["M9", 281.500, 85.500], ["M9", 281.500, 89.500],
+    ["M9", 281.500, 93.500], ["M9", 285.500, 81.500], ["M9", 285.500, 85.500],
+    ["M9", 285.500, 89.500], ["M9", 285.500, 93.500], ["M9", 289.500, 81.500],
+    ["M9", 289.500, 85.500], ["M9", 289.500, 89.500], ["M9", 289.500, 93.500],
+    ["M9", 293.500, 81.500], ["M9", 293.500, 85.500], ["M9", 293.500, 89.500],
+    ["M9", 293.500, 93.500], ["M9", 331.500, 81.500], ["M9", 331.500, 85.500],
+    ["M9", 331.500, 89.500], ["M9", 331.500, 93.500], ["M9", 335.500, 81.500],
+    ["M9", 335.500, 85.500], ["M9", 335.500, 89.500], ["M9", 335.500, 93.500],
+    ["M9", 339.500, 81.500], ["M9", 339.500, 85.500], ["M9", 339.500, 89.500],
+    ["M9", 339.500, 93.500], ["M9", 343.500, 81.500], ["M9", 343.500, 85.500],
+    ["M9", 343.500, 89.500], ["M9", 343.500, 93.500], ["M9", 31.500, 131.500],
+    ["M9", 31.500, 135.500], ["M9", 31.500, 139.500], ["M9", 31.500, 143.500],
+    ["M9", 35.500, 131.500], ["M9", 35.500, 135.500], ["M9", 35.500, 139.500],
+    ["M9", 35.500, 143.500], ["M9", 39.500, 131.500], ["M9", 39.500, 135.500],
+    ["M9", 39.500, 139.500], ["M9", 39.500, 143.500], ["M9", 43.500, 131.500],
+    ["M9", 43.500, 135.500], ["M9", 43.500, 139.500], ["M9", 43.500, 143.500],
+    ["M9", 81.500, 131.500], ["M9", 81.500, 135.500], ["M9", 81.500, 139.500],
+    ["M9", 81.500, 143.500], ["M9", 85.500, 131.500], ["M9", 85.500, 135.500],
+    ["M9", 85.500, 139.500], ["M9", 85.500, 143.500], ["M9", 89.500, 131.500],
+    ["M9", 89.500, 135.500], ["M9", 89.500, 139.500], ["M9", 89.500, 143.500],
+    ["M9", 93.500, 131.500], ["M9", 93.500, 135.500], ["M9", 93.500, 139.500],
+    ["M9", 93.500, 143.500], ["M9", 131.500, 131.500], ["M9", 131.500, 135.500],
+    ["M9", 131.500, 139.500], ["M9", 131.500, 143.500], ["M9", 135.500, 131.500],
+    ["M9", 135.500, 135.500], ["M9", 135.500, 139.500], ["M9", 135.500, 143.500],
+    ["M9", 139.500, 131.500], ["M9", 139.500, 135.500], ["M9", 139.500, 139.500],
+    ["M9", 139.500, 143.500], ["M9", 143.500, 131.500], ["M9", 143.500, 135.500],
+    ["M9", 143.500, 139.500], ["M9", 143.500, 143.500], ["M9", 231.500, 131.500],
+    ["M9", 231.500, 135.500], ["M9", 231.500, 139.500], ["M9", 231.500, 143.500],
+    ["M9", 235.500, 131.500], ["M9", 235.500, 135.500], ["M9", 235.500, 139.500],
+    ["M9", 235.500, 143.500], ["M9", 239.500, 131.500], ["M9", 239.500, 135.500],
+    ["M9", 239.500, 139.500], ["M9", 239.500, 143.500], ["M9", 243.500, 131.500],
+    ["M9", 243.500, 135.500], ["M9", 243.500, 139.500], ["M9", 243.500, 143.500],
+    ["M9", 281.500, 131.500], ["M9", 281.500, 135.500], ["M9", 281.500, 139.500],
+    ["M9", 281.500, 143.500], ["M9", 285.500, 131.500], ["M9", 285.500, 135.500],
+    ["M9", 285.500, 139.500], ["M9", 285.500, 143.500], ["M9", 289.500, 131.500],
+    ["M9", 289.500, 135.500], ["M9", 289.500, 139.500], ["M9", 289.500, 143.500],
+    ["M9", 293.500, 131.500], ["M9", 293.500, 135.500], ["M9", 293.500, 139.500],
+    ["M9", 293.500, 143.500], ["M9", 331.500, 131.500], ["M9", 331.500, 135.500],
+    ["M9", 331.500, 139.500], ["M9", 331.500, 143.500], ["M9", 335.500, 131.500],
+    ["M9", 335.500, 135.500], ["M9", 335.500, 139.500], ["M9", 335.500, 143.500],
+    ["M9", 339.500, 131.500], ["M9", 339.500, 135.500], ["M9", 339.500, 139.500],
+    ["M9", 339.500, 143.500], ["M9", 343.500, 131.500], ["M9", 343.500, 135.500],
+    ["M9", 343.500, 139.500], ["M9", 343.500, 143.500], ["M9", 31.500, 181.500],
     ["M9", 31.500, 185.500], ["M9", 31.500, 189.500], ["M9", 31.500, 193.500],
     ["M9", 35.500, 181.500], ["M9", 35.500, 185.500], ["M9", 35.500, 189.500],
     ["M9", 35.500, 193.500], ["M9", 39.500, 181.500], ["M9", 39.500, 185.500],
@@ -623,52 +569,42 @@ sources.VSS = [
     ["M9", 335.500, 193.500], ["M9", 339.500, 181.500], ["M9", 339.500, 185.500],
     ["M9", 339.500, 189.500], ["M9", 339.500, 193.500], ["M9", 343.500, 181.500],
     ["M9", 343.500, 185.500], ["M9", 343.500, 189.500], ["M9", 343.500, 193.500],
-    ["M9", 381.500, 181.500], ["M9", 381.500, 185.500], ["M9", 381.500, 189.500],
-    ["M9", 381.500, 193.500], ["M9", 385.500, 181.500], ["M9", 385.500, 185.500],
-    ["M9", 385.500, 189.500], ["M9", 385.500, 193.500], ["M9", 389.500, 181.500],
-    ["M9", 389.500, 185.500], ["M9", 389.500, 189.500], ["M9", 389.500, 193.500],
-    ["M9", 393.500, 181.500], ["M9", 393.500, 185.500], ["M9", 393.500, 189.500],
-    ["M9", 393.500, 193.500], ["M9", 31.500, 231.500], ["M9", 31.500, 235.500],
-    ["M9", 31.500, 239.500], ["M9", 31.500, 243.500], ["M9", 35.500, 231.500],
-    ["M9", 35.500, 235.500], ["M9", 35.500, 239.500], ["M9", 35.500, 243.500],
-    ["M9", 39.500, 231.500], ["M9", 39.500, 235.500], ["M9", 39.500, 239.500],
-    ["M9", 39.500, 243.500], ["M9", 43.500, 231.500], ["M9", 43.500, 235.500],
-    ["M9", 43.500, 239.500], ["M9", 43.500, 243.500], ["M9", 81.500, 231.500],
-    ["M9", 81.500, 235.500], ["M9", 81.500, 239.500], ["M9", 81.500, 243.500],
-    ["M9", 85.500, 231.500], ["M9", 85.500, 235.500], ["M9", 85.500, 239.500],
-    ["M9", 85.500, 243.500], ["M9", 89.500, 231.500], ["M9", 89.500, 235.500],
-    ["M9", 89.500, 239.500], ["M9", 89.500, 243.500], ["M9", 93.500, 231.500],
-    ["M9", 93.500, 235.500], ["M9", 93.500, 239.500], ["M9", 93.500, 243.500],
-    ["M9", 131.500, 231.500], ["M9", 131.500, 235.500], ["M9", 131.500, 239.500],
-    ["M9", 131.500, 243.500], ["M9", 135.500, 231.500], ["M9", 135.500, 235.500],
-    ["M9", 135.500, 239.500], ["M9", 135.500, 243.500], ["M9", 139.500, 231.500],
-    ["M9", 139.500, 235.500], ["M9", 139.500, 239.500], ["M9", 139.500, 243.500],
-    ["M9", 143.500, 231.500], ["M9", 143.500, 235.500], ["M9", 143.500, 239.500],
-    ["M9", 143.500, 243.500], ["M9", 181.500, 231.500], ["M9", 181.500, 235.500],
-    ["M9", 181.500, 239.500], ["M9", 181.500, 243.500], ["M9", 185.500, 231.500],
-    ["M9", 185.500, 235.500], ["M9", 185.500, 239.500], ["M9", 185.500, 243.500],
-    ["M9", 189.500, 231.500], ["M9", 189.500, 235.500], ["M9", 189.500, 239.500],
-    ["M9", 189.500, 243.500], ["M9", 193.500, 231.500], ["M9", 193.500, 235.500],
-    ["M9", 193.500, 239.500], ["M9", 193.500, 243.500], ["M9", 231.500, 231.500],
-    ["M9", 231.500, 235.500], ["M9", 231.500, 239.500], ["M9", 231.500, 243.500],
-    ["M9", 235.500, 231.500], ["M9", 235.500, 235.500], ["M9", 235.500, 239.500],
-    ["M9", 235.500, 243.500], ["M9", 239.500, 231.500], ["M9", 239.500, 235.500],
-    ["M9", 239.500, 239.500], ["M9", 239.500, 243.500], ["M9", 243.500, 231.500],
-    ["M9", 243.500, 235.500], ["M9", 243.500, 239.500], ["M9", 243.500, 243.500],
-    ["M9", 281.500, 231.500], ["M9", 281.500, 235.500], ["M9", 281.500, 239.500],
-    ["M9", 281.500, 243.500], ["M9", 285.500, 231.500], ["M9", 285.500, 235.500],
-    ["M9", 285.500, 239.500], ["M9", 285.500, 243.500], ["M9", 289.500, 231.500],
-    ["M9", 289.500, 235.500], ["M9", 289.500, 239.500], ["M9", 289.500, 243.500],
-    ["M9", 293.500, 231.500], ["M9", 293.500, 235.500], ["M9", 293.500, 239.500],
-    ["M9", 293.500, 243.500], ["M9", 331.500, 231.500], ["M9", 331.500, 235.500],
-    ["M9", 331.500, 239.500], ["M9", 331.500, 243.500], ["M9", 335.500, 231.500],
-    ["M9", 335.500, 235.500], ["M9", 335.500, 239.500], ["M9", 335.500, 243.500],
-    ["M9", 339.500, 231.500], ["M9", 339.500, 235.500], ["M9", 339.500, 239.500],
-    ["M9", 339.500, 243.500], ["M9", 343.500, 231.500], ["M9", 343.500, 235.500],
-    ["M9", 343.500, 239.500], ["M9", 343.500, 243.500], ["M9", 381.500, 231.500],
-    ["M9", 381.500, 235.500], ["M9", 381.500, 239.500], ["M9", 381.500, 243.500],
-    ["M9", 385.500, 231.500], ["M9", 385.500, 235.500], ["M9", 385.500, 239.500],
-    ["M9", 385.500, 243.500], ["M9", 389.500, 231.500], ["M9", 389.500, 235.500],
-    ["M9", 389.500, 239.500], ["M9", 389.500, 243.500], ["M9", 393.500, 231.500],
-    ["M9", 393.500, 235.500], ["M9", 393.500, 239.500], ["M9", 393.500, 243.500],
+    ["M9", 31.500, 231.500], ["M9", 31.500, 235.500], ["M9", 31.500, 239.500],
+    ["M9", 31.500, 243.500], ["M9", 35.500, 231.500], ["M9", 35.500, 235.500],
+    ["M9", 35.500, 239.500], ["M9", 35.500, 243.500], ["M9", 39.500, 231.500],
+    ["M9", 39.500, 235.500], ["M9", 39.500, 239.500], ["M9", 39.500, 243.500],
+    ["M9", 43.500, 231.500], ["M9", 43.500, 235.500], ["M9", 43.500, 239.500],
+    ["M9", 43.500, 243.500], ["M9", 81.500, 231.500], ["M9", 81.500, 235.500],
+    ["M9", 81.500, 239.500], ["M9", 81.500, 243.500], ["M9", 85.500, 231.500],
+    ["M9", 85.500, 235.500], ["M9", 85.500, 239.500], ["M9", 85.500, 243.500],
+    ["M9", 89.500, 231.500], ["M9", 89.500, 235.500], ["M9", 89.500, 239.500],
+    ["M9", 89.500, 243.500], ["M9", 93.500, 231.500], ["M9", 93.500, 235.500],
+    ["M9", 93.500, 239.500], ["M9", 93.500, 243.500], ["M9", 131.500, 231.500],
+    ["M9", 131.500, 235.500], ["M9", 131.500, 239.500], ["M9", 131.500, 243.500],
+    ["M9", 135.500, 231.500], ["M9", 135.500, 235.500], ["M9", 135.500, 239.500],
+    ["M9", 135.500, 243.500], ["M9", 139.500, 231.500], ["M9", 139.500, 235.500],
+    ["M9", 139.500, 239.500], ["M9", 139.500, 243.500], ["M9", 143.500, 231.500],
+    ["M9", 143.500, 235.500], ["M9", 143.500, 239.500], ["M9", 143.500, 243.500],
+    ["M9", 181.500, 231.500], ["M9", 181.500, 235.500], ["M9", 181.500, 239.500],
+    ["M9", 181.500, 243.500], ["M9", 185.500, 231.500], ["M9", 185.500, 235.500],
+    ["M9", 185.500, 239.500], ["M9", 185.500, 243.500], ["M9", 189.500, 231.500],
+    ["M9", 189.500, 235.500], ["M9", 189.500, 239.500], ["M9", 189.500, 243.500],
+    ["M9", 193.500, 231.500], ["M9", 193.500, 235.500], ["M9", 193.500, 239.500],
+    ["M9", 193.500, 243.500], ["M9", 231.500, 231.500], ["M9", 231.500, 235.500],
+    ["M9", 231.500, 239.500], ["M9", 231.500, 243.500], ["M9", 235.500, 231.500],
+    ["M9", 235.500, 235.500], ["M9", 235.500, 239.500], ["M9", 235.500, 243.500],
+    ["M9", 239.500, 231.500], ["M9", 239.500, 235.500], ["M9", 239.500, 239.500],
+    ["M9", 239.500, 243.500], ["M9", 243.500, 231.500], ["M9", 243.500, 235.500],
+    ["M9", 243.500, 239.500], ["M9", 243.500, 243.500], ["M9", 281.500, 231.500],
+    ["M9", 281.500, 235.500], ["M9", 281.500, 239.500], ["M9", 281.500, 243.500],
+    ["M9", 285.500, 231.500], ["M9", 285.500, 235.500], ["M9", 285.500, 239.500],
+    ["M9", 285.500, 243.500], ["M9", 289.500, 231.500], ["M9", 289.500, 235.500],
+    ["M9", 289.500, 239.500], ["M9", 289.500, 243.500], ["M9", 293.500, 231.500],
+    ["M9", 293.500, 235.500], ["M9", 293.500, 239.500], ["M9", 293.500, 243.500],
+    ["M9", 331.500, 231.500], ["M9", 331.500, 235.500], ["M9", 331.500, 239.500],
+    ["M9", 331.500, 243.500], ["M9", 335.500, 231.500], ["M9", 335.500, 235.500],
+    ["M9", 335.500, 239.500], ["M9", 335.500, 243.500], ["M9", 339.500, 231.500],
+    ["M9", 339.500, 235.500], ["M9", 339.500, 239.500], ["M9", 339.500, 243.500],
+    ["M9", 343.500, 231.500], ["M9", 343.500, 235.500], ["M9", 343.500, 239.500],
+    ["M9", 343.500, 243.500],
 ]
