@@ -75,16 +75,25 @@ final layout.
        (smallest, mean, largest) and the skew (largest minus smallest), the mean of all
        the clock's sinks, from which the port budgets count, the mean of the registers
        alone, and each of the 26 macro clock pins' arrival against that mean and slew.
-     - each clock's mean within 10 ps of release 1.2's (``CLOCK_REFERENCE``); fails
-       where an interface has no port register of its clock or a clock pin has no tree
+     - reported from release 2.0, whose means the SoC takes from the new views; with
+       ``CLOCK_REFERENCE`` set (1.3 and 1.4 held 1.3's means), each clock's mean within
+       10 ps of it. Fails where an interface has no port register of its clock or a clock
+       pin has no tree
      - ``clock-report``
      - ``clock-report-selftest``: an interface of scan_en alone, and the placed database,
        which has no clock tree; ``clock-table-selftest``: a reference 10.5 ps from the
        layout's own mean
+   * - Pin order kept
+     - The pin order of the routed DEF against release 1.4's (``doc/pin_order_1.4.csv``):
+       the order of the pins along each edge, and each pin's edge, layer and direction.
+     - equal
+     - ``pin-order-kept``
+     - ``pin-order-kept-selftest``: the first two pins of the east edge swapped
    * - Pin places
      - Every signal pin's layer and shape in database units, and the die box, of the
-       routed DEF against ``doc/pin_places.csv``, recorded from the floorplan of release
-       1.2 rebuilt from 6a59566, from which the floorplan creates the pins.
+       routed DEF against ``doc/pin_places.csv``, from which the floorplan creates the
+       pins. Release 2.0's table is written by ``scripts/repack_pins.py`` (``make
+       pin-places-doc``) from 1.4's, which was recorded from the floorplan of release 1.2.
      - equal
      - ``pin-places``
      - ``pin-places-selftest``: out_tvalid one track (96 nm) further north
@@ -154,8 +163,9 @@ final layout.
      - every rule
      - ``check-floorplan``, ``check-floorplan-routed``
      - ``check-floorplan-selftest``: a bank turned R0, clk moved to M4 and a 450 x 260 um
-       die; and ten [[fault]] entries of the sign-off configuration, one for each spare
-       rule, built with ``scripts/check_floorplan.py --spoil``
+       die; and eleven [[fault]] entries of the sign-off configuration, one for each spare
+       rule and one that drops group 12_01 of the east column, whose grid point lies just
+       outside 2.0's core, built with ``scripts/check_floorplan.py --spoil``
    * - Region slack
      - The worst setup slack at SS of the registers of each band region (west, centre,
        east and channel mouths, by register name), in each mode, on the final database

@@ -625,3 +625,68 @@ Found while building 1.4:
      - the held bench's reset_core run on the RTL and both netlists, with coverage and
        mutants, in make signoff (run f13); reset-gate-selftest (ingest_tready without its
        reset gate)
+
+Release 2.0 places 1.4's design on a compact outline. Its plan was read against the
+requirements, the whole plan, 1.4's documents and the macros' sizes before any layout at
+the new outline existed, so the figures were recomputed from geometry:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CO-1
+     - At the derived die width of 375.40 um bank 5 stands exactly 8.000 um from the
+       keep-out. The core of 371.08 um is 6,871.85 sites, and a core rounded down to 6,871
+       sites puts bank 5 at 7.975 um, which the floorplan rejects. A die of exactly 3:2
+       under the area goal caps the width at 375.5 um, so the width alone has no margin.
+     - low
+     - The core is rounded up to 6,873 sites (371.142 um) and taken as 910 rows
+       (245.700 um), a little under 3:2: a die of 375.462 x 250.020 um (93,873 um2) with
+       bank 5 8.034 um from the keep-out. The settings are whole sites and rows.
+     - the floorplan stage's keep-out gaps and the floorplan check's outline item (runs
+       c01 and f15); the die_area_um2 goal of the sign-off configuration (f15)
+   * - CO-2
+     - The bump counts of the plan ignored the keep-out rule. The kept map is 50 VDD and
+       39 VSS sites on 1.4's die and 39 VDD and 34 VSS on 2.0's, one site of each net
+       dropped at the keep-out. Each site carries about 28% (VDD) and 15% (VSS) more
+       current, and the strip above the last VDD row, over the bank tops, grows from
+       about 18 to 37.5 um.
+     - low
+     - The counts are corrected and the site map is derived in the specification from
+       the site script; the first IR run is read over the bank tops.
+     - sign-off's static IR at SS on the new map and the sources check (f15); the
+       integration notes' site table
+   * - CO-3
+     - The west bound of the die width was given as 339.6 um. With the die margin,
+       0.45 W - 18 - 2.16 - 125.65 >= 8 gives 341.8 um. It does not bind, since the east
+       bound is 375.4 um.
+     - low
+     - The figure is corrected.
+     - the specification's outline derivation (Floorplan)
+   * - CO-4
+     - The specification's starting utilization of 48% needs a core of at least
+       113,856 um2, a die of about 117,000 um2, so the floorplan setting of 0.48 and the
+       floorplan check stop a 94,000 um2 die at about 60%.
+     - medium
+     - 48% is stated as the starting utilization of 1.0 to 1.4, from which 2.0 recovers
+       area. 2.0 is planned at 60%, derived in the specification, and the setting, the
+       floorplan check and CI take that value; the README shows both figures.
+     - the floorplan stage and the floorplan check at 60% in CI and in make signoff
+       (c01, f15); the README's targets table
+   * - CO-5
+     - Counted from the core's origin at half a pitch, the spare grid's last column falls
+       just past the new core's east edge (0.108 um at the 29.7 um pitch). If such a point
+       were dropped like one with no room, a cell at the east edge would lie up to 44 um
+       from its nearest group, against the 30 um rule.
+     - low
+     - A point outside the core is treated like a blocked one and moves to the nearest
+       legal place in the part of its grid cell that lies in the core; the groups 12_00
+       to 12_02 stand 1.9 um west of their points.
+     - the placed-design spare check at the new outline (c01, f15), and its fault
+       spare_east_group_dropped, which drops group 12_01 and fails the grid-cell and
+       30 um rules

@@ -7,16 +7,45 @@ boundary: orientation, clocks, port budgets, resets, scan, the bump map and supp
 keep-out, the layers and the pin order. What is seen at the ports and registers is given in
 the interface specification, and the implementation plan in the specification.
 
-Every figure names the run that it comes from. These notes describe release 1.4, which
-closes release 1.3's function with the core clock at 800 ps (1.25 GHz) for the SoC's faster
-part, signed off by run f13 and the release run r06 (released commit 8904932). Its
-outline, ports, pin places, pin order and bump map are those of 1.3 (and of 1.0 to 1.2),
-and the core clock's mean insertion delay is within 10 ps of 1.3's, so an SoC integrating
-1.3 takes 1.4's abstract in its place. Every cell's place, the clock tree and the routes
-are new, and the views are delivered again. Run f12 built the same layout first, and
-f13's netlists, DEF and SPEF equal f12's byte for byte, so the figures named after f12
-below are f13's too. Release 1.3 (run f09, 1.125 GHz) is rebuilt from its released commit
-63df81b, 1.2 (run e02) from 6a59566, 1.1 from a556118, and 1.0.1 from its own.
+Every figure names the run that it comes from. These notes describe release 2.0, release
+1.4's design on a compact outline, signed off by run f15 and the release run r07. The
+function, RTL, ports, pin order along each edge, pin sides and layers, clocks, modes and
+every budget are 1.4's, but the SoC takes a new abstract, new pin places, a new bump-site
+map and new insertion delays, so 2.0 is not a drop-in for 1.4:
+
+.. list-table:: What changes for the SoC against release 1.4
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 1.4
+     - Release 2.0
+   * - outline
+     - die 418.446 x 280.260 um (117,274 um2)
+     - die 375.462 x 250.020 um (93,873 um2)
+   * - keep-out
+     - x 170.301 to 206.301, y 122.130 to 158.130 um
+     - x 150.958 to 186.958, y 107.010 to 143.010 um
+   * - pin places
+     - ``doc/pin_places_1.4.csv``
+     - ``doc/pin_places.csv``: the same order along each edge and the same layers,
+       repacked on the shorter band edge (Pin order)
+   * - bump sites
+     - 50 VDD, 39 VSS
+     - 39 VDD, 34 VSS (Bump map and supply)
+   * - core_clk mean insertion, SS / FF
+     - 308.0 / 189.7 ps (f13)
+     - see Clocks (f15)
+   * - abstract, Liberty and GDS
+     - 1.4's views
+     - new views of 2.0 (``make gds views``)
+   * - spare groups
+     - 76
+     - 53 (Spare cells)
+
+Release 1.4 stays buildable from its released commit 8904932 and stays the signed-off
+release at its own outline. Release 1.3 (run f09, 1.125 GHz) is rebuilt from 63df81b, 1.2
+(run e02) from 6a59566, 1.1 from a556118, and 1.0.1 from its own.
 
 .. contents::
    :local:
@@ -31,16 +60,16 @@ Outline
    * - Item
      - Value
    * - Die
-     - 418.446 x 280.260 um, origin at its lower-left corner (f08)
+     - 375.462 x 250.020 um (93,873 um2), origin at its lower-left corner (f15)
    * - Core
-     - 414.126 x 275.940 um, 2.16 um inside each die edge (f08)
+     - 371.142 x 245.700 um, 2.16 um inside each die edge (f15)
    * - Macros
      - 20 SRAM macros; twelve page-store banks stand against the north edge
    * - Pins
      - west, south and east edges only; none on the north edge
    * - Keep-out
-     - 36 x 36 um for the process and temperature monitor, x 170.301 to 206.301 um,
-       y 122.130 to 158.130 um (f08)
+     - 36 x 36 um for the process and temperature monitor, x 150.958 to 186.958 um,
+       y 107.010 to 143.010 um (f15)
 
 Orientation
 -----------
@@ -53,7 +82,7 @@ ingest, commands and events; the east edge faces the interleaver and carries the
 stream; the south edge faces the south of the SoC and carries APB, scan, clk and rst_n.
 The bump map (below) is drawn on the die from its origin, with sites at 12.5 um (VDD) and
 37.5 um (VSS) from the lower-left corner of each 50 um square, and the power grid is
-designed to these sites. The abstract LEF of f08 states no SYMMETRY, so a placer that reads it keeps the instance at R0.
+designed to these sites. The abstract LEF of f15 states no SYMMETRY, so a placer that reads it keeps the instance at R0.
 
 .. list-table::
    :header-rows: 1
@@ -68,22 +97,23 @@ designed to these sites. The abstract LEF of f08 states no SYMMETRY, so a placer
    * - MY (FN), mirrored east to west
      - ingest, commands and events face the interleaver, and the output stream faces the
        L2 block
-     - die x becomes 418.446 - x, so the SoC's VDD sites fall at 5.946 um and its VSS
-       sites at 30.946 um into each square of the die, 6.554 um west of the map's sites;
+     - die x becomes 375.462 - x, so the SoC's VDD sites fall at 12.962 um and its VSS
+       sites at 37.962 um into each square of the die, 0.462 um east of the map's sites;
        the keep-out moves to 55% of the width, and other sites beside it are lost
    * - MX (FS), mirrored north to south
      - APB, scan, clk and rst_n move to the north edge, and the west and east pins move to
        the top of their edges, beside the banks
-     - die y becomes 280.260 - y, so the sites fall 5.26 um off in y (17.76 and 42.76 um
-       into each square)
+     - die y becomes 250.020 - y, so the SoC's VDD sites fall 37.52 um into each square,
+       on the rows of the map's VSS straps, and its VSS sites 12.52 um in, on the VDD
+       rows, so each pad would stand over straps of the other net
    * - R180 (S)
      - both of the above
      - both of the above
    * - R90, R270 and their mirrors
      - every interface on another side, and the pins on layers that run along their
        edge instead of across it
-     - x and y trade places and one of them is reversed, so the sites fall 5.26 or
-       6.554 um off the map's, as for MX or MY
+     - x and y trade places and one of them is reversed, so the sites fall off the map's
+       as for MX or MY
 
 Because the sites sit symmetrically about the middle of a square (12.5 and 37.5 um), a
 mirrored instance would meet the sites again only with its origin 6.554 um (MY) or
@@ -121,7 +151,7 @@ balance the clock of its boundary registers to that mean, taking the block's clo
 sink with the mean insertion delay below. The skew across an interface's port registers is
 the spread that the block's own paths see around it.
 
-.. list-table:: Insertion delay and skew at the port registers, run f12 (``make clock-report``)
+.. list-table:: Insertion delay and skew at the port registers, run f15 (``make clock-report``)
    :header-rows: 1
    :widths: 16 10 10 20 9 20 9
 
@@ -135,55 +165,55 @@ the spread that the block's own paths see around it.
    * - ingest
      - core_clk
      - 149
-     - 298.3 / 311.7 / 316.6
-     - 18.3
-     - 184.5 / 192.0 / 195.1
-     - 10.7
+     - 298.6 / 304.0 / 306.5
+     - 7.9
+     - 184.8 / 190.8 / 192.9
+     - 8.0
    * - commands
      - core_clk
      - 108
-     - 294.7 / 303.0 / 312.9
-     - 18.2
-     - 181.0 / 186.8 / 192.3
-     - 11.3
+     - 298.1 / 299.9 / 306.3
+     - 8.2
+     - 183.5 / 185.8 / 187.9
+     - 4.5
    * - events
      - core_clk
      - 43
-     - 298.9 / 311.5 / 313.4
-     - 14.6
-     - 184.5 / 193.8 / 195.4
-     - 10.9
+     - 304.3 / 307.3 / 308.7
+     - 4.4
+     - 187.9 / 192.4 / 193.6
+     - 5.6
    * - output stream
      - core_clk
      - 178
-     - 292.6 / 306.8 / 311.5
-     - 19.0
-     - 178.8 / 188.0 / 190.7
-     - 11.8
+     - 297.0 / 306.5 / 310.4
+     - 13.4
+     - 182.5 / 185.8 / 188.5
+     - 6.0
    * - APB
      - apb_clk
      - 81
-     - 69.0 / 69.6 / 70.1
+     - 64.2 / 64.8 / 65.3
      - 1.1
-     - 39.9 / 40.6 / 41.0
-     - 1.1
+     - 37.5 / 38.3 / 38.8
+     - 1.3
    * - all sinks (budget reference)
      - core_clk
-     - 16,697
-     - 289.0 / 308.0 / 360.8
-     - 71.8
-     - 177.4 / 189.7 / 219.9
-     - 42.5
+     - 16,605
+     - 278.1 / 306.3 / 357.1
+     - 78.9
+     - 174.9 / 187.6 / 216.4
+     - 41.4
    * - all sinks (budget reference)
      - apb_clk
      - 92
-     - 69.0 / 69.6 / 70.2
+     - 64.2 / 64.8 / 65.3
      - 1.1
-     - 39.9 / 40.6 / 41.1
-     - 1.2
+     - 37.5 / 38.3 / 38.8
+     - 1.3
 
 The figures are the arrival of the rising edge at each register's clock pin, measured from
-the edge at the block's clock pin, on the final database of f12 and its SPEF, one timing
+the edge at the block's clock pin, on the final database of f15 and its SPEF, one timing
 session a corner (SS: 0.63 V, 100 C; FF: 0.77 V, 0 C). Each is taken midway between the
 early and the late arrival, as the constraints' ``at_mean_arrival`` takes it, so the 5%
 derates cancel. A port register is a flip-flop whose D input an input of the interface
@@ -192,27 +222,27 @@ minus the least across them. The rows "all sinks" are every register and SRAM cl
 the clock as ``at_mean_arrival`` counts them: their mean is the point from which the port
 budgets count.
 
-* The SoC balances its boundary registers on core_clk to 308.0 ps (SS) and 189.7 ps (FF)
-  after the edge at clk, and those on apb_clk to 69.6 ps and 40.6 ps after the edge at
-  pclk, taking each clock pin as a sink of that insertion delay. An SoC balanced to 1.3's
-  figures (308.9 and 191.8 ps, 66.1 and 38.6 ps) stays within 3.5 ps of these, since the
-  layout holds each mean within 10 ps of 1.3's (a stage after routing sizes the root and
-  leaf buffers for it; specification, Release 1.3 and Release 1.4).
-* The sign-off clocks check reads 15.2 ps of port-register skew at SS against a limit
-  of 40.0 ps (5% of the period); the port register farthest from the mean is in the
-  output stream (u_rm.txd_process[7], 292.6 ps at SS).
-* The 26 macro clock pins arrive between 1.0 ps before and 52.9 ps after the registers'
-  mean at SS (3.4 ps before to 30.4 ps after at FF), with 32.5 to 37.7 ps of slew at SS.
-  The gates of banks 8 and 9 and of register files 1 and 4 are fed through clock
-  repeaters, and bank 8's pin is the latest. They lie inside the block and count in the mean above.
-* The core clock's sinks include the 300 spare flops of the grid groups, and apb_clk's the
+* The SoC balances its boundary registers on core_clk to 306.3 ps (SS) and 187.6 ps (FF)
+  after the edge at clk, and those on apb_clk to 64.8 ps and 38.3 ps after the edge at
+  pclk, taking each clock pin as a sink of that insertion delay. These are 2.0's own
+  means, which the Liberty views carry. 1.4's were 308.0 / 189.7 ps and 69.6 / 40.6 ps
+  (f13); 2.0 is not held to them, and the clock trim stage keeps the tree as built
+  (specification, Release 2.0).
+* The sign-off clocks check reads the port-register skew at SS against a limit of 40.0 ps
+  (5% of the period); in the clock report the widest interface is the output stream, 13.4
+  ps at SS.
+* The 26 macro clock pins arrive between 6.9 ps before and 51.1 ps after the registers'
+  mean at SS (7.0 ps before to 29.0 ps after at FF), with 32.6 to 37.5 ps of slew at SS.
+  Register files 1, 3 and 4 are the latest. They lie inside the block and count in the
+  mean above.
+* The core clock's sinks include the 208 spare flops of the grid groups, and apb_clk's the
   four of the APB group.
 
-Run f12 (release 1.4) reads +17.2 ps of setup slack at 800 ps (func, SS) and
-+3.0 ps of hold slack (FF, both modes), extracted, in both modes at SS, TT and FF.
-Release 1.3 (f09) had +29.3 and +9.4 ps at 888.8 ps. In the flow's timing of f12's final
-database no clock gate's enable is within 20 ps of failing setup at SS or hold at FF
-(``make path-classes``).
+Run f15 (release 2.0) reads +10.4 ps of setup slack at 800 ps (func, SS) and
++10.0 ps of hold slack (FF, both modes), extracted, in both modes at SS, TT and FF.
+Release 1.4 (f13) had +17.2 and +3.0 ps. In the flow's timing of f15's final database no
+clock gate's enable is within 20 ps of failing setup at SS or hold at FF
+(``make path-classes``, run record of c01).
 
 Port budgets
 ------------
@@ -376,25 +406,28 @@ flop has only an inverted output, and each stage takes the last one's QN, so a c
 length inverts: the bit shifted in comes out inverted after as many shift clocks as the
 chain has flops.
 
-.. list-table:: Chains of runs f08, f09 and f12 (placement logs, the same in all three), spare flops included
+.. list-table:: Chains of run f15 (placement log), spare flops included
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops each
      - Inverts
-   * - 0, 2, 4, 6, 8, 10, 12
+   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
      - clk
-     - 1,111
+     - 1,105
      - yes
-   * - 1, 3, 5, 7, 9, 11, 13, 14
+   * - 2, 4, 7, 9, 12, 14
      - clk
-     - 1,112
+     - 1,106
      - no
    * - 15
      - pclk
      - 86
      - no
+
+On 1.4's outline the clk chains held 1,111 and 1,112 flops, because 1.4 carries 92 more
+spare flops.
 
 The chains shift in mode ``shift`` (``constraints/shift.sdc``): scan_en and scan_mode
 high, rst_n and presetn held high, clk and pclk each at 10 ns (100 MHz). Every scan and
@@ -410,32 +443,32 @@ The block's Liberty views are written in the functional mode. In release 1.1 cha
 setup of chains 0 and 15 differed from the views' by 7.2 and 3.9 ps at SS (run record of
 f08). Release 1.2 moved the first function flop of each of those chains to its head by its
 change, and from release 1.3 the stitching itself puts a function flop at every chain
-head. 1.4's views agree with the block's own timing within 3 ps on every arc checked, at
-SS and FF in both modes (run f12). The views give no hold arc for the scan inputs, so
+head. 2.0's views agree with the block's own timing within 0.5 ps on every arc checked, at
+SS and FF in both modes (run c01, whose layout f15 rebuilt). The views give no hold arc for the scan inputs, so
 hold at scan_in is to be timed from the shift SDC view or by flat timing. A new layout
-orders its chains anew, so a tester's chain description must be taken from release 1.4's
+orders its chains anew, so a tester's chain description must be taken from release 2.0's
 netlist. In shift mode scan_mode forces every clock gate on, so every flop and macro is
 clocked in every cycle.
 
-What changed in the views from 1.3 to 1.4: the same ports, pins, pin shapes and arcs, with
-new values, written from the constraints at 800 ps. The clock trim kept the tree as built
-(BUFx24 root, as in 1.3), and clk's input capacitance in the slow view is 2.51 fF, as in
-1.3. The mean insertion delays above moved by at most 3.5 ps. From 1.2 to 1.3 the same held, with moves of at most 1.3 ps. The clock gates inside the block are not
-visible in the views; a view's timing is that of the functional mode, with the gates'
-enables timed inside the block.
+What changed in the views from 1.4 to 2.0: the same ports, pins, pin shapes and arcs,
+with new values and a new outline, pin places and keep-out in the abstract. The clock trim
+kept the tree as built, and the mean insertion delays above moved by 1.7 to 4.8 ps from
+1.4's, which 2.0 no longer holds. The clock gates inside the block are not visible in the
+views; a view's timing is that of the functional mode, with the gates' enables timed
+inside the block.
 
 Spare cells
 -----------
 
-From release 1.1 the block carries 76 groups of spare cells in its base layers, 1,976
-cells and 270.4 um2 in all, for a later change in the metal and via layers alone. Each
-group holds four each of INVx1, NAND2x1 and NOR2x1, two each of AOI22x1, OAI22x1 and BUFx4,
-one XOR2x1, one XNOR2x1, four SDFHx1 flops, and a TIELOx1 and a TIEHIx1 that tie every
-spare input. Gate outputs are open. 75 groups stand on a 29.7 um grid over the core, so
-that every cell of the function is within 30 um of one, and their flops are on clk. One
-more group, beside the APB pins, has its flops on pclk. Every spare flop is on a scan
-chain of its own clock, which is why the chains above are longer than in 1.0, and its D
-is tied low, so it holds 0 in functional mode.
+From release 1.1 the block carries groups of spare cells in its base layers, for a later
+change in the metal and via layers alone. Each group holds four each of INVx1, NAND2x1 and
+NOR2x1, two each of AOI22x1, OAI22x1 and BUFx4, one XOR2x1, one XNOR2x1, four SDFHx1 flops,
+and a TIELOx1 and a TIEHIx1 that tie every spare input. Gate outputs are open. On 2.0's
+outline 52 groups stand on a 29.7 um grid over the core, so that every cell of the
+function is within 30 um of one, and their flops are on clk. One more group, beside the
+APB pins, has its flops on pclk. The 53 groups hold 1,378 cells and 188.5 um2 (run f15),
+against 76 groups and 1,976 cells on 1.4's outline. Every spare flop is on a scan chain of
+its own clock, and its D is tied low, so it holds 0 in functional mode.
 
 The spares are part of the block's netlist, LEF, Liberty and GDS. They need nothing from
 the SoC: no port, constraint, clock or supply of their own. Their names start with
@@ -444,9 +477,9 @@ metal-only change of the block keeps its ports, pins, pin order, outline and bas
 (metal-only change procedure), so the SoC's floorplan and bump map stay valid through
 it, and only the block's routing layers and views are delivered again.
 
-Release 1.2 was such a change, with 26 spares (run record of e01). Release 1.3 is a new
-layout of 1.2's function: its 76 groups stand again on the same grid, all 1,976 spares are
-free, and every spare flop is on an ungated clock.
+Release 1.2 was such a change, with 26 spares (run record of e01). Releases 1.3, 1.4 and
+2.0 are new layouts: all their spares are free, and every spare flop is on an ungated
+clock. The metal-only change procedure lists 2.0's groups.
 
 Bump map and supply
 -------------------
@@ -461,8 +494,8 @@ VDD and one VSS site:
 * a site is kept when its centre lies on the die and its pad, grown by 2 um of spacing,
   stays clear of the keep-out.
 
-On the die of f08 (418.446 x 280.260 um) and its keep-out (x 170.301 to 206.301 um,
-y 122.130 to 158.130 um) this gives:
+On the die of f15 (375.462 x 250.020 um) and its keep-out (x 150.958 to 186.958 um,
+y 107.010 to 143.010 um) this gives:
 
 .. list-table::
    :header-rows: 1
@@ -474,22 +507,20 @@ y 122.130 to 158.130 um) this gives:
      - Sites
      - Left out
    * - VDD
-     - 12.5 to 412.5, every 50 (9)
-     - 12.5 to 262.5, every 50 (6)
-     - 50
-     - (162.5, 112.5), (162.5, 162.5), (212.5, 112.5) and (212.5, 162.5), beside the
-       keep-out
-   * - VSS
-     - 37.5 to 387.5, every 50 (8)
-     - 37.5 to 237.5, every 50 (5)
+     - 12.5 to 362.5, every 50 (8)
+     - 12.5 to 212.5, every 50 (5)
      - 39
-     - (187.5, 137.5), on the keep-out; the squares whose VSS centre falls past the east
-       (x 437.5) or north (y 287.5) edge hold no VSS site
+     - (162.5, 112.5), over the keep-out's south edge
+   * - VSS
+     - 37.5 to 337.5, every 50 (7)
+     - 37.5 to 237.5, every 50 (5)
+     - 34
+     - (187.5, 137.5), over the keep-out's north-east corner
 
-The six VDD pads of the column at x = 412.5 um reach 2.054 um past the east die edge
-(to x = 420.5 um); their centres lie on the die, so they are kept. The SoC's bump layer
-must leave that strip to them, and the SoC's own sites in the squares that the die only
-partly covers lie outside the die.
+Every kept pad lies whole on the die. 1.4's die kept 50 VDD and 39 VSS sites; the squares
+past x = 350 um and y = 250 um that 1.4's die covered are gone, and with them the VDD row
+at y = 262.5 um, so the strip above the last VDD row, over the bank tops, is 37.5 um deep
+against 17.8 um.
 
 Supply:
 
@@ -503,33 +534,35 @@ Supply:
    * - VDD
      - 0.7 V nominal; 0.63 V at SS (100 C), 0.77 V at FF (0 C)
      - one pin, M9 straps over the die
-     - 50
+     - 39
    * - VSS
      - 0 V
      - one pin, M9 straps over the die
-     - 39
+     - 34
 
-At the workload, SS, the block draws 99.1 mW at 1.25 GHz (f12, release 1.4; 95.2 mW in 1.3
-at 1.125 GHz, 163.1 mW in 1.2), about 157 mA on each rail at 0.63 V, or on average 3.1 mA a
-VDD site and 4.0 mA a VSS site of this map. Of the 99.1 mW, 60 mW are the fixed figures
-that the power settings give the macros whatever their activity (4 mW a bank, 1.5 mW each
-other macro).
+At the workload, SS, the block draws 98.7 mW at 1.25 GHz (f15, release 2.0; 99.1 mW in
+1.4, 95.2 mW in 1.3 at 1.125 GHz), about 157 mA on each rail at 0.63 V, or on average
+4.0 mA a VDD site and 4.6 mA a VSS site of this map (3.1 and 4.0 mA on 1.4's). Of the
+98.7 mW, 60 mW are the fixed figures that the power settings give the macros whatever
+their activity (4 mW a bank, 1.5 mW each other macro).
 
 The static drop is held to 3% of each rail at SS (18.9 mV). Because the bumps land on the
 block's own M9 straps, with no SoC grid between, the block's measured drop is the whole
-on-die drop, and the SoC's budget ends at the bump. In f12 the drop is 0.74% on VDD
-(4.65 mV) and 1.09% on VSS (6.88 mV), worst at the supply pins of the code-block register
-files on the south edge (u_cbbuf.g_slice[2] and g_slice[3]). In 1.3 (f09) it was 0.70% and
-1.04%, and in 1.2 (e02), with every macro clocked in every cycle, 1.66% and 2.49%.
+on-die drop, and the SoC's budget ends at the bump. In f15 the drop is 0.72% on VDD
+(4.57 mV) and 1.09% on VSS (6.89 mV), worst at the supply pins of the code-block register
+files on the south edge (u_cbbuf.g_slice[1] and g_slice[2]). Over the bank tops, north of
+the last VDD row, it is 0.97 mV on VDD and 0.88 mV on VSS (run record of f15). In 1.4 (f13)
+it was 0.74% and 1.09%, and in 1.2 (e02), with every macro clocked in every cycle, 1.66%
+and 2.49%.
 
 Keep-out
 --------
 
 The keep-out of the process and temperature monitor is 36 x 36 um, centred at 45% of the
-die's width and half its height: x 170.301 to 206.301 um and y 122.130 to 158.130 um in
-f08. Inside the block it is blocked for placement and for routing on every layer from M1 to
+die's width and half its height: x 150.958 to 186.958 um and y 107.010 to 143.010 um in
+f15. Inside the block it is blocked for placement and for routing on every layer from M1 to
 M9, the M8 and M9 straps stop around it, no bump pad comes within 2 um of it, and the two
-banks beside it face it across gaps of at least 8 um. A mirrored instance would move it
+banks beside it face it across gaps of 23.148 um (west) and 8.034 um (east). A mirrored instance would move it
 (Orientation).
 
 The abstract LEF that ``flow/final.tcl`` writes (``write_abstract_lef
@@ -563,14 +596,16 @@ Pin order
 ---------
 
 ``doc/pin_order.csv`` lists every signal pin with its direction, edge, layer and position,
-sorted by edge and by position along it (``make pin-order`` writes it from the routed DEF;
-the committed copy is from f04, and ``make pin-order`` on f08's layout found the same pins
-and positions). From release 1.3 the floorplan creates every pin from
-``doc/pin_places.csv``, 1.2's pins with their layers and shapes, and ``make pin-places``
-finds f09's and f12's routed pins and die equal to it. Positions
-run from the die's lower-left corner: y on the west and east edges, x on the south edge.
+sorted by edge and by position along it (``make pin-order-doc`` writes it from the routed
+DEF, here f15's). Release 2.0 keeps 1.4's order along each edge and each pin's edge,
+layer and direction, which ``doc/pin_order_1.4.csv`` records and ``make pin-order-kept``
+compares. The floorplan creates every pin from ``doc/pin_places.csv``, which
+``scripts/repack_pins.py`` writes from 1.4's table (``doc/pin_places_1.4.csv``): each
+interface moves as a whole, in steps of the pin pitch, onto the band's part of its edge,
+and ``make pin-places`` finds f15's routed pins and die equal to the table. Positions run
+from the die's lower-left corner: y on the west and east edges, x on the south edge.
 
-.. list-table:: Pins by interface, run f04 (``doc/pin_order.csv``)
+.. list-table:: Pins by interface, run f15 (``doc/pin_places.csv``)
    :header-rows: 1
    :widths: 16 16 9 14 22 23
 
@@ -578,50 +613,53 @@ run from the die's lower-left corner: y on the west and east edges, x on the sou
      - Pins
      - Edge
      - Layers
-     - Span along the edge (um)
+     - Span along the edge (um); 1.4
      - Facing
    * - ingest
      - 148: 147 in, ingest_tready out
      - west
      - M4 87, M6 61
-     - y 79.260 to 105.180
+     - y 51.420 to 77.340; 1.4: 79.260 to 105.180
      - L2 block
    * - commands
      - 66: 65 in, cmd_ready out
      - west
      - M4 38, M6 28
-     - y 26.064 to 48.732
+     - y 14.352 to 37.020; 1.4: 26.064 to 48.732
      - L2 block
    * - events
      - 34: event_tready in, 33 out
      - west
      - M4 19, M6 15
-     - y 21.968 to 23.772
+     - y 11.600 to 13.404; 1.4: 21.968 to 23.772
      - L2 block
    * - output stream
      - 163: out_tready in, 162 out
      - east
      - M4 97, M6 66
-     - y 70.224 to 100.668
+     - y 43.728 to 74.172; 1.4: 70.224 to 100.668
      - interleaver
    * - APB
      - 83: 49 in (pclk and presetn among them), 34 out
      - south
      - M5 47, M7 36
-     - x 138.108 to 148.476
+     - x 138.108 to 148.476, as 1.4
      - south
    * - core clock and reset
      - clk, rst_n: in
      - south
      - clk M5, rst_n M7
-     - x 206.268 (clk), 212.176 (rst_n)
+     - x 184.764 (clk), 190.672 (rst_n); 1.4: 206.268, 212.176
      - south
    * - scan
      - 34: scan_in[15:0], scan_en, scan_mode in; scan_out[15:0] out
      - south
      - M5 20, M7 14
-     - x 83.280 to 136.016
+     - x 83.280 to 136.016, as 1.4
      - south
+
+The west pins span 65.7 um on 2.0's band edge of 79.1 um, against 83.2 um on 1.4's. The
+clock and reset pins keep their offsets from the die's centre.
 
 Within an interface the pins of the edge's two layers interleave, each layer's pins two
 tracks apart (0.096 um on M4 and M5, 0.128 um on M6 and M7), so the spans are short: the 34 event pins take 1.8 um and the 83 APB pins

@@ -85,6 +85,37 @@ spare keeps the rules of 1.1. make signoff rebuilds the base, checks its digests
 stages and then the change's sign-off and the project's checks on the changed layout.
 make signoff-base runs the 1.1 configuration on the base.
 
+Spare groups of release 2.0
+---------------------------
+
+Release 2.0 keeps the group contents, the 29.7 um grid and the 30 um rule on a smaller
+core, so it carries 53 groups (1,378 cells, 212 of them flops) against 76 on the core of
+1.1 to 1.4. A change on 2.0 starts from 2.0's routed database, and the spare stage's table
+(build/spares/spares.tsv) gives each group's grid point and centre. The groups of run f15
+are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Grid row
+     - Groups (column_row)
+   * - 0
+     - 00_00, 02_00 to 06_00, 11_00, 12_00
+   * - 1
+     - 00_01 to 12_01
+   * - 2
+     - 00_02 to 12_02
+   * - 3 to 8
+     - 04_j, 05_j and 06_j, in the corridor round the keep-out
+   * - APB
+     - spare_apb, beside the APB pins
+
+Columns 07 to 12 of the bank field and 00 to 03 hold banks, and the grid row 0 has no room
+under the process and link tables (01_00) and the register files (07_00 to 10_00). The
+groups of column 12 stand 1.9 um west of their grid point, which lies just outside the
+core.
+
 What the first change taught
 ----------------------------
 

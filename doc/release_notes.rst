@@ -1,6 +1,71 @@
 Belay-HARQ release notes
 ========================
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.4's design on a compact outline for the SoC's next floorplan,
+which places four instances and wants their area back: a die of 375.462 x 250.020 um
+(93,873 um2) against 1.4's 418.446 x 280.260 um (117,274 um2), 20% less, still about 3:2
+and wider than tall. The function (CAPABILITY version 2), RTL, ports, pin order along each
+edge, pin sides and layers, clocks, modes and every target are 1.4's. The die area is a
+goal of the sign-off configuration (die_area_um2 at most 94,000), inside the locked limit of
+117,300 um2, which does not change. 2.0 is not a drop-in for 1.4: the SoC takes a new
+abstract, new pin places, a new bump-site map and new insertion delays (integration notes).
+
+Release 2.0 is signed off at 93,873 um2 and 800 ps by run f15, ``make signoff`` from a
+clean clone of c8af4f2: SIGNOFF PASS with 29 checks, the period, power and die-area goals
+and all 12 project checks. The same layout was first built and judged at placement and
+global route as run c01. Release 1.4 stays the signed-off release at its own
+outline; rebuilt from 8904932 beside the same lock (run b03), it signs off again with its
+recorded figures.
+
+What is new:
+
+* The outline is derived from the bank row (specification, Floorplan): the width from the
+  east side's seven banks and three channels with bank 5 at least 8 um from the keep-out
+  after rounding to whole sites (8.034 um), the height a little under 3:2. The core is
+  371.142 x 245.700 um (6,873 sites, 910 rows), and the logic band is 79.1 um tall.
+* The floorplan is planned at 60% utilization, where 1.0 to 1.4 kept the specification's
+  starting utilization of 48%; the floorplan setting, the floorplan check and CI take 60%.
+* The pins keep 1.4's order along each edge and their layers, repacked on the band edge by
+  ``scripts/repack_pins.py`` into a new pin places table; ``make pin-order-kept`` compares
+  the routed order with 1.4's.
+* The bump map keeps its rule and gives 39 VDD and 34 VSS sites against 50 and 39.
+* 53 spare groups against 76, with the same contents, grid and rule; the east column's
+  grid point lies just outside the core and its groups move inside (review CO-5).
+* The clock tree keeps 1.4's structure, and its mean is no longer held to 1.3's: the clock
+  trim stage reports the mean and keeps the tree as built, and the clock report holds no
+  reference.
+* The routed scan chain trace passes through the clock inverters that the repair uses as
+  repeaters (run c01).
+* Review rows CO-1 to CO-5.
+
+=================================================  ==================================
+Die                                                375.462 x 250.020 um, 93,873 um2 (f15; 1.4: 117,274 um2)
+Utilization at the floorplan                       60.0% (1.4: 48.0%)
+Core clock period                                  800 ps, 1.25 GHz (f15)
+Power at the workload, SS                          98.7 mW, of which 60 mW fixed macro figures (f15; 1.4: 99.1 mW)
+Setup slack, SS, func and shift                    +10.4 ps, +562.0 ps (f15)
+Hold slack, FF, func and shift                     +10.0 ps, +10.0 ps (f15)
+core_clk mean insertion, SS and FF                 306.3 ps, 187.6 ps (f15; 1.4: 308.0, 189.7)
+apb_clk mean insertion, SS and FF                  64.8 ps, 38.3 ps (f15; 1.4: 69.6, 40.6)
+Port skew at SS                                    8.3 ps against 40.0 ps (f15)
+Static drop, VDD and VSS                           VDD 0.72%, VSS 1.09% (f15)
+SLVT share                                         8.45% (f15; 1.4: 7.11%)
+Cells after synthesis, in the final layout         77,064; 92,849 standard cells (f15)
+Encode rate, bench cycles                          246 cycles a code block, ratio 0.683 (f15)
+Coverage, mutants                                  99.6% of lines, 98.6% of branches; 29 of 30, 15 of 20 (f15)
+=================================================  ==================================
+
+What 2.0 leaves open: setup slack at SS is +10.4 ps against 1.4's +17.2 ps, with the stream
+ready inputs and the segmenter's code-block write data closest; global route leaves 244
+gcell edges over the adjusted capacity with free tracks, most over the encoder; the read
+stations stand in the corridor round the keep-out rather than at the channel mouths, as in
+1.4; the channels were not narrowed, since 1.4's channel density was not measured; and
+1.4's open items on the macro clock arrivals, SLVT flops (SG-3), the clock gates' input
+slew and the stream benches' weaknesses.
+
 Release 1.4
 -----------
 

@@ -208,28 +208,64 @@ bring the cell count nearest 50,000, among the values whose derived count is wit
 Floorplan
 ---------
 
-The outline was derived from the cells and the macros and is fixed since RTL freeze. The
-core was sized from the synthesized cell area and the macro area at 48% utilization,
-counted as cells, taps and macros over the core area, with an aspect ratio of 3:2. At
-7,000 um2 of cells the core is (7,000 + 43,102) / 0.48 = 104,379 um2, about 396 x 264 um,
-and the die adds 2 um a side (400 x 268 um). At RTL freeze the same rule gave a core of
-414.126 x 275.940 um in a die of 418.446 x 280.260 um (117,274 um2), and that outline now
-stands in the floorplan settings as a width and a height. The floorplan stops when the
-netlist fills the outline to more than one point away from 48%, and the floorplan check
-holds the die to the outline exactly, so a netlist change of that size (E = 2 adds about
-13,000 cells) comes back to review rather than running at a changed utilization. The
-figures below were worked at 7,000 um2 of cells, and the floorplan script places
-everything by query from the outline.
+The twenty macros hold 43,102 um2 and the cells about 11,150 um2, so the macros set the
+outline. Releases 1.0 to 1.4 were built on a core of 414.126 x 275.940 um in a die of
+418.446 x 280.260 um (117,274 um2), sized at the specification's starting utilization of
+48%, counted as cells, taps and macros over the core area. Release 2.0 recovers area from
+that start. At 48% the present netlist needs a core of at least 113,856 um2 (design review
+CO-4), so 2.0 is planned at about 60% on an outline derived from the bank row.
 
-The banks (166.60 um tall) stand against the north edge, top-aligned, and leave a logic
-band of 264 - 166.6 = 97.4 um along the south edge. Their pins all lie on one long edge on
-M4, with clock, address and control at one end; the banks are mirrored top to bottom (MX
-where the pins face west, R180 where they face east), so that end lies next to the band and
-the read-data pins lie at the top (DR-11). The keep-out square of 36 x 36 um is centred
-at 45% of the die width and half its height, and is blocked for placement and for
-routing on every layer.
+Width. Five banks of 20.33 um with two 12 um channels take 125.65 um west of the keep-out,
+and seven banks with three channels take 178.31 um east of it. The outer banks stand flush
+with the core's west and east edges, and the die adds a margin of 2.16 um a side. The
+keep-out is 36 um wide and centred at 45% of the die width W, and the bank beside it must
+face it across at least 8 um. The west side needs 0.45 W - 18 - 2.16 - 125.65 >= 8, so
+W >= 341.8 um (CO-3), and the east side 0.55 W - 18 - 2.16 - 178.31 >= 8, so W >= 375.40
+um. At that width the core is 6,871.85 sites, and a core rounded down to 6,871 sites puts
+bank 5 7.975 um from the keep-out, which the floorplan rejects (CO-1). The core is
+therefore rounded up to 6,873 sites of 0.054 um.
 
-.. list-table:: Bank field at 7,000 um2 of cells (core coordinates, um)
+Height. An outline of exactly 3:2 at that width would be 250.31 um tall. The core is taken
+as 910 rows of 0.27 um, a little under 3:2. Five and seven is the narrowest split: six and
+six need a die 413.6 um wide and four and eight 434.2 um, because the keep-out stands west
+of centre.
+
+.. list-table:: Outline of release 2.0
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - core
+     - 371.142 x 245.700 um (6,873 sites, 910 rows), 91,190 um2
+   * - die
+     - 375.462 x 250.020 um, 93,873 um2, width to height 1.502
+   * - keep-out (die)
+     - x 150.958 to 186.958, y 107.010 to 143.010
+   * - gaps beside the keep-out
+     - 23.148 um west (bank 4), 8.034 um east (bank 5)
+   * - logic band
+     - 245.70 - 166.60 = 79.10 um tall
+   * - utilization
+     - (11,154.8 + 415.5 + 43,101.6) / 91,189.6 = 60.0%, against 48.0% in 1.0 to 1.4
+
+The cell and tap areas are those of the synthesized netlist of 1.4's RTL, as the floorplan
+stage reports them. The floorplan settings hold the width, the height and the planned
+utilization, the floorplan stops when the netlist fills the outline to more than one point
+away from 60%, and the floorplan check holds the die to the outline exactly.
+
+The channels keep 1.4's 12 um. The outline meets its area without narrowing them, and each
+channel carries the read gather of its two banks on M5 beside the bank pins; the routed
+channel density of 1.4's layout was not measured, so no channel was narrowed.
+
+The banks (166.60 um tall) stand against the north edge, top-aligned, and leave the logic
+band along the south edge. Their pins all lie on one long edge on M4, with clock, address
+and control at one end; the banks are mirrored top to bottom (MX where the pins face west,
+R180 where they face east), so that end lies next to the band and the read-data pins lie at
+the top (DR-11). The keep-out square of 36 x 36 um is centred at 45% of the die width and
+half its height, inside the bank row, and is blocked for placement and for routing on every
+layer.
+
+.. list-table:: Bank field (core coordinates, um)
    :header-rows: 1
 
    * - Banks
@@ -253,37 +289,38 @@ routing on every layer.
      - R180, facing the keep-out
      - mouth 2
    * - keep-out
-     - 160.00
-     - 196.00
-     - y 114 to 150
+     - 148.80
+     - 184.80
+     - y 104.85 to 140.85
      -
    * - 5
-     - 217.69
-     - 238.02
+     - 192.83
+     - 213.16
      - MX, facing the keep-out
      - mouth 2
    * - 6, 7
-     - 238.02
-     - 290.68
+     - 213.16
+     - 265.82
      - R180, MX around a 12 um channel
      - mouth 3
    * - 8, 9
-     - 290.68
-     - 343.34
+     - 265.82
+     - 318.48
      - R180, MX around a 12 um channel
      - mouth 4
    * - 10, 11
-     - 343.34
-     - 396.00
+     - 318.48
+     - 371.14
      - R180, MX around a 12 um channel
      - mouth 5
 
-Five banks stand west of the keep-out and seven east of it, the outermost flush with the
-core's west and east edges. The two banks next to the keep-out face it across gaps of
-34.4 and 21.7 um, both above the 8 um minimum. Channels and every other open region
-narrower than 14 um beside a macro are closed to cells, because rows there get no taps
-(DR-12), so every bank station stands at its channel's mouth in the band. Mouth 2 serves
-banks 4 and 5 from under the keep-out.
+Channels and every other open region narrower than 14 um beside a macro are closed to
+cells, because rows there get no taps (DR-12). The gap east of the keep-out is one of them,
+while the corridor west of it stays open to cells. The channels hold no cells, so each
+channel's station group (a mouth) serves its two banks from outside the channel, and mouth
+2 serves banks 4 and 5 from beside the keep-out. The placer puts the write registers of
+each mouth in the band and the corridor, and the capture and decode registers in the
+corridor near the banks' read pins (bus plan, Station places).
 
 .. list-table:: Band regions
    :header-rows: 1
@@ -307,7 +344,16 @@ banks 4 and 5 from under the keep-out.
 Pins lie on the band's part of each edge: ingest, commands and events on the west,
 the output stream on the east, APB and scan on the south, and clk and rst_n at the south
 centre. Pins on the west and east edges use the horizontal layers M4 and M6, and pins on
-the south edge the vertical layers M5 and M7. Signals route on M1 to M7, and M8 and M9 carry power only.
+the south edge the vertical layers M5 and M7. Signals route on M1 to M7, and M8 and M9
+carry power only.
+
+Release 1.4's west pins span 83.2 um, more than the 79.1 um band edge of 2.0, while each
+interface's own pins need far less. The pins keep 1.4's order along each edge and their
+layers, and each interface moves as a whole on the pin pitch of 0.192 um.
+scripts/repack_pins.py writes 2.0's pin places table from 1.4's: the west and east
+interfaces close up towards the south with the gaps between them scaled to the band edge,
+the south pins of scan and APB keep their places, and clk and rst_n keep their offsets
+from the die's centre.
 
 Bus plan
 --------
@@ -326,47 +372,59 @@ Stage budgets at SS
 
 The period is 800 ps (888.8 ps up to release 1.3), and 27 ps of it is uncertainty, so
 773 ps are left to each stage at SS with the derates inside its path. Each bus stage is one
-register to register path, so its wire is the design's largest single delay. The slack is
-the worst of each stage at SS in ``func`` on the 1.4 layout (run f12, ``make
-stage-slack``).
+register to register path, so its wire is the design's largest single delay. The distance
+is that between the stage's registers on 2.0's layout (run f15, station places in the bus
+plan), and the slack is the worst of each stage at SS in ``func`` (``make stage-slack``) on
+2.0's layout and on 1.4's (run f12).
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 18 30 15 15
 
    * - Stage
-     - Longest wire (um)
+     - Longest distance, 2.0 (um)
      - Content of the cycle
-     - Slack at SS (ps)
+     - Slack at SS, 2.0 (ps)
+     - Slack at SS, 1.4 (ps)
    * - port register to ingest head
-     - 60
+     - 30
      - tkeep mask, SEC-DED encode of four lanes
+     - +79.2
      - +68.3
    * - ingest head to mouth
-     - 360 (mouth 5)
+     - 290 (mouth 5's write registers)
      - M6 in the band, repeated
+     - +41.7
      - +33.8
    * - segmenter to mouth, read address
-     - 250 (the centre to mouth 0 or 5)
+     - 150
      - M6/M7, repeated
+     - +170.2
      - +68.1
    * - mouth to bank
-     - 20 (46 for mouth 2, across the gaps beside the keep-out)
+     - 20 to 50 (mouth 2 serves banks 4 and 5 from the corridor)
      - skid select, macro setup (50 ps, with the 10% derate)
+     - +44.7
      - +87.0
-   * - bank to mouth capture
-     - 170 (read pins at the top of the bank), 213 for mouth 2
-     - macro clock to output 218 ps, 240 ps derated, M5 in the channel; mouth 2's wires
-       are repeated in the gaps beside the keep-out
+   * - bank to capture
+     - 190 (bank 11's read pins to mouth 5's capture registers in the corridor)
+     - macro clock to output 218 ps, 240 ps derated, M5/M6 over the bank tops
+     - +398.8
      - +389.6
    * - capture to decode register
-     - 10
+     - 20
      - SEC-DED syndrome and correction of two lanes
+     - +29.5
      - +35.5
    * - decode register to segmenter
-     - 250 (mouth 0 or 5 to the centre)
-     - M6 in the band, repeated
+     - 55 (both in the corridor)
+     - M6, repeated
+     - +142.5
      - +127.1
 
+The capture and decode registers and the segmenter's row registers stand in the corridor
+round the keep-out, near the banks' read pins, on both layouts (bus plan, Station
+places), so the read gather's long wire is the stage from the bank.
 The macros' views are typical only, so the stages that start or end at a bank are
 estimates.
 
@@ -401,10 +459,31 @@ origin). Each site is a 16 um pad on the bump layer above M9, centred 12.5 um (V
 square are 35 um apart on the diagonal. A pad is joined by vias only to the M9 straps of
 its own net that it covers whole, and those straps are its feed points. A site is kept
 when its centre lies on the die and its pad, grown by 2 um of spacing, stays clear of the
-keep-out. On this die 50 VDD and 39 VSS sites are kept. The spacing rule drops five
-sites: the VDD sites at (162.5, 112.5), (212.5, 112.5), (162.5, 162.5) and
-(212.5, 162.5), whose pads come within 1.6 um of the keep-out's corners, and the VSS site
-at (187.5, 137.5) over its centre. The grid is designed to this map, and the map is never
+keep-out. On 2.0's die 39 VDD and 34 VSS sites are kept, against 50 and 39 on the die of
+1.0 to 1.4 (CO-2). The spacing rule drops two sites: the VDD site at (162.5, 112.5), whose
+pad lies over the keep-out's south edge, and the VSS site at (187.5, 137.5), whose pad
+covers its north-east corner.
+
+.. list-table:: Bump sites of release 2.0 (die coordinates, um)
+   :header-rows: 1
+
+   * - Net
+     - Rows (y)
+     - Columns (x)
+     - Kept
+   * - VDD
+     - 12.5, 62.5, 112.5, 162.5, 212.5
+     - 12.5 to 362.5, every 50
+     - 39 (40 less (162.5, 112.5))
+   * - VSS
+     - 37.5, 87.5, 137.5, 187.5, 237.5
+     - 37.5 to 337.5, every 50
+     - 34 (35 less (187.5, 137.5))
+
+At the same power each site carries about 28% (VDD) and 15% (VSS) more current than on
+1.4's die. The last VDD row lies at y = 212.5, so the strip above it, over the tops of the
+banks at 4 mW each, is 37.5 um deep against 17.8 um on 1.4's die, and the first IR run on
+the new map is read there. The grid is designed to this map, and the map is never
 moved to relieve the drop. scripts/power_sources.py writes the sign-off sources from the
 map and the straps of the routed layout, and refuses a feed point that is not on a strap
 of its own net or a pad within the spacing of the keep-out.
@@ -515,15 +594,18 @@ to whole sites and rows, 550 x 0.054 um in x and 110 x 0.27 um in y, both 29.7 u
 that each grid point falls on a site edge and a row boundary. The 0.3 um left under
 30 um covers a group centre's offset from its point, which is at most two sites in any of
 its rows. The points lie at (14.85 + 29.7 i, 14.85 + 29.7 j) um from the core's lower-left
-corner, i = 0 to 13 and j = 0 to 9. The point of row j = 9 lies above the core, and only
-the lowest 8.6 um of its grid cell lie in the core.
+corner, on 2.0's core i = 0 to 12 and j = 0 to 8. The point of column i = 12 lies 0.108 um
+east of the core, with the west 14.7 um of its grid cell in the core, and the point of row
+j = 8 lies above the core, with the lowest 8.1 um of its grid cell in the core.
 
 A group is centred on its grid point when the rows there are free. Within a row its cells
 may stand in any rotation of their order and step over a tap cell, so that SDFHx1 and
 XOR2x1, which have M2 shapes, clear the grid's M2 via pads under the M3 straps. A point
 that falls on a macro, a blocked region, the keep-out or the open rows' edge moves to the
 nearest position inside its own grid cell where the group fits, searched in steps of ten
-sites and one row. The group is dropped when its grid cell has no such position. Closed
+sites and one row. A point outside the core is treated in the same way, and the search
+covers the part of its grid cell that lies in the core (design review CO-5). The group is
+dropped when its grid cell has no such position. Closed
 channels and the narrow regions beside the macros hold no rows, so a point there is
 dropped unless the rest of its cell has room.
 
@@ -534,20 +616,23 @@ dropped unless the rest of its cell has room.
    * - Region
      - Groups
      - Notes
-   * - band (j = 0 to 3)
-     - 51
-     - 01_00 dropped under the process and link tables, 08_00 to 11_00 under the
-       register-file row, whose gaps are closed
-   * - bank field (j = 4 to 9)
-     - 24
-     - all in the corridor round the keep-out (columns 4 to 7). 06_04 moves 13.3 um east
-       out of the keep-out, and 04_09 to 07_09 move 7 um down into the core
+   * - band (j = 0 to 2)
+     - 34
+     - 01_00 dropped under the process and link tables, 07_00 to 10_00 under the
+       register-file row, whose gaps are closed; 12_00 to 12_02 move 1.9 um west into the
+       core
+   * - bank field (j = 3 to 8)
+     - 18
+     - all in the corridor round the keep-out (columns 4 to 6). 06_03 to 06_08 move 4.5 um
+       west off bank 5, 05_04 and 06_04 move north out of the keep-out, and 04_08 to 06_08
+       move 7.3 um down into the core
    * - APB group
      - 1
      - beside the APB pins on the south edge
    * - total
-     - 76
-     - 1,976 cells, 304 of them flops, 270.4 um2 (0.24 points of the core)
+     - 53
+     - 1,378 cells, 212 of them flops, 188.5 um2 (0.21 points of the core), against 76
+       groups on the core of 1.0 to 1.4
 
 The APB domain is the APB slave and the bridge's APB half, well under 100 um2, and no grid
 point is sure to fall on it. One extra group, with its four flops on pclk and on the APB
@@ -729,6 +814,27 @@ cycle late sends it twice or halves its rate. The event port and the rate matche
 their ready input into their next-state logic directly, as in 1.3, and meet the period
 with it. The run record of runs m01 and a01 gives the failing endpoints of 1.3's layout at 800 ps by region and class, and the
 effect of the threshold step.
+
+Release 2.0
+-----------
+
+Release 2.0 is 1.4's design on the compact outline derived in the Floorplan section, a die
+of 93,873 um2 against 117,274 um2, for an SoC floorplan that places four instances. The
+function (CAPABILITY version 2), RTL, ports, pin order along each edge, pin sides, layers,
+clocks, modes and every target are 1.4's: the core clock at 800 ps with 27 / 8 ps of
+uncertainty and 5% on-chip variation, every I/O delay at its absolute value, power at the
+workload at most 120 mW, SLVT at most 25% of the cells, static IR drop at most 3% a rail,
+the page-store read at 5 cycles and the ingest write at 3, or 4 when a read displaces the
+beat. The die area is a goal of the sign-off configuration (die_area_um2 at most 94,000),
+inside the locked limit of 117,300 um2 to which 1.0 to 1.4 were built.
+
+What moves is every place: the macros, the pins (repacked in 1.4's order), the bump sites,
+the spare groups, the stations, the clock tree and the routes. The SoC takes a new abstract,
+new pin places and new insertion delays, so 2.0 is not a drop-in for 1.4. The clock tree
+keeps 1.4's structure (macro gates beside their pins, each feed driver at least BUFx12f,
+port registers within 40 ps of the mean, no useful skew at port registers), but its mean
+insertion delay is no longer held to 1.3's, because the SoC balances to 2.0's own views.
+The trim stage after routing therefore reports the mean and leaves the tree as built.
 
 Verification
 ------------
