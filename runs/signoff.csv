@@ -2,19 +2,19 @@ name,figure,value
 belay_harq,bench_cb_cycles,246
 belay_harq,bench_engines,1
 belay_harq,cb_cycles_ratio,0.683333
-belay_harq,cell_area_um2,13942
-belay_harq,core_area_um2,114274
-belay_harq,die_area_um2,117274
+belay_harq,cell_area_um2,13834.6
+belay_harq,core_area_um2,91189.6
+belay_harq,die_area_um2,93873
 belay_harq,excepted_endpoints,400
 belay_harq,exceptions,20
-belay_harq,hold_slack_ns,0.003034
+belay_harq,hold_slack_ns,0.010003
 belay_harq,max_delays_ns,0.8
 belay_harq,period_ns,0.8
-belay_harq,power_mw,99.1075
-belay_harq,setup_slack_ns,0.017247
+belay_harq,power_mw,98.6692
+belay_harq,setup_slack_ns,0.010393
 belay_harq,synth_cells,77064
-belay_harq,timed_endpoints,69376
-belay_harq,wire_length_um,928879
+belay_harq,timed_endpoints,69192
+belay_harq,wire_length_um,928225
 belay_harq_eco1,bench_cb_cycles,246
 belay_harq_eco1,bench_engines,1
 belay_harq_eco1,cb_cycles_ratio,0.683333
