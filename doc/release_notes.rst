@@ -16,7 +16,9 @@ abstract, new pin places, a new bump-site map and new insertion delays (integrat
 Release 2.0 is signed off at 93,873 um2 and 800 ps by run f15, ``make signoff`` from a
 clean clone of c8af4f2: SIGNOFF PASS with 29 checks, the period, power and die-area goals
 and all 12 project checks. The same layout was first built and judged at placement and
-global route as run c01. Release 1.4 stays the signed-off release at its own
+global route as run c01. The release run r07 (``signoff run --release`` on 7c5cfa6 with
+f15's build folder) ends in SIGNOFF PASS with 30 checks, the lock and the recorded figures
+compared. Release 1.4 stays the signed-off release at its own
 outline; rebuilt from 8904932 beside the same lock (run b03), it signs off again with its
 recorded figures.
 

@@ -97,6 +97,9 @@ Timing in the flow, worst slack in ps:
      - +686.5
      - +9.3
 
+The flow's stages up to global route time the functional mode only; the shift mode was
+read after routing, in the ECO stage and by ``make path-classes``.
+
 Global route ended with 244 gcell edges over the adjusted capacity by 250 tracks, every
 one with free tracks, 0.7% of the die above 100% of what the detailed router can fill, and
 the tightest area at (233.7, 46.7) um at 110%. By region of the floorplan

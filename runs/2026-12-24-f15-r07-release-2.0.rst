@@ -1,5 +1,5 @@
-Run f15: sign-off of 2.0
-=========================
+Runs f15 and r07: sign-off and release of 2.0
+=============================================
 
 Run f15
 -------
@@ -102,3 +102,19 @@ paths are the two stream ready inputs and the segmenter's code-block write data,
 closest hold paths run from a flop to its neighbour's scan input (run record of c01).
 1.4's worst hold, ingest_tdata into the ingest port register at +3.0 ps, is not among them.
 
+Run r07
+-------
+
+``signoff run signoff/belay_harq.toml --release`` in f15's clone, moved on to 7c5cfa6 (the
+documents and f15's recorded figures), with f15's build folder. It took 25 minutes, beside
+a CI run for the first 13. ::
+
+    PASS  lock         3 of 3 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  faults       19 of 19 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS belay_harq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The release bars found nothing open, the lock equal, and the 18 recorded figures of
+``runs/signoff.csv`` again. CI (``.ci/run``) passed on a clean clone of 7c5cfa6 with an
+empty HOME in 771 s, 8 steps of 8, the pin order kept from 1.4 among them.

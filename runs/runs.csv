@@ -45,3 +45,4 @@ f14,63df81b (clean clone of release 1.3 beside the held files of 1.4),SIGNOFF FA
 b03,8904932 (clean clone; 1.4 rebuilt beside the lock on a new machine),SIGNOFF PASS (make signoff at six threads; 30 passed; lock compared; record 18 of 18; 11 of 11 project checks),77064 synthesized (final: 93388 standard cells with 1976 spares),13942 cells + macros,17.2,0.0,3.0,as f13,0 (deck and router),2026-12-24-b03-rebuild-1.4.rst
 c01,c8af4f2 (2.0 outline; build folder of main),final and views (flow's timing; every project check run),77064 synthesized (final: 92849 standard cells with 1378 spares),die 93873,0.3 (flow),0.0,9.3 (flow),244 edges over adjusted capacity with free tracks,0 (router),2026-12-24-c01-compact-outline.rst
 f15,c8af4f2 (clean clone; 2.0),SIGNOFF PASS (make signoff --record; 29 passed; die-area goal 93873 of 94000; 12 of 12 project checks),77064 synthesized (final: 92849 standard cells with 1378 spares),13835 cells + macros,10.4,0.0,10.0,as c01,0 (deck and router),2026-12-24-f15-r07-release-2.0.rst
+r07,7c5cfa6 (release run of 2.0 in f15's clone and build folder),SIGNOFF PASS (signoff run --release; 30 passed; lock compared; record 18 of 18),as f15,as f15,10.4,0.0,10.0,as f15,as f15,2026-12-24-f15-r07-release-2.0.rst

@@ -57,7 +57,13 @@ of c8af4f2, and every figure below comes from it unless another run is named.
 Release 2.0 is **signed off at 93,873 um2 and 1.25 GHz**. `make signoff` from a clean
 clone of c8af4f2 (run f15) ends in `SIGNOFF PASS belay_harq: 29 passed`, with the period,
 power and die-area goals met and all 12 project checks passing; nothing is open, and
-`tb/pending` holds only the held list's own lines.
+`tb/pending` holds only the held list's own lines. The release run r07 (`signoff run
+--release` in f15's clone, moved on to 7c5cfa6, with f15's build folder) ends in
+`SIGNOFF PASS belay_harq: 30 passed`, with the lock and the recorded figures compared. The
+released commit of 2.0 is the one that adds r07's record, after 7c5cfa6, which changes
+only documents and run records. CI (`.ci/run`) passed on a clean clone of 7c5cfa6 with an
+empty HOME (771 s), and its sign-off function run must pass lock, design, bench, coverage
+and mutants with nothing open.
 
 The outline is derived in the specification (Floorplan) from the bank row: five banks west
 of the keep-out and seven east of it, 12 um channels, the keep-out at 45% of the width and
