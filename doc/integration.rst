@@ -8,7 +8,8 @@ keep-out, the layers and the pin order. What is seen at the ports and registers 
 the interface specification, and the implementation plan in the specification.
 
 Every figure names the run that it comes from. These notes describe release 2.0, release
-1.4's design on a compact outline, signed off by run f15 and the release run r07. The
+1.4's design on a compact outline, signed off by run f15 and the release run r07
+(released commit c2ce85d). The
 function, RTL, ports, pin order along each edge, pin sides and layers, clocks, modes and
 every budget are 1.4's, but the SoC takes a new abstract, new pin places, a new bump-site
 map and new insertion delays, so 2.0 is not a drop-in for 1.4:

@@ -18,7 +18,7 @@ clean clone of c8af4f2: SIGNOFF PASS with 29 checks, the period, power and die-a
 and all 12 project checks. The same layout was first built and judged at placement and
 global route as run c01. The release run r07 (``signoff run --release`` on 7c5cfa6 with
 f15's build folder) ends in SIGNOFF PASS with 30 checks, the lock and the recorded figures
-compared. Release 1.4 stays the signed-off release at its own
+compared. The released commit is c2ce85d, which adds r07's record. Release 1.4 stays the signed-off release at its own
 outline; rebuilt from 8904932 beside the same lock (run b03), it signs off again with its
 recorded figures.
 

@@ -60,8 +60,9 @@ power and die-area goals met and all 12 project checks passing; nothing is open,
 `tb/pending` holds only the held list's own lines. The release run r07 (`signoff run
 --release` in f15's clone, moved on to 7c5cfa6, with f15's build folder) ends in
 `SIGNOFF PASS belay_harq: 30 passed`, with the lock and the recorded figures compared. The
-released commit of 2.0 is the one that adds r07's record, after 7c5cfa6, which changes
-only documents and run records. CI (`.ci/run`) passed on a clean clone of 7c5cfa6 with an
+released commit of 2.0 is c2ce85d, which adds r07's record. After c8af4f2 it changes only
+documents, run records and three report scripts, and the commits after it change only
+documents. CI (`.ci/run`) passed on a clean clone of 7c5cfa6 with an
 empty HOME (771 s), and its sign-off function run must pass lock, design, bench, coverage
 and mutants with nothing open.
 
@@ -101,8 +102,9 @@ Closed:
 * release 2.0's outline, pin places (`doc/pin_places.csv`, written by
   `make pin-places-doc`), pin order in 1.4's order, bump map, spare groups, station places
   and stage budgets, with the views of f15;
-* releases 1.0 (e9cc056), 1.0.1 (ebf0b86), 1.1 (a556118), 1.2 (6a59566), 1.3 (63df81b)
-  and 1.4 (8904932); a clone of main holds no tag, so releases are named by commit.
+* releases 1.0 (e9cc056), 1.0.1 (ebf0b86), 1.1 (a556118), 1.2 (6a59566), 1.3 (63df81b),
+  1.4 (8904932) and 2.0 (c2ce85d); a clone of main holds no tag, so releases are named by
+  commit.
 
 Open:
 
