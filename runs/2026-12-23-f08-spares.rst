@@ -79,7 +79,7 @@ and the project's checks::
     PASS  ir           2 of 2 items passed
     PASS  drc          3 of 3 items passed
     PASS  faults       18 of 18 items passed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no lock folder beside the clone, so nothing was compared)
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS belay_harq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
     check_slvt: SLVT share 2.58% (limit 25%) PASS
