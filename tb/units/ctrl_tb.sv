@@ -141,9 +141,10 @@ module ctrl_tb;
   // event sink
   logic [31:0] events [$];
   bit event_random = 1'b0;
+  bit event_hold = 1'b0;
 
   always @(negedge clk) begin
-    event_tready = event_random ? 1'($urandom_range(0, 3) != 0) : 1'b1;
+    event_tready = event_hold ? 1'b0 : event_random ? 1'($urandom_range(0, 3) != 0) : 1'b1;
     #0.1;
     if (event_tvalid && event_tready) begin
       events.push_back(event_tdata);
@@ -273,7 +274,7 @@ module ctrl_tb;
     cmd_sent++;
   endtask
 
-  task automatic transmit(int p, bit ndi, int rv, int deadline, int tag);
+  function automatic logic [63:0] transmit_word(int p, bit ndi, int rv, int deadline, int tag);
     logic [63:0] word;
     word = '0;
     word[63:60] = OP_TRANSMIT;
@@ -284,16 +285,24 @@ module ctrl_tb;
     word[44:43] = 2'd1;
     word[42:33] = 10'(deadline);
     word[32:12] = 21'(tag);
-    command(word);
-  endtask
+    return word;
+  endfunction
 
-  task automatic free_block(int p, bit ndi);
+  function automatic logic [63:0] release_word(int p, bit ndi);
     logic [63:0] word;
     word = '0;
     word[63:60] = OP_RELEASE;
     word[59:52] = 8'(p);
     word[51] = ndi;
-    command(word);
+    return word;
+  endfunction
+
+  task automatic transmit(int p, bit ndi, int rv, int deadline, int tag);
+    command(transmit_word(p, ndi, rv, deadline, tag));
+  endtask
+
+  task automatic free_block(int p, bit ndi);
+    command(release_word(p, ndi));
   endtask
 
   task automatic tick();
@@ -1082,6 +1091,374 @@ module ctrl_tb;
     jobs = {};
   endtask
 
+  // held commands against admission and eviction
+  localparam int HOLD_NONE = 0;
+  localparam int HOLD_EVENTS = 1;
+  localparam int HOLD_TICK = 2;
+
+  bit held_watch = 1'b0;
+  logic [63:0] held_word;
+  int held_taken;
+  int held_raised;
+  int held_admitted;
+
+  always @(negedge clk) begin
+    #0.2;
+    if (held_watch) begin
+      if (cmd_valid && cmd_ready && cmd_data == held_word && held_taken < 0) begin
+        held_taken = cyc;
+      end
+      if (adm_valid && held_raised < 0) begin
+        held_raised = cyc;
+      end
+      if (adm_valid && adm_ready && held_admitted < 0) begin
+        held_admitted = cyc;
+      end
+    end
+  end
+
+  task automatic held_watch_start(logic [63:0] word);
+    held_word = word;
+    held_taken = -1;
+    held_raised = -1;
+    held_admitted = -1;
+    held_watch = 1'b1;
+  endtask
+
+  function automatic string held_cycle(int n);
+    if (n < 0) begin
+      return "never";
+    end
+    if (n == held_raised) begin
+      return "R";
+    end
+    return $sformatf("R%s%0d", n > held_raised ? "+" : "-", n > held_raised ? n - held_raised : held_raised - n);
+  endfunction
+
+  // 0 when taken by the cycle in which adm_valid rose, so the command must act
+  // before the admission, 1 when taken after adm_ready, 2 in between
+  function automatic int held_order(string name);
+    $display("%s: command taken in cycle %s, adm_valid rose in R, adm_ready in %s", name,
+             held_cycle(held_taken), held_cycle(held_admitted));
+    if (held_taken >= 0 && held_taken <= held_raised) begin
+      return 0;
+    end
+    if (held_taken > held_admitted) begin
+      return 1;
+    end
+    fail($sformatf("%s: command taken in cycle %s while the descriptor waited, cmd_ready must be low",
+                   name, held_cycle(held_taken)));
+    return 2;
+  endfunction
+
+  function automatic string event_text(logic [31:0] word);
+    string kind;
+    case (word[31:28])
+      EV_EVICTED: kind = "evicted";
+      EV_EXPIRED: kind = "expired";
+      EV_EMPTY_PROCESS: kind = "empty-process";
+      EV_STALE_NDI: kind = "stale-ndi";
+      EV_TRANSMIT_DONE: kind = "transmit-done";
+      default: kind = $sformatf("code %0d", word[31:28]);
+    endcase
+    return $sformatf("%s event of process %0d (%08h)", kind, word[27:20], word);
+  endfunction
+
+  // events received so far against the expected ones, in any order
+  task automatic expect_events(string name, logic [31:0] want [$]);
+    repeat (50) @(negedge clk);
+    foreach (want[i]) begin
+      int found [$];
+      found = events.find_first_index(x) with (x == want[i]);
+      if (found.size() == 0) begin
+        fail($sformatf("%s: no %s", name, event_text(want[i])));
+      end else begin
+        events.delete(found[0]);
+      end
+    end
+    while (events.size() != 0) begin
+      fail($sformatf("%s: unexpected %s", name, event_text(events.pop_front())));
+    end
+  endtask
+
+  function automatic void note_evictions();
+    foreach (events[i]) begin
+      if (events[i][31:28] == EV_EVICTED) begin
+        kill_block(int'(events[i][27:20]));
+      end
+    end
+  endfunction
+
+  function automatic int job_count(int p);
+    int n = 0;
+    foreach (jobs[i]) begin
+      if (jobs[i].process == 8'(p)) n++;
+    end
+    return n;
+  endfunction
+
+  task automatic release_live(int p);
+    if (cur_block[p] >= 0) begin
+      free_block(p, 1'b0);
+      kill_block(p);
+    end
+  endtask
+
+  // process 1 fills the job register and the queue, so the transmit of
+  // process 2 stays in the port while the descriptor of process 4 evicts
+  task automatic test_held_transmit_queue_full();
+    int a;
+    int b;
+    int c;
+    int d;
+    int s;
+    int order;
+    logic [63:0] word;
+    logic [31:0] want [$];
+    string name;
+    $display("transmit held in the port by a full queue, admission with eviction");
+    name = "held transmit, queue full";
+    reset_unit();
+    s = int'(slot);
+    store(1, 1'b0, 59, s + 300, a);
+    store(2, 1'b0, 99, s + 20, b);
+    store(3, 1'b0, 89, s + 300, c);
+    wait_free(9);
+    seg_enable = 1'b0;
+    for (int i = 0; i < 33; i++) begin
+      transmit(1, 1'b0, 0, s + 100, 300 + i);
+    end
+    repeat (200) @(negedge clk);
+    word = transmit_word(2, 1'b0, 1, s + 100, 400);
+    held_watch_start(word);
+    fork
+      begin
+        command(word);
+      end
+      begin
+        repeat (500) @(negedge clk);
+        admit(4, 1'b0, 79, s + 300, 1004, d);
+        repeat (10) @(negedge clk);
+        note_evictions();
+        pop_pages(d, 79, 0);
+        finish(d, END_OK);
+        seg_enable = 1'b1;
+      end
+    join
+    held_watch = 1'b0;
+    order = held_order(name);
+    wait_jobs(33);
+    repeat (1500) @(negedge clk);
+    want = {};
+    for (int i = 0; i < 33; i++) begin
+      want.push_back(event_word(EV_TRANSMIT_DONE, 8'd1, 20'd0));
+    end
+    if (order == 0) begin
+      want.push_back(event_word(EV_EVICTED, 8'd3, 20'(s)));
+      want.push_back(event_word(EV_TRANSMIT_DONE, 8'd2, 20'd1));
+    end else if (order == 1) begin
+      want.push_back(event_word(EV_EVICTED, 8'd2, 20'(s)));
+      want.push_back(event_word(EV_EMPTY_PROCESS, 8'd2, 20'(OP_TRANSMIT)));
+    end
+    if (order != 2) begin
+      if (job_count(2) != (order == 0 ? 1 : 0)) begin
+        fail($sformatf("%s: %0d jobs of process 2, expected %0d", name, job_count(2), order == 0 ? 1 : 0));
+      end
+      expect_events(name, want);
+    end
+    events = {};
+    for (int p = 1; p <= 4; p++) begin
+      release_live(p);
+    end
+    wait_free(256);
+    expect_quiet(50);
+    jobs = {};
+  endtask
+
+  // process 2 (nearest expiry) and process 3 are idle with 99 pages each and
+  // 58 pages are free, so the descriptor of process 4 (79 pages) must evict
+  // one of them, or none once process 2 is released
+  task automatic held_case(string name, bit releasing, int offset, int hold);
+    int a;
+    int b;
+    int d;
+    int s;
+    int raise;
+    int order;
+    int tick_slot;
+    logic [63:0] word;
+    logic [31:0] want [$];
+    s = int'(slot);
+    tick_slot = (hold == HOLD_TICK) ? s + 1 : s;
+    raise = (hold == HOLD_EVENTS) ? 400 : 60;
+    store(2, 1'b0, 99, s + 20, a);
+    store(3, 1'b0, 99, s + 300, b);
+    wait_free(58);
+    seg_enable = 1'b0;
+    word = releasing ? release_word(2, 1'b0) : transmit_word(2, 1'b0, 1, s + 5, 2000 + offset);
+    held_watch_start(word);
+    fork
+      begin
+        repeat (raise) @(negedge clk);
+        admit(4, 1'b0, 79, s + 300, 1004, d);
+      end
+      begin
+        // twenty empty-process events fill the event port and stall the table,
+        // so the command behind them waits in the port
+        if (hold == HOLD_EVENTS) begin
+          event_hold = 1'b1;
+          for (int i = 0; i < 20; i++) begin
+            transmit(5, 1'b0, 0, s, 500 + i);
+          end
+        end else if (hold == HOLD_TICK) begin
+          repeat (raise - 40) @(negedge clk);
+          tick();
+        end else begin
+          repeat (raise + offset) @(negedge clk);
+        end
+        command(word);
+      end
+      begin
+        if (hold == HOLD_EVENTS) begin
+          repeat (raise + 300) @(negedge clk);
+          event_hold = 1'b0;
+        end
+      end
+    join
+    held_watch = 1'b0;
+    order = held_order(name);
+
+    repeat (10) @(negedge clk);
+    note_evictions();
+    if (releasing) begin
+      kill_block(2);
+    end
+    pop_pages(d, 79, 0);
+    finish(d, END_OK);
+    wait_free(78);
+    seg_enable = 1'b1;
+    repeat (1500) @(negedge clk);
+
+    want = {};
+    if (hold == HOLD_EVENTS) begin
+      for (int i = 0; i < 20; i++) begin
+        want.push_back(event_word(EV_EMPTY_PROCESS, 8'd5, 20'(OP_TRANSMIT)));
+      end
+    end
+    if (order == 0 && !releasing) begin
+      want.push_back(event_word(EV_EVICTED, 8'd3, 20'(tick_slot)));
+      want.push_back(event_word(EV_TRANSMIT_DONE, 8'd2, 20'd1));
+    end else if (order == 1) begin
+      want.push_back(event_word(EV_EVICTED, 8'd2, 20'(tick_slot)));
+      want.push_back(event_word(EV_EMPTY_PROCESS, 8'd2, 20'(releasing ? OP_RELEASE : OP_TRANSMIT)));
+    end
+    if (order != 2) begin
+      if (job_count(2) != (order == 0 && !releasing ? 1 : 0)) begin
+        fail($sformatf("%s: %0d jobs of process 2, expected %0d", name, job_count(2), order == 0 && !releasing ? 1 : 0));
+      end
+      expect_events(name, want);
+    end
+    events = {};
+
+    for (int p = 2; p <= 4; p++) begin
+      release_live(p);
+    end
+    wait_free(256);
+    expect_quiet(50);
+    jobs = {};
+  endtask
+
+  task automatic test_held_transmit_admission();
+    $display("transmit offered around the start of an admission with eviction");
+    reset_unit();
+    for (int offset = -3; offset <= 2; offset++) begin
+      held_case($sformatf("held transmit, offset %0d", offset), 1'b0, offset, HOLD_NONE);
+    end
+  endtask
+
+  task automatic test_held_release_admission();
+    $display("release offered around the start of an admission with eviction");
+    reset_unit();
+    for (int offset = -3; offset <= 2; offset++) begin
+      held_case($sformatf("held release, offset %0d", offset), 1'b1, offset, HOLD_NONE);
+    end
+  endtask
+
+  task automatic test_held_command_stalls();
+    $display("command held by a full event port or a tick's sweep, admission with eviction");
+    reset_unit();
+    held_case("held transmit, event port full", 1'b0, 0, HOLD_EVENTS);
+    held_case("held release, event port full", 1'b1, 0, HOLD_EVENTS);
+    held_case("held transmit, behind a tick", 1'b0, 0, HOLD_TICK);
+    held_case("held release, behind a tick", 1'b1, 0, HOLD_TICK);
+  endtask
+
+  // deferred release and expiry of one block
+  task automatic test_release_expired_busy();
+    int a;
+    int b;
+    int s;
+    logic [31:0] want [$];
+    $display("release of a pending block whose expiry waits");
+    reset_unit();
+    s = int'(slot);
+    store(20, 1'b0, 2, s + 500, a);
+    store(3, 1'b0, 3, s + 1, b);
+    wait_free(251);
+    seg_enable = 1'b0;
+    transmit(20, 1'b0, 0, s + 5, 201);
+    repeat (100) @(negedge clk);
+    transmit(3, 1'b0, 1, s + 5, 202);
+    repeat (100) @(negedge clk);
+    tick();
+    repeat (500) @(negedge clk);
+    free_block(3, 1'b0);
+    expect_quiet(100);
+
+    seg_enable = 1'b1;
+    wait_jobs(2);
+    repeat (300) @(negedge clk);
+    kill_block(3);
+    want = {event_word(EV_TRANSMIT_DONE, 8'd20, 20'd0), event_word(EV_TRANSMIT_DONE, 8'd3, 20'd1)};
+    expect_events("release of a pending expired block", want);
+    events = {};
+    wait_free(254);
+
+    free_block(20, 1'b0);
+    kill_block(20);
+    wait_free(256);
+    expect_quiet(50);
+    if (free_pages != 9'd256) begin
+      fail($sformatf("free pages %0d after every block was freed", free_pages));
+    end
+    jobs = {};
+  endtask
+
+  task automatic test_release_expired_arriving();
+    int a;
+    int s;
+    logic [31:0] want [$];
+    $display("release of an arriving block that expired");
+    reset_unit();
+    s = int'(slot);
+    admit(3, 1'b0, 3, s + 1, 1003, a);
+    pop_pages(a, 3, 1);
+    tick();
+    repeat (300) @(negedge clk);
+    free_block(3, 1'b0);
+    expect_quiet(100);
+    finish(a, END_OK);
+    kill_block(3);
+    wait_free(256);
+    want = {};
+    expect_events("release of an arriving expired block", want);
+    events = {};
+    if (free_pages != 9'd256) begin
+      fail($sformatf("free pages %0d after the block ended", free_pages));
+    end
+    expect_quiet(50);
+  endtask
+
   initial begin
     reference_reset();
     repeat (3) @(negedge clk);
@@ -1114,6 +1491,12 @@ module ctrl_tb;
     test_backpressure();
     test_reset_in_traffic();
     test_deadline_window();
+    test_held_transmit_queue_full();
+    test_held_transmit_admission();
+    test_held_release_admission();
+    test_held_command_stalls();
+    test_release_expired_busy();
+    test_release_expired_arriving();
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
