@@ -860,7 +860,9 @@ To end well within five minutes, the pipeline model leaves out the following.
   general operation issues only into an empty pipeline, so the stages between read and
   write hold nothing that another operation reads.
 * Inputs are latched only while the table pipeline is empty. An input that arrives during
-  an operation is taken at the next issue, as one arriving just after it would be.
+  an operation is taken at the next issue, as one arriving just after it would be. So no
+  command reaches the port while an admission is decided, a case in which the RTL issues
+  the admission again after the command.
 * The scheduler minimum is one registered stage instead of three, and deadlines do not
   move with the slot.
 * Every block and command has the same ndi, and every block the same expiry slot. Stale

@@ -10,7 +10,8 @@
 -- which a sweep read meets a write on the table port.
 -- inputs latch only while the table pipeline is empty. an input that arrives
 -- during an operation is taken at the next issue, exactly as one that
--- arrives after the operation.
+-- arrives after the operation. so no command reaches the port while an
+-- admission is decided, where the rtl issues the admission again after it.
 -- the scheduler minimum is one registered stage, not three, and deadlines do
 -- not move with the slot.
 -- every block and command carries the same ndi, so stale-ndi drops are left
@@ -411,7 +412,7 @@ begin
       act.events := 1;
     elsif e.ndi != s.ndi then
       act.events := 1;
-    elsif e.rel | e.exp then
+    elsif e.rel then
       -- already marked
     elsif busy(e) then
       act.write := true;
@@ -958,7 +959,8 @@ ruleset pop: boolean do
           undefine cmd_proc;
           undefine cmd_ndi;
           undefine cmd_deadline;
-        elsif ing_state = ING_ADM & adm_dirty then
+        elsif ing_state = ING_ADM & adm_dirty
+              & !(cmd_valid & !(cmd_kind != CMD_TICK & cmd_proc = ing_proc)) then
           n_s1.valid := true;
           n_s1.op := OP_ADMIT;
           n_s1.retry := false;

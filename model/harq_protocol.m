@@ -418,7 +418,7 @@ ruleset p: proc_t; n: boolean do
       -- empty-process event
     elsif table[p].ndi != n then
       -- stale-ndi event
-    elsif table[p].rel_pending | table[p].exp_pending then
+    elsif table[p].rel_pending then
       -- already marked
     elsif busy(table[p]) then
       table[p].rel_pending := true;

@@ -30,57 +30,37 @@ module cmd_port
   localparam logic [1:0] KIND_RELEASE = 2'd1;
   localparam logic [1:0] KIND_TICK = 2'd2;
 
-  // port register and skid register; cmd_ready is a register, so a command
-  // that arrives while the port register waits goes to the skid register.
-  // cmd_ready is also low while a descriptor waits for admission, because a
-  // transmit or release for its process must not be taken before the new block
-  // is known; a command already taken by then waits in the process table
+  // port register; cmd_ready is a register and stays low while a command is
+  // held, so the port holds at most one command. the table starts no
+  // admission and decides no eviction while a command is held, unless the
+  // command waits for that admission, so a held transmit or release is
+  // checked before its block can be evicted. cmd_ready is also low while a
+  // descriptor waits for admission, because a transmit or release for its
+  // process must not be taken before the new block is known
   logic main_valid;
   logic [63:12] main_data;
-  logic skid_valid;
-  logic [63:12] skid_data;
   logic ready_q;
   logic accept;
   logic consume;
   logic main_next;
-  logic skid_next;
 
   assign accept = cmd_valid & ready_q;
   assign cmd_ready = ready_q;
-
-  always_comb begin
-    main_next = main_valid;
-    skid_next = skid_valid;
-    if (!main_valid) begin
-      main_next = accept;
-    end else if (consume) begin
-      main_next = skid_valid | accept;
-      skid_next = 1'b0;
-    end else if (accept) begin
-      skid_next = 1'b1;
-    end
-  end
+  assign main_next = accept | (main_valid & ~consume);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
-      skid_valid <= 1'b0;
       ready_q <= 1'b0;
     end else begin
       main_valid <= main_next;
-      skid_valid <= skid_next;
-      ready_q <= core_ready & ~skid_next & ~admission_wait;
+      ready_q <= core_ready & ~main_next & ~admission_wait;
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((!main_valid && accept) || (main_valid && consume && !skid_valid)) begin
+    if (accept) begin
       main_data <= cmd_data[63:12];
-    end else if (main_valid && consume) begin
-      main_data <= skid_data;
-    end
-    if (main_valid && !consume && accept) begin
-      skid_data <= cmd_data[63:12];
     end
   end
 

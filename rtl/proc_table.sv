@@ -290,10 +290,15 @@ module proc_table
   logic grant_ok;
 
   // a transmit or release for the process of a waiting descriptor is checked
-  // against the new block, so it waits until the descriptor is admitted
+  // against the new block, so it waits until the descriptor is admitted. any
+  // other held command goes first: no admission issues past it, and an
+  // admission already issued does not evict, because the eviction could take
+  // the block that the command names
   logic cmd_waits;
+  logic cmd_held;
 
   assign cmd_waits = (op_kind != KIND_TICK) & adm_valid & (op_fields.process == adm_desc.process);
+  assign cmd_held = op_valid & ~cmd_waits;
   assign general_ok = init_done & pipe_idle & ~sweep_active & ~scan_active & s1_load;
   assign grant_ok = ~job_valid & (inflight != 4'(INFLIGHT_MAX));
 
@@ -319,7 +324,7 @@ module proc_table
           take_grant = 1'b1;
         end else if (op_valid & ((op_kind != KIND_TRANSMIT) | ~queue_full) & ~cmd_waits) begin
           take_cmd = 1'b1;
-        end else if (adm_valid & adm_dirty) begin
+        end else if (adm_valid & adm_dirty & ~cmd_held) begin
           take_admit = 1'b1;
         end
       end
@@ -643,6 +648,8 @@ module proc_table
             d_credit = s5_pages;
             d_idle_sub = s5_pages;
           end
+        end else if (cmd_held) begin
+          // retried once the command is taken
         end else if (cover_idle >= {1'b0, pay_need}) begin
           d_adm_evict = 1'b1;
           if (cur_flags.idle) begin
@@ -727,7 +734,7 @@ module proc_table
         end else if (~cur_flags.ndi_match) begin
           d_events = 2'd1;
           d_event_a = event_word(EV_STALE_NDI, s5_proc, {16'd0, cmd_opcode});
-        end else if (cur_flags.flagged) begin
+        end else if (cur.rel_pending) begin
           // already marked, nothing to do
         end else if (cur_flags.busy) begin
           d_write = 1'b1;

@@ -336,8 +336,7 @@ module bus_latency_tb;
 
   function automatic int find_command();
     for (int back = 1; back < HISTORY; back++)
-      if (command_pins[slot_of(snapshot - back)] === dut.u_ctrl.u_cmd.main_data
-          || command_pins[slot_of(snapshot - back)] === dut.u_ctrl.u_cmd.skid_data) return back;
+      if (command_pins[slot_of(snapshot - back)] === dut.u_ctrl.u_cmd.main_data) return back;
     return NOT_FOUND;
   endfunction
 
@@ -548,7 +547,7 @@ module bus_latency_tb;
     wait_drained(20000);
     repeat (100) @(posedge clk);
 
-    // block B arrives while A is read for two transmissions, and ticks fill the command skid
+    // block B arrives while A is read for two transmissions, and ticks wait in the command port
     command_queue.push_back(transmit_word(1, 1'b0, 0, 2, 0, 10, 4 * 16896, '0));
     command_queue.push_back(transmit_word(1, 1'b0, 3, 2, 0, 11, 2 * 16896, '0));
     for (int k = 0; k < 4; k++) command_queue.push_back(tick_word('0));

@@ -17,7 +17,7 @@ never act on one entry at once. ``page_alloc`` owns the link table and the free 
      - Function
    * - cmd_port
      - ``u_cmd``
-     - port register and skid register, opcode decode, bad-command event
+     - port register, opcode decode, bad-command event
    * - proc_table
      - ``u_table``
      - table clear, issue, six-stage pipeline, expiry sweep, eviction scan, control events
@@ -194,7 +194,8 @@ retires.
      - a transmit with room in the queue, a release or a slot tick, unless it is a
        transmit or release for the process of the waiting descriptor
    * - admit
-     - a descriptor waits and something has retired since its last failed attempt
+     - a descriptor waits, something has retired since its last failed attempt, and no
+       command waits in the port other than a transmit or release for its process
 
 .. list-table:: Decisions in s5
    :header-rows: 1
@@ -208,6 +209,10 @@ retires.
    * - admit
      - free pages plus the entry's own idle pages cover the block
      - entry ingesting, pages reserved, own idle block released
+   * - admit
+     - a command other than a transmit or release for the descriptor's process waits in
+       the port
+     - nothing, issued again once the command is taken
    * - admit
      - free and all idle pages cover the block
      - own idle block released, eviction scan started
@@ -236,7 +241,10 @@ retires.
      - empty or failed, or ndi differs
      - empty-process or stale-ndi event
    * - release
-     - busy
+     - rel_pending set
+     - nothing
+   * - release
+     - busy, exp_pending set or not
      - rel_pending set
    * - release
      - idle
@@ -313,10 +321,9 @@ The event port sends the core-reset event first after a reset, then takes one ev
 from the first of the control, ingest, segmenter and command sources that has one. A source
 waits while the 16-entry FIFO is full.
 
-The command port registers each command. cmd_ready is a register, so a command that arrives
-while the port register waits goes to a skid register, and cmd_ready falls while the skid
-is full and from the cycle after a descriptor starts to wait for admission until it is
-admitted. An unknown opcode leaves as a bad-command event without reaching the table.
+The command port holds one command in its port register. cmd_ready is a register that is
+low from the cycle after a command is accepted until the cycle after the table takes it,
+and from the cycle after a descriptor starts to wait for admission until it is admitted. An unknown opcode leaves as a bad-command event without reaching the table.
 
 Order rules
 -----------
@@ -334,7 +341,8 @@ Requests meet at four places.
      - One operation at a time, in the issue order above. A release or expiry of a busy
        process waits in the entry until its last transmit is done. A transmit or release
        for the process of a waiting descriptor is issued after the admission and checked
-       against the new block.
+       against the new block. Any other command in the port goes first: no admission
+       issues past it, and an admission decided while it waits does not evict.
    * - page
      - pop by the ingest port, append by the request engine, segmenter lookup
      - A page is popped only against a reservation and belongs to one block until it is
@@ -378,14 +386,14 @@ section of the specification. Both run with two threads.
      - Time (s)
      - Result
    * - harq_protocol
-     - 1,693,085
-     - 16,186,428
-     - 124
+     - 3,428,869
+     - 31,960,540
+     - 182
      - no error
    * - ctrl_pipeline
-     - 4,402,524
-     - 7,932,501
-     - 55
+     - 4,979,644
+     - 8,947,741
+     - 40
      - no error
 
 ``make model-seeded`` runs each model on a copy in which a release of a stored block takes

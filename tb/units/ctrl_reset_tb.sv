@@ -474,7 +474,7 @@ module ctrl_reset_tb;
     for (int i = 0; i < count; i++) begin
       transmit(p, 1'b0, i % 4, 3 + i, first_tag + i);
     end
-    // the first one waits in the job register, and two more can wait in the command port
+    // the first one waits in the job register, and one more can wait in the command port
     want = (count > 33 ? 33 : count) - 1;
     waited = 0;
     while ((int'(dut.u_sched.q_count) != want || !job_valid) && waited < 400) begin
@@ -681,7 +681,7 @@ module ctrl_reset_tb;
     admit(30, 1'b0, 3, 500, 1030, b);
     pop_pages(b, 1, 0);
     load_events(150, 17);
-    load_queue(20, 35, 4100);
+    load_queue(20, 34, 4100);
     assert_reset();
     repeat (2) @(negedge clk);
     report_stale_contents("in traffic");

@@ -654,9 +654,8 @@ module ctrl_tb;
       end
       begin
         repeat (600) @(negedge clk);
-        // one in the job register, 32 in the queue, one in the port register
-        // and one in the skid register
-        if (cmd_sent - accepted != 35) begin
+        // one in the job register, 32 in the queue and one in the port register
+        if (cmd_sent - accepted != 34) begin
           fail($sformatf("%0d transmits taken with the queue full", cmd_sent - accepted));
         end
         seg_enable = 1'b1;
@@ -1242,6 +1241,11 @@ module ctrl_tb;
         note_evictions();
         pop_pages(d, 79, 0);
         finish(d, END_OK);
+      end
+      begin
+        // the admission may wait until the held transmit is taken, which needs
+        // room in the queue, so the chain runs again while the descriptor waits
+        repeat (1500) @(negedge clk);
         seg_enable = 1'b1;
       end
     join
@@ -1303,11 +1307,11 @@ module ctrl_tb;
         admit(4, 1'b0, 79, s + 300, 1004, d);
       end
       begin
-        // twenty empty-process events fill the event port and stall the table,
+        // nineteen empty-process events fill the event port and stall the table,
         // so the command behind them waits in the port
         if (hold == HOLD_EVENTS) begin
           event_hold = 1'b1;
-          for (int i = 0; i < 20; i++) begin
+          for (int i = 0; i < 19; i++) begin
             transmit(5, 1'b0, 0, s, 500 + i);
           end
         end else if (hold == HOLD_TICK) begin
@@ -1341,7 +1345,7 @@ module ctrl_tb;
 
     want = {};
     if (hold == HOLD_EVENTS) begin
-      for (int i = 0; i < 20; i++) begin
+      for (int i = 0; i < 19; i++) begin
         want.push_back(event_word(EV_EMPTY_PROCESS, 8'd5, 20'(OP_TRANSMIT)));
       end
     end
