@@ -365,8 +365,9 @@ What each reset does alone:
        mid-packet; an output packet cut by the reset is not resumed, and the next packet
        starts a transmission (out_tuser bit 0). APB accesses during the reset and the clear
        end with PSLVERR. The APB bridge keeps its held read data and error flag, so an
-       access whose acknowledge was raised just before the reset ends with what the core
-       produced.
+       access whose acknowledge the APB side has seen before the reset ends with the data
+       and error that the core produced. One whose acknowledge the reset clears first ends
+       with PSLVERR and reads zero, although the core performed it.
    * - presetn alone
      - apb_pready and apb_pslverr stay low while presetn is low. An access in progress is
        abandoned: the APB side does not complete it; if the core had already taken its

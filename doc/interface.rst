@@ -94,7 +94,8 @@ Descriptor beat fields (other bits are ignored):
      - A, the payload size in bits, a multiple of 8, at least 24
    * - 29
      - crc16
-     - 1: the block carries CRC16, 0: CRC24A
+     - 1: the block carries CRC16, 0: CRC24A. The flag may differ from TS 38.212, section
+       7.2.1, as long as every code block of A + L has the same size
    * - 30
      - bg2
      - 1: base graph 2, 0: base graph 1
@@ -148,7 +149,8 @@ encode ends or pages are freed.
 
 CRC failure. A block whose CRC fails is dropped, its pages are returned, its process entry
 is left empty, and one CRC-fail event is sent. Transmits already queued for that block are
-dropped, each with one empty-process event. A malformed block is handled the same way.
+dropped, each with one empty-process event. It gets no expired event, even when it
+expired while arriving. A malformed block is handled the same way.
 
 Commands
 --------
@@ -201,21 +203,31 @@ A slot tick, opcode 3, advances the slot counter by one (modulo 1024) and starts
 expiry check. Any other opcode is dropped with one bad-command event. Reserved bits are
 ignored.
 
-A transmit is checked against the process entry when it is accepted:
+A transmit is checked against the process entry when it leaves the command port:
 
 * no stored or arriving block: dropped with an empty-process event;
+* a block whose release or expiry waits for its process to become idle: dropped with an
+  empty-process event;
 * ndi differs from the stored or arriving block's: dropped with a stale-ndi event;
 * otherwise it joins the pending queue.
 
-The queue holds 32 transmits. cmd_ready is low while a transmit or release cannot be taken
-(queue full, or the process-table pipeline busy), and from the cycle after a descriptor
-starts to wait for admission until it is admitted, because cmd_ready is a register and
-cannot depend on the command that is offered. A transmit or release that was taken before
-the wait began and names the process of the waiting descriptor waits in the port until
-that descriptor is admitted, and is then checked against the new block. A release with a matching ndi frees an
-idle block at once, and the block of a busy process when the process becomes idle; a
-release for an empty process or with another ndi is dropped with the matching event. No
-event is sent for a release that takes effect.
+The queue holds 32 transmits. The command port holds one command. cmd_ready is low from
+the cycle after a command is accepted until the cycle after it leaves the port, and from
+the cycle after a descriptor starts to wait for admission until it is admitted, because
+cmd_ready is a register and cannot depend on the command that is offered. A command
+leaves the port when the process table takes it. It waits there while the queue is full
+(a transmit), while the table is busy with another operation, an expiry check or an
+eviction, and while the event FIFO is full. A transmit or release is checked when it
+leaves the port. While one waits, no admission of another process starts, and an
+admission that has already started evicts nothing, so the command takes effect before any
+admission or eviction that follows its acceptance and its block is never evicted before
+it is checked. The descriptor's admission then waits for the command, with ingest_tready
+low. A transmit or release of the process of a waiting descriptor taken in the two cycles
+after the descriptor may be checked against either block; one still in the port when the
+wait begins waits until the descriptor is admitted and is then checked against the new
+block. A release with a matching ndi frees an idle block at once, and the block of a busy
+process when the process becomes idle; a release for an empty process or with another ndi
+is dropped with the matching event. No event is sent for a release that takes effect.
 
 Scheduling
 ----------
@@ -246,7 +258,8 @@ HARQ processes
 --------------
 
 A process is busy while its block is being ingested, while a transmit of it is pending, and
-while it is being encoded. Otherwise a process with a block is idle. A release, an expiry or
+while it is being encoded. A process stays busy until the transmit-done event of its last
+transmission is queued. Otherwise a process with a block is idle. A release, an expiry or
 a new block for a busy process takes effect when the process becomes idle. A new block for
 a busy process holds ingest (ingest_tready low on its descriptor) until then, so the MAC
 should send new data for a process only once its pending transmits have been granted.
@@ -283,12 +296,13 @@ edge at which the beat is taken, so an ECC_INJECT write that the core performs l
 applies to a later beat.
 
 Pages are taken from a free list. After a core reset the list holds pages 0 to 255 in
-that order. An admitted block takes the next P pages from the head of the list, in list
-order, and these form its chain: page floor(r / 8) of the block is the (floor(r / 8) + 1)th
-page taken. A block that is freed (released, expired, evicted, or dropped on a CRC failure
-or as malformed) returns its whole chain to the tail of the list, in chain order, so pages
-are reused in the order in which they were freed. A block that is dropped as oversize takes
-no pages.
+that order. An admitted block reserves P pages and takes each from the head of the list
+when it writes that page's first beat, so its chain is in list order: page floor(r / 8) of
+the block is the (floor(r / 8) + 1)th page taken. A block cut early takes only the pages it
+wrote, and the rest stay at the head. A block that is freed (released, expired, evicted,
+or dropped on a CRC failure or as malformed) returns its whole chain to the tail of the
+list, in chain order, so pages are reused in the order in which they were freed. A block
+that is dropped as oversize takes no pages.
 
 A transmission reads every row of its block exactly once, in row order, including a row
 that holds the end of one code block and the start of the next. Each read decodes all
@@ -338,10 +352,11 @@ Bits 31:28 hold the code, 27:20 the process, and 19:0 a detail.
      - 0
    * - 11
      - bad command
-     - opcode in bits 3:0
+     - opcode in bits 3:0, process 0
 
 The slot counter in the detail of an expired or evicted event is its value when the
-expiry check or the eviction takes place.
+expiry check or the eviction takes place. For an expiry that waited for its process, it is
+the value when the block is freed.
 
 Events are queued in a 16-entry FIFO. While it is full the units that raise events wait,
 so no event is lost; back-pressure on the event stream can therefore stall ingest and
@@ -410,7 +425,8 @@ without an error.
    * - 0x004
      - STATUS
      - RO
-     - bit 0 core ready, bits 9:1 free pages (0 to 256), bits 19:10 slot counter
+     - bit 0 core ready, bits 9:1 free pages (0 to 256), the pages that no block holds or
+       has reserved, bits 19:10 slot counter
    * - 0x008
      - ECC_CORRECTED
      - RO, write loads
@@ -482,8 +498,10 @@ drops beats until a descriptor beat, because the sender is not reset and can res
 mid-packet. An output packet cut by the reset is not resumed; the next packet starts a
 transmission (out_tuser bit 0). APB accesses during the reset and the clear end with
 PSLVERR. The ECC_INJECT and SCRATCH registers are cleared. The bridge's held read data and
-error flag keep their values through a core reset, so an access whose acknowledge was
-raised just before the reset still ends with the data and error that the core produced.
+error flag keep their values through a core reset, so an access whose acknowledge the APB
+side has seen before the reset ends with the data and error that the core produced. One
+whose acknowledge the reset clears first ends with PSLVERR and reads zero, although the
+core performed it.
 
 APB reset alone (presetn). apb_pready and apb_pslverr stay low while presetn is low. An
 access in progress is abandoned: the APB side does not complete it. If the core has
