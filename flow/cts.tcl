@@ -119,7 +119,9 @@ foreach driver [dict keys $feeds] {
 }
 
 # a gate or register far from its leaf buffer gets a repeater halfway along the L-shaped path that misses the
-# keep-out, since the router takes such a wire round the keep-out and its slew then exceeds the limit
+# keep-out, since the router takes such a wire round the keep-out and its slew then exceeds the limit. Every macro
+# gate gets one, near or far: an ICGx8DC clock pin is about 6 fF against 0.9 fF for the repeater, and in run f16
+# four gates without one took 25 of the 67 fF of a 179 um feed net and saw 69 ps of slew at TT
 set die [$block getDieArea]
 set keepout_cx [expr {[$die xMin] + $keepout_x * [$die dx]}]
 set keepout_cy [expr {[$die yMin] + $keepout_y * [$die dy]}]
@@ -130,6 +132,8 @@ proc crosses {box x0 y0 x1 y1} {
     lassign $box bx0 by0 bx1 by1
     return [expr {max($x0, $x1) > $bx0 && min($x0, $x1) < $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1}]
 }
+set gate_pins {}
+foreach entry $macro_gates { dict set gate_pins [[lindex $entry 0] findITerm CLK] 1 }
 set far_sinks {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
@@ -139,7 +143,7 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {$iterm eq $driver || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
         lassign [$iterm getAvgXY] found sx sy
-        if {abs($sx - $dx) + abs($sy - $dy) > $clock_sink_reach * $dbu} {
+        if {abs($sx - $dx) + abs($sy - $dy) > $clock_sink_reach * $dbu || [dict exists $gate_pins $iterm]} {
             lappend far_sinks [list $iterm $dx $dy $sx $sy]
         }
     }
