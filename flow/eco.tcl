@@ -10,6 +10,12 @@ set out $::env(OUT_DIR)
 set stage $::env(OUT_NAME)
 
 extract_for_timing $out/${stage}_before.spef
+# the port budgets take their reference register when the constraints are read, so they are read again on the
+# extracted wires; read at load, on the estimate, they took a register 12 ps earlier than sign-off's in run f17,
+# and two port paths that sign-off found 3 ps short looked 4 ps clear
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 report_checks -path_delay max -group_path_count 5 > $out/${stage}_setup_before.txt
 report_checks -path_delay min -group_path_count 5 > $out/${stage}_hold_before.txt
 set setup [worst_slack -max]

@@ -21,6 +21,9 @@ write_verilog $out/belay_harq.v
 write_abstract_lef -bloat_occupied_layers $out/belay_harq.lef
 
 extract_for_timing $out/belay_harq.spef
+# port budgets on the extracted wires, as in the ECO stage
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 write_sdc $out/belay_harq.sdc
 
 report_stage $out $timing_paths
