@@ -7,46 +7,43 @@ boundary: orientation, clocks, port budgets, resets, scan, the bump map and supp
 keep-out, the layers and the pin order. What is seen at the ports and registers is given in
 the interface specification, and the implementation plan in the specification.
 
-Every figure names the run that it comes from. These notes describe release 2.0, release
-1.4's design on a compact outline, signed off by run f15 and the release run r07
-(released commit c2ce85d). The
-function, RTL, ports, pin order along each edge, pin sides and layers, clocks, modes and
-every budget are 1.4's, but the SoC takes a new abstract, new pin places, a new bump-site
-map and new insertion delays, so 2.0 is not a drop-in for 1.4:
+Every figure names the run that it comes from. These notes describe release 2.0.1,
+signed off by run f18 and released by run r08. Release 2.0.1 is release 2.0 with two
+fixes in the control of the process table, laid out again on 2.0's outline with 2.0's
+pins, pin order, bump map and spare groups. The SoC takes the new abstract (the LEF, with
+the same pins, and the Liberty views), the new netlist, SPEF and GDS, and the new insertion
+delays (Clocks).
 
-.. list-table:: What changes for the SoC against release 1.4
+The command port now holds one command: cmd_ready falls in the cycle after every accepted
+command and rises again in the cycle after the process table takes it (interface
+specification, Commands). A release of a busy block whose expiry already waits now takes
+effect.
+
+.. list-table:: What changes for the SoC against release 2.0
    :header-rows: 1
    :widths: 22 39 39
 
    * - Item
-     - Release 1.4
      - Release 2.0
-   * - outline
-     - die 418.446 x 280.260 um (117,274 um2)
-     - die 375.462 x 250.020 um (93,873 um2)
-   * - keep-out
-     - x 170.301 to 206.301, y 122.130 to 158.130 um
-     - x 150.958 to 186.958, y 107.010 to 143.010 um
-   * - pin places
-     - ``doc/pin_places_1.4.csv``
-     - ``doc/pin_places.csv``: the same order along each edge and the same layers,
-       repacked on the shorter band edge (Pin order)
-   * - bump sites
-     - 50 VDD, 39 VSS
-     - 39 VDD, 34 VSS (Bump map and supply)
-   * - core_clk mean insertion, SS / FF
-     - 308.0 / 189.7 ps (f13)
-     - see Clocks (f15)
-   * - abstract, Liberty and GDS
-     - 1.4's views
-     - new views of 2.0 (``make gds views``)
-   * - spare groups
-     - 76
-     - 53 (Spare cells)
+     - Release 2.0.1
+   * - outline, pins, pin order, bump sites, spare groups
+     - die 375.462 x 250.020 um, ``doc/pin_places.csv``, 39 VDD and 34 VSS sites, 53
+       spare groups
+     - the same
+   * - mean insertion at SS / FF
+     - core_clk 306.3 / 187.6 ps, apb_clk 64.8 / 38.3 ps (f15)
+     - core_clk 295.3 / 182.4 ps, apb_clk 66.9 / 39.4 ps (f18)
+   * - abstract, Liberty, netlist, SPEF and GDS
+     - 2.0's views
+     - new views of 2.0.1 (``make gds views``), the LEF regenerated with the same pins
+   * - cmd_ready
+     - low while a second command waits in a skid register behind the port register
+     - low from the cycle after each accepted command until the cycle after the process
+       table takes it
 
-Release 1.4 stays buildable from its released commit 8904932 and stays the signed-off
-release at its own outline. Release 1.3 (run f09, 1.125 GHz) is rebuilt from 63df81b, 1.2
-(run e02) from 6a59566, 1.1 from a556118, and 1.0.1 from its own.
+Release 2.0 stays buildable from its released commit c2ce85d. Release 1.4 is rebuilt from
+8904932, 1.3 (run f09, 1.125 GHz) from 63df81b, 1.2 (run e02) from 6a59566, 1.1 from
+a556118, and 1.0.1 from its own.
 
 .. contents::
    :local:
@@ -61,16 +58,16 @@ Outline
    * - Item
      - Value
    * - Die
-     - 375.462 x 250.020 um (93,873 um2), origin at its lower-left corner (f15)
+     - 375.462 x 250.020 um (93,873 um2), origin at its lower-left corner (f18)
    * - Core
-     - 371.142 x 245.700 um, 2.16 um inside each die edge (f15)
+     - 371.142 x 245.700 um, 2.16 um inside each die edge (f18)
    * - Macros
      - 20 SRAM macros; twelve page-store banks stand against the north edge
    * - Pins
      - west, south and east edges only; none on the north edge
    * - Keep-out
      - 36 x 36 um for the process and temperature monitor, x 150.958 to 186.958 um,
-       y 107.010 to 143.010 um (f15)
+       y 107.010 to 143.010 um (f18)
 
 Orientation
 -----------
@@ -83,7 +80,7 @@ ingest, commands and events; the east edge faces the interleaver and carries the
 stream; the south edge faces the south of the SoC and carries APB, scan, clk and rst_n.
 The bump map (below) is drawn on the die from its origin, with sites at 12.5 um (VDD) and
 37.5 um (VSS) from the lower-left corner of each 50 um square, and the power grid is
-designed to these sites. The abstract LEF of f15 states no SYMMETRY, so a placer that reads it keeps the instance at R0.
+designed to these sites. The abstract LEF of f18 states no SYMMETRY, so a placer that reads it keeps the instance at R0.
 
 .. list-table::
    :header-rows: 1
@@ -141,8 +138,8 @@ Clocks
 
 Both clock pins sit at the south edge (pin order below). Each clock has its own tree inside
 the block, rooted at its pin. Each macro clock pin is driven by its own clock gate beside
-it (ICGx8DC), which the register tree feeds, and which passes an edge only in a cycle in
-which the macro port is accessed. The block's
+it (ICGx8DC), which the register tree feeds through a repeater (BUFx8), and which passes
+an edge only in a cycle in which the macro port is accessed. The block's
 constraints carry 27 ps of setup and 8 ps of hold uncertainty on each clock and 5% on-chip
 variation, and every input, clocks included, is timed as driven by a BUFx2_ASAP7_75t_R.
 
@@ -152,7 +149,7 @@ balance the clock of its boundary registers to that mean, taking the block's clo
 sink with the mean insertion delay below. The skew across an interface's port registers is
 the spread that the block's own paths see around it.
 
-.. list-table:: Insertion delay and skew at the port registers, run f15 (``make clock-report``)
+.. list-table:: Insertion delay and skew at the port registers, run f18 (``make clock-report``)
    :header-rows: 1
    :widths: 16 10 10 20 9 20 9
 
@@ -166,55 +163,55 @@ the spread that the block's own paths see around it.
    * - ingest
      - core_clk
      - 149
-     - 298.6 / 304.0 / 306.5
-     - 7.9
-     - 184.8 / 190.8 / 192.9
-     - 8.0
+     - 290.4 / 294.4 / 297.2
+     - 6.8
+     - 177.5 / 184.1 / 186.3
+     - 8.8
    * - commands
      - core_clk
-     - 108
-     - 298.1 / 299.9 / 306.3
-     - 8.2
-     - 183.5 / 185.8 / 187.9
-     - 4.5
+     - 55
+     - 289.8 / 291.8 / 292.6
+     - 2.9
+     - 177.5 / 183.0 / 185.2
+     - 7.7
    * - events
      - core_clk
      - 43
-     - 304.3 / 307.3 / 308.7
-     - 4.4
-     - 187.9 / 192.4 / 193.6
-     - 5.6
+     - 276.4 / 287.8 / 292.9
+     - 16.5
+     - 175.3 / 182.8 / 187.0
+     - 11.7
    * - output stream
      - core_clk
      - 178
-     - 297.0 / 306.5 / 310.4
-     - 13.4
-     - 182.5 / 185.8 / 188.5
-     - 6.0
+     - 284.5 / 296.7 / 306.6
+     - 22.1
+     - 176.9 / 182.5 / 185.0
+     - 8.1
    * - APB
      - apb_clk
      - 81
-     - 64.2 / 64.8 / 65.3
+     - 66.3 / 67.0 / 67.4
      - 1.1
-     - 37.5 / 38.3 / 38.8
-     - 1.3
+     - 38.7 / 39.4 / 40.0
+     - 1.2
    * - all sinks (budget reference)
      - core_clk
-     - 16,605
-     - 278.1 / 306.3 / 357.1
-     - 78.9
-     - 174.9 / 187.6 / 216.4
-     - 41.4
+     - 16,552
+     - 276.1 / 295.3 / 344.5
+     - 68.3
+     - 172.6 / 182.4 / 208.2
+     - 35.6
    * - all sinks (budget reference)
      - apb_clk
      - 92
-     - 64.2 / 64.8 / 65.3
+     - 66.3 / 66.9 / 67.4
      - 1.1
-     - 37.5 / 38.3 / 38.8
-     - 1.3
+     - 38.7 / 39.4 / 40.0
+     - 1.2
 
 The figures are the arrival of the rising edge at each register's clock pin, measured from
-the edge at the block's clock pin, on the final database of f15 and its SPEF, one timing
+the edge at the block's clock pin, on the final database of f18 and its SPEF, one timing
 session a corner (SS: 0.63 V, 100 C; FF: 0.77 V, 0 C). Each is taken midway between the
 early and the late arrival, as the constraints' ``at_mean_arrival`` takes it, so the 5%
 derates cancel. A port register is a flip-flop whose D input an input of the interface
@@ -223,27 +220,28 @@ minus the least across them. The rows "all sinks" are every register and SRAM cl
 the clock as ``at_mean_arrival`` counts them: their mean is the point from which the port
 budgets count.
 
-* The SoC balances its boundary registers on core_clk to 306.3 ps (SS) and 187.6 ps (FF)
-  after the edge at clk, and those on apb_clk to 64.8 ps and 38.3 ps after the edge at
-  pclk, taking each clock pin as a sink of that insertion delay. These are 2.0's own
-  means, which the Liberty views carry. 1.4's were 308.0 / 189.7 ps and 69.6 / 40.6 ps
-  (f13); 2.0 is not held to them, and the clock trim stage keeps the tree as built
-  (specification, Release 2.0).
+* The SoC balances its boundary registers on core_clk to 295.3 ps (SS) and 182.4 ps (FF)
+  after the edge at clk, and those on apb_clk to 66.9 ps and 39.4 ps after the edge at
+  pclk, taking each clock pin as a sink of that insertion delay. These are 2.0.1's own
+  means, which the Liberty views carry. Release 2.0's were 306.3 / 187.6 ps and
+  64.8 / 38.3 ps (f15); 2.0.1 is not held to them, and the clock trim stage keeps the tree
+  as built (specification, Release 2.0).
 * The sign-off clocks check reads the port-register skew at SS against a limit of 40.0 ps
-  (5% of the period); in the clock report the widest interface is the output stream, 13.4
-  ps at SS.
-* The 26 macro clock pins arrive between 6.9 ps before and 51.1 ps after the registers'
-  mean at SS (7.0 ps before to 29.0 ps after at FF), with 32.6 to 37.5 ps of slew at SS.
-  Register files 1, 3 and 4 are the latest. They lie inside the block and count in the
-  mean above.
+  (5% of the period). In the clock report the widest interface is the output stream, at
+  22.1 ps at SS.
+* The 26 macro clock pins arrive between 22.9 and 49.3 ps after the registers' mean at SS
+  (12.9 to 26.1 ps after at FF), with 32.4 to 38.2 ps of slew at SS. Register files 1
+  and 2 are the latest at SS, and register file 3 at FF. They lie inside the block and
+  count in the mean above.
 * The core clock's sinks include the 208 spare flops of the grid groups, and apb_clk's the
   four of the APB group.
 
-Run f15 (release 2.0) reads +10.4 ps of setup slack at 800 ps (func, SS) and
-+10.0 ps of hold slack (FF, both modes), extracted, in both modes at SS, TT and FF.
-Release 1.4 (f13) had +17.2 and +3.0 ps. In the flow's timing of f15's final database no
-clock gate's enable is within 20 ps of failing setup at SS or hold at FF
-(``make path-classes``, run record of c01).
+Run f18 (release 2.0.1) reads +5.0 ps of setup slack at 800 ps (func, SS) and +9.5 ps of
+hold slack (FF, shift; +9.6 ps in func), extracted, in both modes at SS, TT and FF.
+Release 2.0 (f15) had +10.4 and +10.0 ps. The closest setup paths start at the stream and
+command inputs (cmd_valid, event_tready, ingest_tvalid) and end at their port registers.
+In the flow's timing of f18's final database no clock gate's enable is within 20 ps of
+failing setup at SS or hold at FF (``make path-classes``, run record of f18).
 
 Port budgets
 ------------
@@ -408,28 +406,28 @@ flop has only an inverted output, and each stage takes the last one's QN, so a c
 length inverts: the bit shifted in comes out inverted after as many shift clocks as the
 chain has flops.
 
-.. list-table:: Chains of run f15 (placement log), spare flops included
+.. list-table:: Chains of run f18 (placement log), spare flops included
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops each
      - Inverts
-   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
+   * - 0, 7
      - clk
-     - 1,105
+     - 1,101
      - yes
-   * - 2, 4, 7, 9, 12, 14
+   * - 1 to 6, 8 to 14
      - clk
-     - 1,106
+     - 1,102
      - no
    * - 15
      - pclk
      - 86
      - no
 
-On 1.4's outline the clk chains held 1,111 and 1,112 flops, because 1.4 carries 92 more
-spare flops.
+In release 2.0 (f15) the clk chains held 1,105 and 1,106 flops. Release 2.0.1 has 53 fewer
+flops on clk, because the command port no longer has a skid register.
 
 The chains shift in mode ``shift`` (``constraints/shift.sdc``): scan_en and scan_mode
 high, rst_n and presetn held high, clk and pclk each at 10 ns (100 MHz). Every scan and
@@ -448,16 +446,15 @@ change, and from release 1.3 the stitching itself puts a function flop at every 
 head. 2.0's views agree with the block's own timing within 0.5 ps on every arc checked, at
 SS and FF in both modes (run c01, whose layout f15 rebuilt). The views give no hold arc for the scan inputs, so
 hold at scan_in is to be timed from the shift SDC view or by flat timing. A new layout
-orders its chains anew, so a tester's chain description must be taken from release 2.0's
-netlist. In shift mode scan_mode forces every clock gate on, so every flop and macro is
-clocked in every cycle.
+orders its chains anew, so a tester's chain description must be taken from release
+2.0.1's netlist. In shift mode scan_mode forces every clock gate on, so every flop and
+macro is clocked in every cycle.
 
-What changed in the views from 1.4 to 2.0: the same ports, pins, pin shapes and arcs,
-with new values and a new outline, pin places and keep-out in the abstract. The clock trim
-kept the tree as built, and the mean insertion delays above moved by 1.7 to 4.8 ps from
-1.4's, which 2.0 no longer holds. The clock gates inside the block are not visible in the
-views; a view's timing is that of the functional mode, with the gates' enables timed
-inside the block.
+Against 2.0, the views of 2.0.1 have the same ports, pins, pin shapes, outline and
+keep-out, with new values. The clock trim kept the tree as built, and the mean insertion
+delays above moved by 1.1 to 11.0 ps from 2.0's (f15), which 2.0.1 does not hold. The clock
+gates inside the block are not visible in the views; a view's timing is that of the
+functional mode, with the gates' enables timed inside the block.
 
 Spare cells
 -----------
@@ -468,7 +465,7 @@ NOR2x1, two each of AOI22x1, OAI22x1 and BUFx4, one XOR2x1, one XNOR2x1, four SD
 and a TIELOx1 and a TIEHIx1 that tie every spare input. Gate outputs are open. On 2.0's
 outline 52 groups stand on a 29.7 um grid over the core, so that every cell of the
 function is within 30 um of one, and their flops are on clk. One more group, beside the
-APB pins, has its flops on pclk. The 53 groups hold 1,378 cells and 188.5 um2 (run f15),
+APB pins, has its flops on pclk. The 53 groups hold 1,378 cells and 188.5 um2 (run f18),
 against 76 groups and 1,976 cells on 1.4's outline. Every spare flop is on a scan chain of
 its own clock, and its D is tied low, so it holds 0 in functional mode.
 
@@ -479,9 +476,10 @@ metal-only change of the block keeps its ports, pins, pin order, outline and bas
 (metal-only change procedure), so the SoC's floorplan and bump map stay valid through
 it, and only the block's routing layers and views are delivered again.
 
-Release 1.2 was such a change, with 26 spares (run record of e01). Releases 1.3, 1.4 and
-2.0 are new layouts: all their spares are free, and every spare flop is on an ungated
-clock. The metal-only change procedure lists 2.0's groups.
+Release 1.2 was such a change, with 26 spares (run record of e01). Releases 1.3, 1.4, 2.0
+and 2.0.1 are new layouts: all their spares are free, and every spare flop is on an ungated
+clock. The metal-only change procedure lists the groups, which are the same in 2.0 and
+2.0.1.
 
 Bump map and supply
 -------------------
@@ -496,7 +494,7 @@ VDD and one VSS site:
 * a site is kept when its centre lies on the die and its pad, grown by 2 um of spacing,
   stays clear of the keep-out.
 
-On the die of f15 (375.462 x 250.020 um) and its keep-out (x 150.958 to 186.958 um,
+On the die of f18 (375.462 x 250.020 um) and its keep-out (x 150.958 to 186.958 um,
 y 107.010 to 143.010 um) this gives:
 
 .. list-table::
@@ -542,27 +540,27 @@ Supply:
      - one pin, M9 straps over the die
      - 34
 
-At the workload, SS, the block draws 98.7 mW at 1.25 GHz (f15, release 2.0; 99.1 mW in
-1.4, 95.2 mW in 1.3 at 1.125 GHz), about 157 mA on each rail at 0.63 V, or on average
-4.0 mA a VDD site and 4.6 mA a VSS site of this map (3.1 and 4.0 mA on 1.4's). Of the
-98.7 mW, 60 mW are the fixed figures that the power settings give the macros whatever
+At the workload, SS, the block draws 99.1 mW at 1.25 GHz (f18, release 2.0.1; 98.7 mW in
+2.0, 99.1 mW in 1.4, 95.2 mW in 1.3 at 1.125 GHz), about 157 mA on each rail at 0.63 V, or
+on average 4.0 mA a VDD site and 4.6 mA a VSS site of this map (3.1 and 4.0 mA on 1.4's).
+Of the 99.1 mW, 60 mW are the fixed figures that the power settings give the macros whatever
 their activity (4 mW a bank, 1.5 mW each other macro).
 
 The static drop is held to 3% of each rail at SS (18.9 mV). Because the bumps land on the
 block's own M9 straps, with no SoC grid between, the block's measured drop is the whole
-on-die drop, and the SoC's budget ends at the bump. In f15 the drop is 0.72% on VDD
-(4.57 mV) and 1.09% on VSS (6.89 mV), worst at the supply pins of the code-block register
-files on the south edge (u_cbbuf.g_slice[1] and g_slice[2]). Over the bank tops, north of
-the last VDD row, it is 0.97 mV on VDD and 0.88 mV on VSS (run record of f15). In 1.4 (f13)
-it was 0.74% and 1.09%, and in 1.2 (e02), with every macro clocked in every cycle, 1.66%
-and 2.49%.
+on-die drop, and the SoC's budget ends at the bump. In f18 the drop is 0.73% on VDD (4.58
+mV) and 1.09% on VSS (6.88 mV), worst at the supply pins of the code-block register files
+on the south edge (u_cbbuf.g_slice[1] and g_slice[2]). Over the bank tops, north of the
+last VDD row, it is 1.01 mV on VDD and 0.86 mV on VSS (run record of f18). In 2.0 (f15) it
+was 0.72% and 1.09%, in 1.4 (f13) 0.74% and 1.09%, and in 1.2 (e02), with every macro
+clocked in every cycle, 1.66% and 2.49%.
 
 Keep-out
 --------
 
 The keep-out of the process and temperature monitor is 36 x 36 um, centred at 45% of the
 die's width and half its height: x 150.958 to 186.958 um and y 107.010 to 143.010 um in
-f15. Inside the block it is blocked for placement and for routing on every layer from M1 to
+f18. Inside the block it is blocked for placement and for routing on every layer from M1 to
 M9, the M8 and M9 straps stop around it, no bump pad comes within 2 um of it, and the two
 banks beside it face it across gaps of 23.148 um (west) and 8.034 um (east). A mirrored instance would move it
 (Orientation).
@@ -599,15 +597,16 @@ Pin order
 
 ``doc/pin_order.csv`` lists every signal pin with its direction, edge, layer and position,
 sorted by edge and by position along it (``make pin-order-doc`` writes it from the routed
-DEF, here f15's). Release 2.0 keeps 1.4's order along each edge and each pin's edge,
+DEF, here f18's). Release 2.0.1 keeps 1.4's order along each edge and each pin's edge,
 layer and direction, which ``doc/pin_order_1.4.csv`` records and ``make pin-order-kept``
 compares. The floorplan creates every pin from ``doc/pin_places.csv``, which
 ``scripts/repack_pins.py`` writes from 1.4's table (``doc/pin_places_1.4.csv``): each
-interface moves as a whole, in steps of the pin pitch, onto the band's part of its edge,
-and ``make pin-places`` finds f15's routed pins and die equal to the table. Positions run
-from the die's lower-left corner: y on the west and east edges, x on the south edge.
+interface moves as a whole, in steps of the pin pitch, onto the band's part of its edge.
+``make pin-places`` compares the routed pins and die with the table, and the routed pins of
+f18 have the positions of ``doc/pin_order.csv``. Positions run from the die's
+lower-left corner: y on the west and east edges, x on the south edge.
 
-.. list-table:: Pins by interface, run f15 (``doc/pin_places.csv``)
+.. list-table:: Pins by interface, run f18 (``doc/pin_places.csv``)
    :header-rows: 1
    :widths: 16 16 9 14 22 23
 

@@ -91,8 +91,8 @@ Spare groups of release 2.0
 Release 2.0 keeps the group contents, the 29.7 um grid and the 30 um rule on a smaller
 core, so it carries 53 groups (1,378 cells, 212 of them flops) against 76 on the core of
 1.1 to 1.4. A change on 2.0 starts from 2.0's routed database, and the spare stage's table
-(build/spares/spares.tsv) gives each group's grid point and centre. The groups of run f15
-are these:
+(build/spares/spares.tsv) gives each group's grid point and centre. Release 2.0.1 has the
+same groups as 2.0 (run f15). The groups of run f18 are these:
 
 .. list-table::
    :header-rows: 1

@@ -373,53 +373,54 @@ Stage budgets at SS
 The period is 800 ps (888.8 ps up to release 1.3), and 27 ps of it is uncertainty, so
 773 ps are left to each stage at SS with the derates inside its path. Each bus stage is one
 register to register path, so its wire is the design's largest single delay. The distance
-is that between the stage's registers on 2.0's layout (run f15, station places in the bus
-plan), and the slack is the worst of each stage at SS in ``func`` (``make stage-slack``) on
-2.0's layout and on 1.4's (run f12).
+is that between the centres of the stage's register groups, or from the centre of a bank's
+pins, on 2.0.1's layout (run f18, station places in the bus plan), and the slack is the worst of each stage at SS in ``func`` (``make stage-slack``) on
+2.0.1's layout and on 1.4's (run f12).
 
 .. list-table::
    :header-rows: 1
    :widths: 22 18 30 15 15
 
    * - Stage
-     - Longest distance, 2.0 (um)
+     - Distance, 2.0.1 (um)
      - Content of the cycle
-     - Slack at SS, 2.0 (ps)
+     - Slack at SS, 2.0.1 (ps)
      - Slack at SS, 1.4 (ps)
    * - port register to ingest head
-     - 30
+     - 20
      - tkeep mask, SEC-DED encode of four lanes
-     - +79.2
+     - +87.0
      - +68.3
    * - ingest head to mouth
      - 290 (mouth 5's write registers)
      - M6 in the band, repeated
-     - +41.7
+     - +45.8
      - +33.8
    * - segmenter to mouth, read address
      - 150
      - M6/M7, repeated
-     - +170.2
+     - +145.4
      - +68.1
    * - mouth to bank
-     - 20 to 50 (mouth 2 serves banks 4 and 5 from the corridor)
+     - 35 to 180 (mouth 4's bank-side registers stand about 120 um west of banks 8 and 9)
      - skid select, macro setup (50 ps, with the 10% derate)
-     - +44.7
+     - +45.7
      - +87.0
    * - bank to capture
-     - 190 (bank 11's read pins to mouth 5's capture registers in the corridor)
+     - 200 (bank 11's read pins to mouth 5's capture registers in the corridor)
      - macro clock to output 218 ps, 240 ps derated, M5/M6 over the bank tops
-     - +398.8
+     - +360.9
      - +389.6
    * - capture to decode register
      - 20
      - SEC-DED syndrome and correction of two lanes
-     - +29.5
+     - +19.2
      - +35.5
    * - decode register to segmenter
-     - 55 (both in the corridor)
+     - 75 to the row registers, both in the corridor, and 180 to the tag registers in the
+       west band (the worst path)
      - M6, repeated
-     - +142.5
+     - +117.9
      - +127.1
 
 The capture and decode registers and the segmenter's row registers stand in the corridor
