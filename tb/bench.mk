@@ -54,7 +54,7 @@ rate_match_reset_stall rate_match_tb seed1 +seed=1 +ready_stall=300 +reset_at=30
 endef
 export UNIT_RUNS
 
-.PHONY: test-units macro-gates-selftest ctrl-reset-selftest sched-selftest stream-ready-selftest bus-latency bus-latency-selftest bench bench-build bench-deposit \
+.PHONY: test-units macro-gates-selftest ctrl-reset-selftest sched-selftest pages-selftest stream-ready-selftest bus-latency bus-latency-selftest bench bench-build bench-deposit \
     reset-gate-selftest
 
 # a log passes when the run exited 0, printed no fail line and its last verdict line is the pass line
@@ -183,6 +183,35 @@ sched-selftest: $(SCHED_SELFTEST_DIR)/sources.f $(SCHED_SELFTEST_DIR)/sched.sv \
 	    grep -q '^UNIT FAIL$$' $$log; then :; \
 	else echo "sched-selftest: the run did not fail on a broadcast lost at a grant: $$(tail -1 $$log)"; wrong=$$((wrong + 1)); fi; \
 	test $$wrong -eq 0 && echo "sched-selftest: rejected as it should be"
+
+# the control bench must reject a free list that offers the stale head_next after a release appended in the
+# cycle of a pop. the copy of rtl/page_alloc.sv sets head_next_ok in every append that leaves a page on the
+# list, as 'count_popped == 9'd1' stuck at 1 does for head_next_ok alone, and leaves head and head_next as they are
+PAGES_SELFTEST_DIR = $(UNIT_DIR)/pages_selftest
+
+$(PAGES_SELFTEST_DIR)/page_alloc.sv: rtl/page_alloc.sv
+	@mkdir -p $(@D)
+	sed -e '/^        end else if (count_popped == 9'\''d1) begin$$/,/^        end$$/{' \
+	    -e 's/^          head_next_ok <= 1'\''b0;$$/          head_next_ok <= 1'\''b1;/' \
+	    -e 's/^        end$$/        end else begin\n          head_next_ok <= 1'\''b1;\n        end/' -e '}' $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" -eq 3 || { echo "pages-selftest: the head_next_ok branch was not found"; rm -f $@; exit 1; }
+
+$(PAGES_SELFTEST_DIR)/sources.f: tb/units/ctrl_tb.f FORCE
+	@mkdir -p $(@D)
+	@sed -e 's|^rtl/page_alloc\.sv$$|$(PAGES_SELFTEST_DIR)/page_alloc.sv|' $< > $@
+	@grep -q -x '$(PAGES_SELFTEST_DIR)/page_alloc.sv' $@ || { echo "pages-selftest: rtl/page_alloc.sv is not in the file list"; rm -f $@; exit 1; }
+
+pages-selftest: $(PAGES_SELFTEST_DIR)/sources.f $(PAGES_SELFTEST_DIR)/page_alloc.sv
+	@log=$(PAGES_SELFTEST_DIR)/run.log; \
+	rm -f $$log; \
+	if CHECK_TOP=ctrl_tb CHECK_SOURCES=$< CHECK_DIR=$(PAGES_SELFTEST_DIR) \
+	    timeout $(BENCH_TIMEOUT_S) $(CHECK_SIM_RTL) > $$log 2>&1 && $(call bench_judge,$$log,UNIT PASS,UNIT FAIL); then \
+	    echo "pages-selftest: a page offered twice after an append in the cycle of a pop was accepted"; exit 1; \
+	else sed -n -e '/^release appended in the cycle of an ingest pop$$/,/^append at pop, /p' $$log | \
+	    grep -m1 -E 'page [0-9]+ popped while block [0-9]+ holds it' && \
+	    grep -q -E '^append at pop, .* pops after it$$' $$log && grep -q '^UNIT FAIL' $$log && \
+	    echo "pages-selftest: rejected as it should be" || \
+	    { echo "pages-selftest: the run did not fail on a page popped twice: $$(tail -1 $$log)"; exit 1; }; fi
 
 # both stream benches must reject a unit that takes its tready a cycle late, made by the define
 # STREAM_READY_LATE, with a duplicated or lost beat

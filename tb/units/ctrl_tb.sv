@@ -798,6 +798,72 @@ module ctrl_tb;
     jobs = {};
   endtask
 
+  // pops and appends at the free list
+  bit append_watch = 1'b0;
+  int append_hits;
+  int append_left;
+  int append_pops;
+
+  always @(negedge clk) begin
+    #0.2;
+    if (append_watch && dut.u_pages.pop) begin
+      if (append_hits > 0) begin
+        append_pops++;
+      end
+      if (dut.u_pages.engine_append && dut.u_pages.count_popped >= 9'd2) begin
+        append_hits++;
+        append_left = int'(dut.u_pages.count_popped);
+        append_pops = 0;
+      end
+    end
+  end
+
+  // an append in the cycle of a pop moves the head to head_next, which is
+  // stale until the link table's refresh lands, so the pops right after it must
+  // wait. a lookup release appends in a pop cycle only when its read falls two
+  // cycles before the first pop of a stream, hence the sweep of the delay
+  task automatic test_append_at_pop();
+    int a;
+    int b;
+    int reached;
+    $display("release appended in the cycle of an ingest pop");
+    for (int pages = 1; pages <= 3; pages += 2) begin
+      reached = 0;
+      for (int delay = 0; delay < 16; delay++) begin
+        store(150, 1'b0, pages, 100, a);
+        admit(151, 1'b0, 12, 100, 1151, b);
+        append_hits = 0;
+        append_pops = 0;
+        append_watch = 1'b1;
+        fork
+          begin
+            free_block(150, 1'b0);
+            kill_block(150);
+          end
+          begin
+            repeat (delay) @(negedge clk);
+            pop_pages(b, 12, 0);
+          end
+        join
+        append_watch = 1'b0;
+        if (append_hits > 0 && append_pops >= 2) begin
+          $display("append at pop, %0d-page chain, delay %0d: appended with %0d pages left, %0d pops after it",
+                   pages, delay, append_left, append_pops);
+          reached++;
+        end
+        finish(b, END_OK);
+        free_block(151, 1'b0);
+        kill_block(151);
+        wait_free(256);
+      end
+      if (reached == 0) begin
+        fail($sformatf("append at pop, %0d-page chain: no delay appended the release in the cycle of a pop", pages));
+      end
+    end
+    expect_quiet(50);
+    jobs = {};
+  endtask
+
   task automatic test_command_waits();
     int a;
     int b;
@@ -1491,6 +1557,7 @@ module ctrl_tb;
     test_deadline_order();
     test_crc_fail();
     test_empty_list();
+    test_append_at_pop();
     test_command_waits();
     test_backpressure();
     test_reset_in_traffic();
