@@ -1,6 +1,69 @@
 Belay-HARQ release notes
 ========================
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 mends two faults of the process-table control in release 2.0 and is laid
+out again on 2.0's outline, with 2.0's pins, pin order, bump map, spare groups, clocks and
+targets. The function is otherwise 2.0's (CAPABILITY version 2). The SoC takes the new
+views and insertion delays (integration notes); the pins and the abstract's outline do not
+change.
+
+Release 2.0.1 is signed off at 93,873 um2 and 800 ps by run f18, ``make signoff`` from a
+clean clone of 95a154b: SIGNOFF PASS with 29 checks, the period, power and die-area goals
+and all 12 project checks. Release 2.0 stays buildable from c2ce85d.
+
+What changes at the ports:
+
+* The command port holds one command. cmd_ready is low from the cycle after a command is
+  accepted until the cycle after the process table takes it, as well as while a descriptor
+  waits for admission. 2.0 also took a second command into a skid register.
+* While a transmit or release waits in the command port, no admission of another process
+  starts and an admission already started evicts nothing, so the command is checked before
+  its block can be evicted, and the descriptor waits with ingest_tready low. In 2.0 an
+  admission behind a transmit held by a full queue, or one issued as a transmit entered the
+  port, could evict that transmit's block, and the transmit then ended with an
+  empty-process event.
+* A release of a busy block whose expiry already waits takes effect, so the block is freed
+  once and no expired event is sent. 2.0 dropped such a release and sent the expired event.
+
+The interface specification's Commands section states the port's rules, and the control
+unit's manual its issue and decision tables. The control bench has cases for both faults,
+and both Murphi models carry the new rules.
+
+What changes in the layout:
+
+* Every macro clock gate joins its feed through a BUFx8 repeater, so no gate's 6 fF clock
+  pin loads a long feed net.
+* The ECO and final stages read the constraints again after extraction, so the port
+  budgets take the reference register that sign-off takes.
+* Release 1.2's metal-only change stages and patches are kept in ``eco/``, outside the
+  build and CI; they run at 6a59566.
+
+=================================================  ==================================
+Die                                                375.462 x 250.020 um, 93,873 um2 (f18, as 2.0)
+Core clock period                                  800 ps, 1.25 GHz (f18)
+Power at the workload, SS                          99.1 mW, of which 60 mW fixed macro figures (f18; 2.0: 98.7 mW)
+Setup slack, SS, func and shift                    +5.0 ps, +587.1 ps (f18; 2.0: +10.4 ps)
+Hold slack, FF, func and shift                     +9.6 ps, +9.5 ps (f18; 2.0: +10.0 ps)
+core_clk mean insertion, SS and FF                 295.3 ps, 182.4 ps (f18; 2.0: 306.3, 187.6)
+apb_clk mean insertion, SS and FF                  66.9 ps, 39.4 ps (f18; 2.0: 64.8, 38.3)
+Port skew at SS                                    14.9 ps against 40.0 ps (f18)
+Static drop, VDD and VSS                           VDD 0.73%, VSS 1.09% (f18; 2.0: 0.72%, 1.09%)
+SLVT share                                         6.42% (f18; 2.0: 8.45%)
+Cells after synthesis, in the final layout         76,985; 95,839 standard cells (f18)
+Encode rate, bench cycles                          246 cycles a code block, ratio 0.683 (f18)
+Coverage, mutants                                  99.6% of lines, 98.6% of branches; 28 of 30, 15 of 20 (f18)
+=================================================  ==================================
+
+What 2.0.1 leaves open: setup slack at SS is +5.0 ps, half of 2.0's, with the stream and
+command inputs into their port registers closest; the stages before the ECO read the port
+budgets on estimated wires; the VSS drop in the corridor south of the keep-out is 1.01%;
+the macro clock pins arrive 22.9 to 49.3 ps after the registers' mean; and 2.0's open items
+on the read stations in the corridor, the channels, SLVT flops (SG-3), the clock gates'
+input slew and the benches' weaknesses.
+
 Release 2.0
 -----------
 

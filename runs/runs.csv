@@ -46,3 +46,10 @@ b03,8904932 (clean clone; 1.4 rebuilt beside the lock on a new machine),SIGNOFF 
 c01,c8af4f2 (2.0 outline; build folder of main),final and views (flow's timing; every project check run),77064 synthesized (final: 92849 standard cells with 1378 spares),die 93873,0.3 (flow),0.0,9.3 (flow),244 edges over adjusted capacity with free tracks,0 (router),2026-12-24-c01-compact-outline.rst
 f15,c8af4f2 (clean clone; 2.0),SIGNOFF PASS (make signoff --record; 29 passed; die-area goal 93873 of 94000; 12 of 12 project checks),77064 synthesized (final: 92849 standard cells with 1378 spares),13835 cells + macros,10.4,0.0,10.0,as c01,0 (deck and router),2026-12-24-f15-r07-release-2.0.rst
 r07,7c5cfa6 (release run of 2.0 in f15's clone and build folder),SIGNOFF PASS (signoff run --release; 30 passed; lock compared; record 18 of 18),as f15,as f15,10.4,0.0,10.0,as f15,as f15,2026-12-24-f15-r07-release-2.0.rst
+c02,2723299 (2.0 outline with the control fixes; build folder of main),global route (judged; not routed on),77005 synthesized,die 93873,14.8 (flow; global route repaired),0.0,10.0 (flow),226 edges over adjusted capacity with free tracks,not routed,2026-12-25-f18-r08-release-2.0.1.rst
+f16,2723299 (clean clone),stopped at the views (make signoff --record; 4 clock-gate inputs at 65 to 69 ps of slew at TT against 60 ps),77005 synthesized,die 93873,4.5 (flow),0.0,10.0 (flow),as c02,0 (router),2026-12-25-f18-r08-release-2.0.1.rst
+c03,2723299 with two gates a feed (build folder of main; not committed),stopped at the views (3 clock-gate inputs at 63 to 65 ps at TT),77005 synthesized,die 93873,0.6 (flow),0.0,10.3 (flow),252 edges over adjusted capacity with free tracks,0 (router),2026-12-25-f18-r08-release-2.0.1.rst
+c04,8f335d6 (every macro gate through a repeater; build folder of main),final and views (flow's timing; reports read),77005 synthesized,die 93873,3.1 (flow),0.0,9.8 (flow),157 edges over adjusted capacity with free tracks,0 (router),2026-12-25-f18-r08-release-2.0.1.rst
+f17,8f335d6 (clean clone),SIGNOFF FAIL (make signoff --record; slack: event_tready into event_tdata[3] at -3.2 ps; 28 passed; 12 of 12 project checks),76985 synthesized (final as c04),14110 cells + macros,-3.2,0.0,7.8,as c04,0 (deck and router),2026-12-25-f18-r08-release-2.0.1.rst
+c05,95a154b (port budgets read after extraction; build folder of main from the ECO stage),final and views (flow's timing; path classes read),77005 synthesized,die 93873,1.3 (flow),0.0,9.8 (flow),as c04,0 (router),2026-12-25-f18-r08-release-2.0.1.rst
+f18,95a154b (clean clone; 2.0.1),SIGNOFF PASS (make signoff --record; 29 passed; die-area goal 93873 of 94000; 12 of 12 project checks),76985 synthesized (final: 95839 standard cells with 1378 spares),14110 cells + macros,5.0,0.0,9.5,as c05,0 (deck and router),2026-12-25-f18-r08-release-2.0.1.rst
