@@ -438,17 +438,17 @@ core_clk), and the functional ports are to be held quiet by the tester. Only the
 capture (scan_mode high, scan_en low) has no constraints of its own. The project's scan
 flush check shifts a pattern through every chain of the placed netlist this way.
 
-The block's Liberty views are written in the functional mode. In release 1.1 chains 0, 5,
-8 and 15 started at spare flops whose D is tied low, and in the shift mode the scan-input
+The block's Liberty views are written in the functional mode. In release 1.1 chains 0, 5, 8
+and 15 started at spare flops whose D is tied low, and in the shift mode the scan-input
 setup of chains 0 and 15 differed from the views' by 7.2 and 3.9 ps at SS (run record of
 f08). Release 1.2 moved the first function flop of each of those chains to its head by its
-change, and from release 1.3 the stitching itself puts a function flop at every chain
-head. 2.0's views agree with the block's own timing within 0.5 ps on every arc checked, at
-SS and FF in both modes (run c01, whose layout f15 rebuilt). The views give no hold arc for the scan inputs, so
-hold at scan_in is to be timed from the shift SDC view or by flat timing. A new layout
-orders its chains anew, so a tester's chain description must be taken from release
-2.0.1's netlist. In shift mode scan_mode forces every clock gate on, so every flop and
-macro is clocked in every cycle.
+change, and from release 1.3 the stitching itself puts a function flop at every chain head.
+2.0.1's views agree with the block's own timing within 0.2 ps on every arc checked, at SS
+and FF in both modes (run f18). The views give no hold arc for the scan inputs, so hold at
+scan_in is to be timed from the shift SDC view or by flat timing. A new layout orders its
+chains anew, so a tester's chain description must be taken from release 2.0.1's netlist. In
+shift mode scan_mode forces every clock gate on, so every flop and macro is clocked in
+every cycle.
 
 Against 2.0, the views of 2.0.1 have the same ports, pins, pin shapes, outline and
 keep-out, with new values. The clock trim kept the tree as built, and the mean insertion
