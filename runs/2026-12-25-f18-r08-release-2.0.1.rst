@@ -1,5 +1,5 @@
-Runs c02 to c05 and f16 to f18: release 2.0.1
-=============================================
+Runs c02 to c05, f16 to f18 and r08: release 2.0.1
+===================================================
 
 Release 2.0.1 mends two faults of the process-table control of release 2.0: a transmit or
 release held in the command port could lose its block to an eviction that an admission
@@ -41,6 +41,9 @@ Runs
    * - f18
      - 95a154b, clean clone
      - SIGNOFF PASS, 29 passed, 12 of 12 project checks
+   * - r08
+     - 54c357e, f18's clone and build folder
+     - release run: SIGNOFF PASS, 30 passed, record 18 of 18
 
 c02: placement and global route
 -------------------------------
@@ -233,3 +236,20 @@ not investigated further; the rail's worst stays at the register files.
    * - Router violations
      - 0
      - 0
+
+Run r08 and CI
+--------------
+
+``signoff run signoff/belay_harq.toml --release -D build=build --out build/signoff_release``
+in f18's clone, moved on to 54c357e (the documents, the records and f18's recorded
+figures), with f18's build folder. It took 26 minutes, beside a CI run for the first 13. ::
+
+    PASS  lock         3 of 3 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  faults       19 of 19 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS belay_harq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The release bars found nothing open, the lock equal, and the 18 recorded figures of
+``runs/signoff.csv`` again. CI (``.ci/run``) passed on a clean clone of 54c357e with an
+empty HOME in 802 s, 8 steps of 8, pages-selftest among the self-tests.

@@ -53,3 +53,4 @@ c04,8f335d6 (every macro gate through a repeater; build folder of main),final an
 f17,8f335d6 (clean clone),SIGNOFF FAIL (make signoff --record; slack: event_tready into event_tdata[3] at -3.2 ps; 28 passed; 12 of 12 project checks),76985 synthesized (final as c04),14110 cells + macros,-3.2,0.0,7.8,as c04,0 (deck and router),2026-12-25-f18-r08-release-2.0.1.rst
 c05,95a154b (port budgets read after extraction; build folder of main from the ECO stage),final and views (flow's timing; path classes read),77005 synthesized,die 93873,1.3 (flow),0.0,9.8 (flow),as c04,0 (router),2026-12-25-f18-r08-release-2.0.1.rst
 f18,95a154b (clean clone; 2.0.1),SIGNOFF PASS (make signoff --record; 29 passed; die-area goal 93873 of 94000; 12 of 12 project checks),76985 synthesized (final: 95839 standard cells with 1378 spares),14110 cells + macros,5.0,0.0,9.5,as c05,0 (deck and router),2026-12-25-f18-r08-release-2.0.1.rst
+r08,54c357e (release run of 2.0.1 in f18's clone and build folder),SIGNOFF PASS (signoff run --release; 30 passed; lock compared; record 18 of 18),as f18,as f18,5.0,0.0,9.5,as f18,as f18,2026-12-25-f18-r08-release-2.0.1.rst
