@@ -8,7 +8,7 @@ keep-out, the layers and the pin order. What is seen at the ports and registers 
 the interface specification, and the implementation plan in the specification.
 
 Every figure names the run that it comes from. These notes describe release 2.0.1,
-signed off by run f18 and released by run r08. Release 2.0.1 is release 2.0 with two
+signed off by run f18 and the release run r08 (released commit a34d92f). Release 2.0.1 is release 2.0 with two
 fixes in the control of the process table, laid out again on 2.0's outline with 2.0's
 pins, pin order, bump map and spare groups. The SoC takes the new abstract (the LEF, with
 the same pins, and the Liberty views), the new netlist, SPEF and GDS, and the new insertion

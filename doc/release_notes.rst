@@ -14,7 +14,7 @@ Release 2.0.1 is signed off at 93,873 um2 and 800 ps by run f18, ``make signoff`
 clean clone of 95a154b: SIGNOFF PASS with 29 checks, the period, power and die-area goals
 and all 12 project checks. The release run r08 (``signoff run --release`` on 54c357e with
 f18's build folder) ends in SIGNOFF PASS with 30 checks, the lock and the recorded figures
-compared. The released commit is the commit that adds r08's record. Release 2.0 stays
+compared. The released commit is a34d92f, which adds r08's record. Release 2.0 stays
 buildable from c2ce85d.
 
 What changes at the ports:

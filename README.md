@@ -61,7 +61,7 @@ power and die-area goals met and all 12 project checks passing; nothing is open,
 `tb/pending` holds only the held list's own lines. The release run r08 (`signoff run
 --release` in f18's clone, moved on to 54c357e, with f18's build folder) ends in
 `SIGNOFF PASS belay_harq: 30 passed`, with the lock and the recorded figures compared. The
-released commit of 2.0.1 is the commit that adds r08's record. After 95a154b it changes
+released commit of 2.0.1 is a34d92f, which adds r08's record. After 95a154b it changes
 only documents, run records, the control bench and its self-test. CI (`.ci/run`) passed on
 a clean clone of 54c357e with an empty HOME (802 s), and its sign-off function run must
 pass lock, design, bench, coverage and mutants with nothing open.
@@ -102,8 +102,8 @@ Closed:
   `make pin-places-doc`), pin order in 1.4's order, bump map, spare groups, station places
   and stage budgets, kept by 2.0.1, with the views of f18;
 * releases 1.0 (e9cc056), 1.0.1 (ebf0b86), 1.1 (a556118), 1.2 (6a59566), 1.3 (63df81b),
-  1.4 (8904932) and 2.0 (c2ce85d); a clone of main holds no tag, so releases are named by
-  commit.
+  1.4 (8904932), 2.0 (c2ce85d) and 2.0.1 (a34d92f); a clone of main holds no tag, so
+  releases are named by commit.
 
 Open:
 
