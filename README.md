@@ -59,12 +59,12 @@ Release 2.0.1 is **signed off at 93,873 um2 and 1.25 GHz**. `make signoff` from 
 clone of 95a154b (run f18) ends in `SIGNOFF PASS belay_harq: 29 passed`, with the period,
 power and die-area goals met and all 12 project checks passing; nothing is open, and
 `tb/pending` holds only the held list's own lines. The release run r08 (`signoff run
---release` in f18's clone, moved on to 54c357e, with f18's build folder) ends in
-`SIGNOFF PASS belay_harq: 30 passed`, with the lock and the recorded figures compared. The
-released commit of 2.0.1 is a34d92f, which adds r08's record. After 95a154b it changes
-only documents, run records, the control bench and its self-test. CI (`.ci/run`) passed on
-a clean clone of 54c357e with an empty HOME (802 s), and its sign-off function run must
-pass lock, design, bench, coverage and mutants with nothing open.
+--release` in f18's clone, moved on to 54c357e, with f18's build folder) ends in `SIGNOFF
+PASS belay_harq: 30 passed`, with the lock and the recorded figures compared. The released
+commit of 2.0.1 is a34d92f, which adds r08's record. After 95a154b it changes only
+documents, run records, the control bench, its self-test and CI's list of self-tests. CI
+(`.ci/run`) passed on a clean clone of 54c357e with an empty HOME (802 s), and its sign-off
+function run must pass lock, design, bench, coverage and mutants with nothing open.
 
 The two fixes are in the command port and the process table's issue and release
 decisions (interface specification, Commands; control unit manual). The command port now
