@@ -136,11 +136,12 @@ middle of a packet is taken as a new descriptor, and the packet that it cut is t
 malformed.
 
 Admission. Pages for the whole block are reserved when its descriptor is decoded. While
-the descriptor waits for admission, ingest_tready is low. The block is admitted when both
-hold:
+the descriptor waits for admission, ingest_tready is low. The block is admitted when all
+three hold:
 
-1. its process is not busy (see HARQ processes), and
-2. the free pages cover P, after eviction of idle blocks as described under Eviction.
+1. its process is not busy (see HARQ processes),
+2. the free pages cover P, after eviction of idle blocks as described under Eviction, and
+3. no transmit or release of another process waits in the command port (see Commands).
 
 A descriptor for a process that holds an idle block releases that block at admission,
 because new data replaces it, and the released pages count as free before any eviction is

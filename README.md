@@ -66,15 +66,10 @@ documents, run records, the control bench, its self-test and CI's list of self-t
 (`.ci/run`) passed on a clean clone of 54c357e with an empty HOME (802 s), and its sign-off
 function run must pass lock, design, bench, coverage and mutants with nothing open.
 
-The two fixes are in the command port and the process table's issue and release
-decisions (interface specification, Commands; control unit manual). The command port now
-holds one command, and while a transmit or release waits there no admission of another
-process starts and none already started evicts, so the command is checked before its
-block can be evicted. A release of a busy block whose expiry already waits takes effect
-and suppresses the expired event. The control bench has a case for each fault, seen to
-fail on 2.0's RTL, and both Murphi models carry the new rules. The layout needed two
-changes to the flow: every macro clock gate joins its feed through a repeater, and the ECO
-and final stages read the port budgets again after extraction (run record of f18).
+The command port holds one command, and while a transmit or release waits there no
+admission of another process starts and none already started evicts (interface
+specification, Commands; control unit manual). The release notes (Release 2.0.1) list what
+changed from 2.0 at the ports and in the layout.
 
 Release 2.0 stays buildable from its released commit c2ce85d. Release 1.4 stays signed off
 at its own outline (released commit 8904932); rebuilt from that commit beside the same lock
