@@ -175,7 +175,7 @@ clean:
 
 # the test command of CI
 .PHONY: test
-test: model-test test-units bus-latency
+test: model-test test-units bus-latency bench-lifting-all
 
 -include tb/bench.mk
 -include model/model.mk

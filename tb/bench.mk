@@ -55,7 +55,7 @@ endef
 export UNIT_RUNS
 
 .PHONY: test-units macro-gates-selftest ctrl-reset-selftest sched-selftest pages-selftest stream-ready-selftest bus-latency bus-latency-selftest bench bench-build bench-deposit \
-    reset-gate-selftest
+    reset-gate-selftest bench-lifting-all lifting-set-selftest lifting-set-sweep
 
 # a log passes when the run exited 0, printed no fail line and its last verdict line is the pass line
 # $(1) log, $(2) pass line, $(3) fail pattern
@@ -340,6 +340,69 @@ reset-gate-selftest: $(RESET_GATE_DIR)/sources.f
 	else grep -m1 'a handshake output is high at an edge with rst_n low' $$log && grep -q '^BENCH FAIL' $$log && \
 	    echo "reset-gate-selftest: rejected as it should be" || \
 	    { echo "reset-gate-selftest: the run did not fail on the open port: $$(tail -1 $$log)"; exit 1; }; fi
+
+# the sign-off bench's lifting run on vectors at every lifting size, in the simulator. the generator writes them
+# into the build folder, since the held case files stay as they are
+LIFTING_ALL_DIR = $(BENCH_DIR)/lifting_all
+LIFTING_ALL_RUN = +test=lifting +cases=$(LIFTING_ALL_DIR)/cases +period_ns=$(BENCH_PERIOD)
+
+$(LIFTING_ALL_DIR)/cases/transmits.hex: tb/gen_cases.py $(wildcard model/*.py)
+	@mkdir -p $(@D)
+	@$(PYTHON) tb/gen_cases.py --every-lifting-size --out $(@D) > $(LIFTING_ALL_DIR)/vectors.log 2>&1 || \
+	    { echo "bench-lifting-all: no vectors: $$(tail -1 $(LIFTING_ALL_DIR)/vectors.log)"; rm -f $@; exit 1; }
+
+$(LIFTING_ALL_DIR)/sources.f: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) FORCE
+	@test -n "$(RTL_FILES)" || { echo "bench-lifting-all: no RTL files (from $(DESIGN) or RTL_FILES)"; exit 1; }
+	@test -n "$(BENCH_FILES)" || { echo "bench-lifting-all: no bench files in $(DESIGN)"; exit 1; }
+	@mkdir -p $(@D)
+	@printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDE)) $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) > $@
+
+bench-lifting-all: $(LIFTING_ALL_DIR)/sources.f $(LIFTING_ALL_DIR)/cases/transmits.hex
+	@log=$(LIFTING_ALL_DIR)/run.log; rm -f $$log; \
+	start=$$(date +%s); \
+	CHECK_TOP=$(BENCH_TOP) CHECK_SOURCES=$< CHECK_DIR=$(LIFTING_ALL_DIR) \
+	    timeout $(BENCH_TIMEOUT_S) $(CHECK_SIM_RTL) $(LIFTING_ALL_RUN) > $$log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if test $$status -eq 0 && $(call bench_judge,$$log,BENCH PASS,BENCH FAIL); then \
+	    echo "PASS  bench lifting at every lifting size ($$(tail -1 $(LIFTING_ALL_DIR)/vectors.log | cut -d, -f1-2), $$seconds s)"; \
+	else \
+	    echo "FAIL  bench lifting at every lifting size (exit $$status): $$(grep -m1 -E '^ERROR|%Error' $$log || tail -1 $$log)"; \
+	    exit 1; \
+	fi
+
+# the same run on a segmenter whose set index of lifting size 224 is 4, not 3, which the held vectors never
+# reach. the bench must see the wrong parity at the output port
+LIFTING_SET_DIR = $(BENCH_DIR)/lifting_set_selftest
+
+$(LIFTING_SET_DIR)/seg_params.sv: rtl/seg_params.sv
+	@mkdir -p $(@D)
+	sed -e 's/^\(    3'"'"'d4, 3'"'"'d2, 3'"'"'d5, 3'"'"'d1, 3'"'"'d6, \)3'"'"'d3\(, 3'"'"'d7, 3'"'"'d0, 3'"'"'d4, 3'"'"'d2, 3'"'"'d5,\)$$/\13'"'"'d4\2/' $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" -eq 1 || { echo "lifting-set-selftest: the set row of sizes 144 to 352 was not found"; rm -f $@; exit 1; }
+
+$(LIFTING_SET_DIR)/sources.f: $(LIFTING_ALL_DIR)/sources.f $(LIFTING_SET_DIR)/seg_params.sv FORCE
+	@sed -e 's|^rtl/seg_params\.sv$$|$(LIFTING_SET_DIR)/seg_params.sv|' $< > $@
+	@grep -q -x '$(LIFTING_SET_DIR)/seg_params.sv' $@ || { echo "lifting-set-selftest: rtl/seg_params.sv is not in the file list"; rm -f $@; exit 1; }
+
+lifting-set-selftest: $(LIFTING_SET_DIR)/sources.f $(LIFTING_ALL_DIR)/cases/transmits.hex
+	@log=$(LIFTING_SET_DIR)/run.log; rm -f $$log; \
+	if CHECK_TOP=$(BENCH_TOP) CHECK_SOURCES=$< CHECK_DIR=$(LIFTING_SET_DIR) \
+	    timeout $(BENCH_TIMEOUT_S) $(CHECK_SIM_RTL) $(LIFTING_ALL_RUN) > $$log 2>&1 && \
+	    $(call bench_judge,$$log,BENCH PASS,BENCH FAIL); then \
+	    echo "lifting-set-selftest: lifting size 224 encoded with the shifts of set 4 was accepted"; exit 1; \
+	else grep -m1 -E 'output data differs from the model at e_[0-9]+, transmission (244|337) ' $$log && \
+	    grep -q '^BENCH FAIL' $$log && \
+	    echo "lifting-set-selftest: rejected as it should be" || \
+	    { echo "lifting-set-selftest: the run did not fail on the parity of lifting size 224: $$(tail -1 $$log)"; exit 1; }; fi
+
+# every one-entry change of the set table, 357 copies, each of which the run must fail at the output port.
+# it is not in CI
+LIFTING_SWEEP_JOBS ?= 4
+
+lifting-set-sweep: $(LIFTING_ALL_DIR)/sources.f $(LIFTING_ALL_DIR)/cases/transmits.hex
+	@rm -rf $(BENCH_DIR)/lifting_set_sweep
+	@$(PYTHON) tb/lifting_set_sweep.py --sim '$(CHECK_SIM_RTL)' --sources $< --top $(BENCH_TOP) \
+	    --run '$(LIFTING_ALL_RUN)' --out $(BENCH_DIR)/lifting_set_sweep --jobs $(LIFTING_SWEEP_JOBS) --timeout $(BENCH_TIMEOUT_S)
 
 # bus latency, with the design's RTL and the macro models
 $(BENCH_DIR)/bus_latency/sources.f: $(RTL_FILES) $(BENCH_MODELS) tb/belay_harq_tb_pkg.sv tb/bus_latency_tb.sv FORCE

@@ -3,7 +3,7 @@
 
 Every block has an id and every transmission an id, and the testbench looks
 them up by id, so cases can be added here without renumbering the bench.
-Run from anywhere: python3 tb/gen_cases.py [--out DIR]
+Run from anywhere: python3 tb/gen_cases.py [--out DIR] [--every-lifting-size]
 """
 
 import argparse
@@ -169,6 +169,41 @@ def catalogue():
     return blocks, transmits
 
 
+def every_lifting_size():
+    # one single-block transmission at every lifting size of both graphs, where the
+    # graph reaches it, with ids that the bench's lifting run takes (200 up on base
+    # graph 1, 300 up on base graph 2)
+    blocks = []
+    transmits = []
+    cycle_qm = (2, 4, 6, 8, 10)
+    cycle_layers = (1, 2, 3, 4)
+    cycle_ratio = (1.5, 1.25, 2.0, 3.1)
+    for bg in (1, 2):
+        number = 0
+        for zc in basegraph.LIFTING_SIZES:
+            crc16 = zc * basegraph.SYSTEMATIC_COLUMNS[bg] <= 3840
+            try:
+                tbs = single_block_tbs(bg, zc, crc16)
+            except ValueError:
+                continue
+            item = Block(1000 * bg + number, tbs, crc16, bg)
+            blocks.append(item)
+            qm = cycle_qm[number % 5]
+            layers = cycle_layers[number % 4]
+            unit = qm * layers
+            g = -(-int(cycle_ratio[number % 4] * item.params["K"]) // unit) * unit
+
+            # every code block must carry parity bits, since the lifting set only shows there
+            assert g >= item.params["K"]
+            transmits.append(Transmit(100 * bg + 100 + number, item, number % 4, qm, layers, g))
+            number += 1
+        assert number <= 100
+
+    # base graph 1 reaches every size
+    assert sorted(b.params["Zc"] for b in blocks if b.bg == 1) == list(basegraph.LIFTING_SIZES)
+    return blocks, transmits
+
+
 def coded_outputs(item):
     block = item.block
     params = dict(block.params)
@@ -203,11 +238,13 @@ def write(path, words):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--every-lifting-size", action="store_true",
+                        help="write the set of the lifting run at every lifting size instead of the catalogue")
     args = parser.parse_args()
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    blocks, transmits = catalogue()
+    blocks, transmits = every_lifting_size() if args.every_lifting_size else catalogue()
     idents = [b.ident for b in blocks] + [t.ident for t in transmits]
     assert len(set(b.ident for b in blocks)) == len(blocks)
     assert len(set(t.ident for t in transmits)) == len(transmits)
