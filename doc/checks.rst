@@ -148,6 +148,15 @@ final layout.
      - ``test-units`` (run sched)
      - ``sched-selftest``: an eligibility AND that ignores one side, and a broadcast
        dropped in a grant cycle
+   * - Every lifting size
+     - The sign-off bench's lifting run in the simulator, on vectors written by
+       ``tb/gen_cases.py --every-lifting-size``: one code block with parity bits at each of
+       the 51 lifting sizes on base graph 1 and the 44 that base graph 2 reaches, against
+       the reference model at the output port.
+     - BENCH PASS
+     - ``bench-lifting-all`` (in ``test``)
+     - ``lifting-set-selftest``: lifting size 224 given set index 4; ``lifting-set-sweep``
+       (outside CI) runs every one-entry change of the set table
    * - Ingest reset gate
      - The sign-off bench's reset_core run in the simulator on a copy of the top level whose
        ingest_tready has lost its reset gate.

@@ -64,7 +64,10 @@ PASS belay_harq: 30 passed`, with the lock and the recorded figures compared. Th
 commit of 2.0.1 is a34d92f, which adds r08's record. After 95a154b it changes only
 documents, run records, the control bench, its self-test and CI's list of self-tests. CI
 (`.ci/run`) passed on a clean clone of 54c357e with an empty HOME (802 s), and its sign-off
-function run must pass lock, design, bench, coverage and mutants with nothing open.
+function run must pass lock, design, bench, coverage and mutants with nothing open. The
+commits after a34d92f change documents, and add the lifting run at every lifting size to
+`make test` with its self-test in CI (testbench manual, Every lifting size); the RTL,
+constraints and layout scripts are still those of 95a154b.
 
 The command port holds one command, and while a transmit or release waits there no
 admission of another process starts and none already started evicts (interface
@@ -173,13 +176,14 @@ project's sign-off: only its SIGNOFF PASS signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make test` | reference-model cross-check, unit benches and the bus-latency simulation (the test command of CI) |
+| `make test` | reference-model cross-check, unit benches, the bus-latency simulation and the lifting run at every lifting size (the test command of CI) |
 | `make bench` | the top-level testbench's twelve runs in Verilator |
 | `make bench-deposit` | the testbench's counters run with deposits, in Verilator and in the simulator |
 | `make ci-flow` | synthesis, floorplan, scan swap, power grid, spare groups and global placement, with the flow and floorplan checks and their self-tests |
 | `make equivalence` | equivalence of the placed netlist with the RTL |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make model` | the Murphi models (outside CI) |
+| `make lifting-set-sweep` | the lifting run at every lifting size on each one-entry change of the segmenter's set table (outside CI) |
 | `make gds views` | clock tree, routing, clock trim, ECO, fill, GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
 | `make signoff` | the layout from a clean checkout, GDS and views, the sign-off run and the project checks on it |
 | `make checks`, `make bus-layers`, `make check-floorplan`, `make pin-order`, `make pin-order-kept`, `make pin-places`, `make pin-places-doc`, `make clock-report`, `make power-breakdown`, `make region-slack`, `make path-classes`, `make stage-slack`, `make picture-final` | the project's own checks and reports (see the project checks document) |
